@@ -1,0 +1,45 @@
+{
+  "top": "dobby_txd",
+  "files": [
+    "rtl/txd_pkg.sv",
+    "rtl/txd_clock_gate.sv",
+    "rtl/txd_buffer.sv",
+    "rtl/txd_sync.sv",
+    "rtl/txd_reset_sync.sv",
+    "rtl/txd_request.sv",
+    "rtl/txd_tag.sv",
+    "rtl/txd_slots.sv",
+    "rtl/txd_pass_queue.sv",
+    "rtl/txd_miss.sv",
+    "rtl/txd_crossbar.sv",
+    "rtl/txd_output.sv",
+    "rtl/txd_pipeline.sv",
+    "rtl/txd_decoder.sv",
+    "rtl/txd_fill.sv",
+    "rtl/txd_bank.sv",
+    "rtl/txd_regs.sv",
+    "rtl/txd_control.sv",
+    "rtl/txd_bist.sv",
+    "rtl/txd_tap.sv",
+    "rtl/dobby_txd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "tck", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": true},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/etc2.py",
+  "macros": ["fakeram_256x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
