@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was fixed in the plan, and each
+row names the bench run, protocol model or recorded run that covers it. Bench
+runs are named by their ``+test`` argument. The protocol models are described
+in the protocol document.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A TEST_SETUP update at an arbitrary TCK edge switched the macro inputs
+       to the idle BIST controller in mid-cycle, and with ``trst_n`` low and
+       TCK parked the test bits never cleared.
+     - serious
+     - The TAP and test-control register reset asynchronously from
+       ``trst_n``. The BIST multiplexer selects come from a core-clock flop
+       set after the drain and cleared after the last access or an abort. The
+       test-mode bit changes only while ``rst_n`` is low.
+     - ``bist``, ``reset_tap``, the four-state reset simulation
+   * - R2
+     - The kit's behavioural macro models OR a write into the old word and the
+       tag array model ignores its mask, so March C- and slot reuse fail.
+     - serious
+     - The project's own models of both macros, with the kit's pins, replace
+       the word and honour the mask. Every simulation uses them.
+     - ``bist``, ``registers`` (slot reused with complementary data)
+   * - R3
+     - After ``rst_n`` alone a return for a fetch made before the reset
+       completed another block in the same slot.
+     - serious
+     - The L1 side shares ``rst_n``. A return whose id is not pending is taken
+       and dropped.
+     - ``reset_core``, ``backpressure`` (return for an id that is not pending),
+       message model
+   * - R4
+     - An access started right after ``reg_rst_n`` was acknowledged by the
+       completion of the access that the reset interrupted.
+     - serious
+     - The core does not acknowledge a withdrawn access, and the register side
+       passes on nothing until the core reports idle.
+     - ``reset_reg``
+   * - R5
+     - After one lost bank arbitration two decoders wanted the same row.
+       ``DECODERS`` = 5 could not reach its fill rate.
+     - serious
+     - A lost row write stalls every decoder. A decoder starts only when no
+       decoder writes row 0. ``DECODERS`` is 3 or 4.
+     - ``hazards`` (hits colliding with fills on every row), pipeline model
+   * - R6
+     - Fills share the single-port banks with the reads that use them, so one
+       block a clock cannot be sustained by a stream of new blocks.
+     - serious
+     - The fill rate is the fill path's capacity with no reads. The bank-limited
+       rate of an all-miss stream is specified as 8/(8+k).
+     - ``workload`` (``fill_blocks_per_kcycle``, ``all_miss_blocks_per_kcycle``)
+   * - R7
+     - A miss evicted the way that the pass just ahead of it had hit.
+     - serious
+     - The victim choice skips every way hit or taken by a pass in the edge-2
+       or edge-3 register.
+     - ``hazards`` (back-to-back passes in one set), pipeline model
+   * - R8
+     - With the tag written one stage after allocation, a lookup three passes
+       later read the old word after the allocation had left both bypass
+       registers.
+     - serious
+     - The tag write is issued from the edge-2 register and lands at edge 3.
+       Lookups compare with the edge-2 and edge-3 registers.
+     - ``hazards`` (one block in four consecutive requests), pipeline model
+   * - R9
+     - The empty-queue bypass ignored the skid buffer, so beats were lost with
+       ``tex_ready`` low.
+     - serious
+     - The bypass also needs a free skid-buffer entry, counting beats in
+       flight.
+     - ``hazards`` (``tex_ready`` low in a hit stream), pipeline model
+   * - R10
+     - Static IR drop over the bank row was predicted at 4.6% against a 2.4%
+       limit, and the bump offset gave the rails unequal rows.
+     - serious
+     - Bumps on one array with the rails alternating. Straps over the bank row
+       sized for at least twice the reference conductance. A grid-only IR run
+       before placement.
+     - the grid-only IR run in ``runs/``, then signoff's ``ir``
+   * - R11
+     - The cell budget left too little for hold buffers and the clock tree,
+       and under-counted the slot state.
+     - minor
+     - Physical cells are budgeted. The first placed count chooses
+       ``DECODERS``.
+     - first synthesis and placement counts in ``runs/``
+   * - R12
+     - Stitching by placement alone could need up to 2,000 lockup latches.
+     - minor
+     - Each chain takes a gated branch's flops consecutively, with latches only
+       at branch and clock changes.
+     - the chain script's latch count and chain lengths
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A lookup held in the lookup stage behind a long allocation stall
+       compared a tag word read before an older allocation's write landed,
+       after that allocation had left the edge-3 register. It then hit a
+       replaced block or allocated a duplicate.
+     - serious
+     - While the lookup stage is stalled it reads the tag arrays again every
+       cycle with its own address.
+     - ``hazards`` (lookup held behind a long stall), pipeline model
+   * - S2
+     - The byte order of a compressed block on ``l1_rsp_data`` was undefined,
+       so an L1 with the other reading would decode every texture wrongly.
+     - serious
+     - Byte lane k carries memory byte k. The RGBA8 alpha block is in bits
+       63:0 and the colour block in bits 127:64. Each 8-byte block is read
+       big-endian as the Khronos specification numbers its bits.
+     - ``decode_rgb8``, ``decode_rgba8`` (vectors given as memory bytes)
+   * - S3
+     - Giving each rail its own 50 um bump grid doubled the bumps that a 50 um
+       pitch provides.
+     - serious
+     - One 50 um array with VDD and VSS alternating, used for the grid, the
+       early IR run and signoff's ``ir``.
+     - the grid-only IR run in ``runs/``, then signoff's ``ir``
+   * - S4
+     - The effect of each single-domain reset on FORMAT was not defined.
+     - minor
+     - FORMAT is core state, reset to RGB8 by ``rst_n``. ``reg_rst_n`` alone
+       leaves it unchanged except for a FORMAT write already under way.
+     - ``reset_core``, ``reset_reg``

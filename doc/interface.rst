@@ -1,0 +1,290 @@
+Interface
+=========
+
+``dobby_txd`` serves one shader core's texture filter. The address unit sends
+up to two bilinear quads a clock, the block returns their eight decoded RGBA8
+texels to the filter unit in one beat, and blocks that are not in the cache
+are fetched from the L1 texture cache as ETC2 or ETC2 + EAC compressed blocks.
+This document gives everything that can be seen at the pins. It is complete
+enough to verify the block from.
+
+Clocks and resets
+-----------------
+
+==============  =========  ==============================================
+pin             period     use
+==============  =========  ==============================================
+``clk``         0.938 ns   core clock, every data interface
+``reg_clk``     4 ns       register port
+``tck``         10 ns      test access port
+==============  =========  ==============================================
+
+The three clocks are asynchronous to each other. Each has its own active-low
+reset: ``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk`` and ``trst_n`` for
+``tck``. ``rst_n`` and ``reg_rst_n`` are synchronized inside the block and act
+synchronously. ``trst_n`` acts asynchronously, as IEEE 1149.1 requires.
+
+Ports
+-----
+
+Address unit
+~~~~~~~~~~~~
+
+=======================  =====  ====  ==========================================
+port                     width  dir   meaning
+=======================  =====  ====  ==========================================
+``req_valid``            1      in    a request is offered
+``req_ready``            1      out   the block takes it at this edge
+``req_quad_en``          2      in    bit q enables quad q
+``req_q0_level``         4      in    mip level of quad 0
+``req_q0_x0``            14     in    left texel column of quad 0
+``req_q0_x1``            14     in    right texel column of quad 0
+``req_q0_y0``            14     in    top texel row of quad 0
+``req_q0_y1``            14     in    bottom texel row of quad 0
+``req_q1_*``                          the same for quad 1
+=======================  =====  ====  ==========================================
+
+Quad 0 is the finer mip level and quad 1 the coarser. The address unit has
+already applied wrap, clamp and mirror, so the two columns and two rows of a
+quad are given explicitly and need not be adjacent. Bits 13:2 of a coordinate
+are the block coordinate and bits 1:0 the position inside the 4x4 block.
+
+Filter unit
+~~~~~~~~~~~
+
+=======================  =====  ====  ==========================================
+port                     width  dir   meaning
+=======================  =====  ====  ==========================================
+``tex_valid``            1      out   a beat is offered
+``tex_ready``            1      in    the filter unit takes it at this edge
+``tex_quad_en``          2      out   the request's ``req_quad_en``
+``tex_data``             256    out   eight RGBA8 texels, channel-major
+=======================  =====  ====  ==========================================
+
+Texel ``t = 4*q + i`` is texel ``i`` of quad ``q``, where ``i`` is 0 for
+(x0, y0), 1 for (x1, y0), 2 for (x0, y1) and 3 for (x1, y1). Bits
+``64*c + 8*t + 7 : 64*c + 8*t`` of ``tex_data`` hold channel ``c`` of texel
+``t``, with R, G, B and A as channels 0 to 3. The texels of a disabled quad
+are zero. RGB8 texels have an alpha of 255.
+
+L1 texture cache
+~~~~~~~~~~~~~~~~
+
+=======================  =====  ====  ==========================================
+port                     width  dir   meaning
+=======================  =====  ====  ==========================================
+``l1_req_valid``         1      out   a block fetch is offered
+``l1_req_ready``         1      in    the L1 takes it at this edge
+``l1_req_id``            8      out   slot that will hold the block
+``l1_req_level``         4      out   mip level of the block
+``l1_req_bx``            12     out   block column
+``l1_req_by``            12     out   block row
+``l1_rsp_valid``         1      in    a compressed block is offered
+``l1_rsp_ready``         1      out   the block takes it at this edge
+``l1_rsp_id``            8      in    the id of the fetch it answers
+``l1_rsp_data``          128    in    the compressed block
+=======================  =====  ====  ==========================================
+
+The L1 answers every fetch exactly once, in any order and after any delay,
+with the fetch's id. An id is not fetched again until its return has been
+taken.
+
+Byte lane ``k`` of ``l1_rsp_data`` (bits ``8*k + 7 : 8*k``) carries byte ``k``
+of the compressed block as it lies in memory. An RGB8 block (8 bytes) is in
+bits 63:0, and bits 127:64 are ignored. An RGBA8 block is the EAC alpha block
+(memory bytes 0 to 7) in bits 63:0, followed by the ETC2 colour block (bytes 8
+to 15) in bits 127:64. Each 8-byte block is read as a 64-bit number whose most
+significant byte is memory byte 0, which is how the Khronos Data Format
+Specification numbers the bits of ETC2 and EAC blocks (sections on ETC2 and on
+EAC compressed texture image formats).
+
+Register port
+~~~~~~~~~~~~~
+
+=======================  =====  ====  ==========================================
+port                     width  dir   meaning
+=======================  =====  ====  ==========================================
+``reg_req``              1      in    an access is requested
+``reg_ack``              1      out   the access is done
+``reg_write``            1      in    1 for a write
+``reg_addr``             4      in    register address
+``reg_wdata``            32     in    write data
+``reg_rdata``            32     out   read data, valid while ``reg_ack`` is high
+=======================  =====  ====  ==========================================
+
+Test access port and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ====  ==========================================
+port                     width  dir   meaning
+=======================  =====  ====  ==========================================
+``tck``                  1      in    test clock
+``trst_n``               1      in    test reset, asynchronous
+``tms``                  1      in    test mode select
+``tdi``                  1      in    test data in
+``tdo``                  1      out   test data out, changes on the falling edge
+``scan_en``              1      in    shift enable of the 16 scan chains
+``scan_in``              16     in    chain inputs
+``scan_out``             16     out   chain outputs
+=======================  =====  ====  ==========================================
+
+``scan_en`` and ``scan_in`` must be held low in functional operation.
+
+Transfers
+---------
+
+Every data interface is valid/ready. A transfer happens at a rising edge of
+``clk`` at which valid and ready are both high. The sender holds valid and its
+data until the transfer. Every output of the block is driven by a register.
+
+A request taken at edge 0 that hits in every block, with no contention and
+``tex_ready`` high, is on ``tex_*`` after edge 7, so the filter unit takes it
+at edge 8. The hit latency is therefore 7 cycles. One beat is delivered for
+every request, in request order.
+
+Throughput
+~~~~~~~~~~
+
+The block reads at most one way of each tag array and one word of each bank
+in a cycle. A request whose quads fall into different tag arrays and different
+banks is served in one pass, so a stream of such hits runs at one request, or
+8 texels, a clock. A request whose quads share a tag array or a bank takes one
+pass for each quad, which gives 4 texels a clock. A quad that needs two blocks
+of one tag array, or two words of one bank, takes one pass for each of its
+blocks. This happens when wrap or clamp joins blocks across an odd block
+count.
+
+=============================================  =====================
+case                                           rate
+=============================================  =====================
+hits, quads in different tag arrays and banks  8 texels a clock
+hits, quads sharing a tag array or a bank      4 texels a clock
+fills, a return offered every clock            ``DECODERS``/4 blocks a clock
+fills, every block new and read once           8/9 blocks a clock at most
+=============================================  =====================
+
+The fill rate is the fill path's capacity, measured while a return is offered
+every clock and no pass reads the banks. When every block is new, each block
+takes eight bank writes and at least one read, so a stream of new blocks is
+limited by the banks to 8/(8+k) blocks a clock, where k is the number of bank
+reads of each block.
+
+Registers
+---------
+
+An access is four-phase. ``reg_req`` rises with ``reg_write``, ``reg_addr``
+and ``reg_wdata`` stable, ``reg_ack`` rises when the access is done, then
+``reg_req`` falls, then ``reg_ack`` falls. The next access may start once
+``reg_ack`` is low. Every address is acknowledged.
+
+=======  ==============  ======  ==============================================
+address  name            access  fields
+=======  ==============  ======  ==============================================
+0        FORMAT          RW      bit 0: 0 for RGB8, 1 for RGBA8 (EAC alpha)
+1        INVALIDATE      W       any write invalidates the cache; reads give 0
+2        STATUS          R       bit 0 drain in progress, bit 1 BIST active,
+                                 bit 2 BIST done, bits 27:16 BIST fail flags
+3 to 15  reserved        R       read 0, writes ignored
+=======  ==============  ======  ==============================================
+
+A write to FORMAT or INVALIDATE stops the block taking requests, waits until
+every request already taken has been delivered and every fetch has returned,
+and then invalidates every slot. A FORMAT write changes the format at that
+point. ``reg_ack`` rises after that, so the access ends once the new state is
+in force. Requests taken before the write are decoded and delivered in the old
+format. The BIST fail flags are ordered bank 0 to 7, then tag array 0 to 3.
+
+FORMAT is held in the core clock domain. ``rst_n`` sets it to RGB8.
+``reg_rst_n`` alone leaves it unchanged, except that a FORMAT write that the
+core has already started completes.
+
+Requests that meet
+------------------
+
+=====================================================  ===============================================
+case                                                   outcome
+=====================================================  ===============================================
+both quads name the same block                         one lookup, both quads served from one slot
+both quads name the same level and the same texels     both quads carry the same texels
+a block requested while its fetch is pending           no second fetch; the request waits for the fill
+                                                       and is delivered in order
+a block requested in several consecutive requests      one fetch
+a set with both ways referenced or pending             the lookup waits until an older request has read
+                                                       its data; it never waits on a younger one
+a return for an id that is not pending                 taken and dropped, with no other effect
+invalidate or format write during traffic              requests taken before it are delivered with the
+                                                       old contents and format, later ones see the new
+BIST started through the TAP during traffic            drains as for an invalidate, then runs; every
+                                                       slot is invalid afterwards
+a register access and a BIST start together            served one after the other, in either order
+=====================================================  ===============================================
+
+Resets
+------
+
+Each reset acts on its own domain.
+
+``rst_n``
+    The reset takes effect within three ``clk`` edges of the pin falling and
+    ends within three edges of it rising. While the core is in reset,
+    ``req_ready``, ``tex_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` are low
+    and no register access is acknowledged. An access that is pending then is
+    carried out after the reset ends. After the reset every slot is invalid and
+    FORMAT is RGB8. The L1 side of the interface is reset by the same
+    ``rst_n``, so nothing fetched before the reset returns after it.
+
+``reg_rst_n``
+    Clears the register side, so ``reg_ack`` is low. An access that the core
+    has already started completes but is not acknowledged. The register side
+    passes on no new access until the core reports that it is idle, so an
+    access started in the first cycle after the reset is carried out and
+    acknowledged.
+
+``trst_n``
+    Resets the TAP and its test-control register at once, even with ``tck``
+    stopped. Test mode is cleared and a running BIST stops. The slots are then
+    invalid.
+
+In the first cycle after any reset ends the port behind it works normally.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 without a boundary register, so SAMPLE/PRELOAD
+and EXTEST are absent. The instruction register is 4 bits wide and resets to
+IDCODE.
+
+===========  ==========  ======  ==================================================
+instruction  code        DR      use
+===========  ==========  ======  ==================================================
+IDCODE       ``0001``    32      reads ``32'h1D7B_0001``
+TEST_SETUP   ``0100``    1       test mode; an update takes effect only while
+                                 ``rst_n`` is low
+BIST         ``0101``    14      bit 0 run; capture gives bit 0 run, bit 1 done,
+                                 bits 13:2 fail flags
+BYPASS       ``1111``    1       bypass; every other code selects it too
+===========  ==========  ======  ==================================================
+
+Writing run as 1 makes the core drain as for an invalidate and then run March
+C- ({w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0} {r0}) on all twelve
+macros in parallel at the core clock. Done is then set with one fail flag for
+each macro. Writing run as 0 ends the BIST, or aborts it. No request is taken
+while the BIST runs, and every slot is invalid afterwards.
+
+Pin order
+---------
+
+Every data interface is on the south edge in the neighbours' order. The
+register port, TAP and scan are on the north edge.
+
+============  ======================================================================
+edge          pins, left to right
+============  ======================================================================
+south         ``l1_req_valid``, ``l1_req_ready``, ``l1_req_id``, ``l1_req_level``,
+              ``l1_req_bx``, ``l1_req_by``, ``l1_rsp_valid``, ``l1_rsp_ready``,
+              ``l1_rsp_id``, ``l1_rsp_data[0]`` to ``[127]``; the quad 0 fields, the
+              quad 1 fields, ``req_valid``, ``req_ready``, ``req_quad_en``;
+              ``tex_valid``, ``tex_ready``, ``tex_quad_en``, ``tex_data[0]`` to
+              ``[255]``
+north         register port, TAP, scan
+============  ======================================================================
