@@ -19,6 +19,11 @@ package txd_pkg;
   localparam int BLOCK_COORD_BITS = 12;
   localparam int PASS_QUEUE_DEPTH = 32;
   localparam int MISS_FIFO_DEPTH = 16;
+
+  // Beats issued and not yet taken by the filter unit. The output register
+  // and four skid entries cover the five cycles from a bank read to the
+  // return of its credit.
+  localparam int BEAT_CREDITS = 5;
   localparam int MACROS = 12;
 
   // register map
@@ -28,6 +33,10 @@ package txd_pkg;
 
   localparam logic FORMAT_RGB8 = 1'b0;
   localparam logic FORMAT_RGBA8 = 1'b1;
+
+  // Both functions take whole block coordinates and use only the bits that
+  // the set or the tag needs.
+  /* verilator lint_off UNUSEDSIGNAL */
 
   // tag array set: block coordinate bits 5:1 of x and y folded together
   function automatic logic [SET_BITS-1:0] block_set(input logic [BLOCK_COORD_BITS-1:0] bx,
@@ -41,5 +50,7 @@ package txd_pkg;
                                                     input logic [BLOCK_COORD_BITS-1:0] by);
     return {level, bx[11:1], by[11:6]};
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
