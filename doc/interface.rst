@@ -87,7 +87,10 @@ port                     width  dir   meaning
 
 The L1 answers every fetch exactly once, in any order and after any delay,
 with the fetch's id. An id is not fetched again until its return has been
-taken.
+taken. The L1 never offers a return for an id that it was not asked for. A
+return whose id is not pending is still taken and dropped, but this protects
+only a return that is taken while its id stays not pending, since a fetch for
+that id made before the return is taken would take it as its fill.
 
 Byte lane ``k`` of ``l1_rsp_data`` (bits ``8*k + 7 : 8*k``) carries byte ``k``
 of the compressed block as it lies in memory. An RGB8 block (8 bytes) is in
@@ -232,6 +235,10 @@ Each reset acts on its own domain.
     carried out after the reset ends. After the reset every slot is invalid and
     FORMAT is RGB8. The L1 side of the interface is reset by the same
     ``rst_n``, so nothing fetched before the reset returns after it.
+    Requests taken before the reset are not delivered, so the address and
+    filter units are reset by ``rst_n`` as well. A register access that the
+    core completed before the reset is acknowledged after it and is not
+    carried out again.
 
 ``reg_rst_n``
     Clears the register side, so ``reg_ack`` is low. An access that the core
@@ -245,7 +252,9 @@ Each reset acts on its own domain.
     stopped. Test mode is cleared and a running BIST stops. The slots are then
     invalid.
 
-In the first cycle after any reset ends the port behind it works normally.
+A reset pin must stay low for at least three rising edges of its clock, so
+that the synchronized reset is asserted before the pin rises again. In the
+first cycle after any reset ends the port behind it works normally.
 
 Test access port
 ----------------
@@ -269,7 +278,9 @@ Writing run as 1 makes the core drain as for an invalidate and then run March
 C- ({w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0} {r0}) on all twelve
 macros in parallel at the core clock. Done is then set with one fail flag for
 each macro. Writing run as 0 ends the BIST, or aborts it. No request is taken
-while the BIST runs, and every slot is invalid afterwards.
+from the start of the drain until run is written as 0, and every slot is
+invalid afterwards. Run is a TAP register, so it survives ``rst_n``. If run is
+still 1 when ``rst_n`` ends, the BIST runs again.
 
 Pin order
 ---------

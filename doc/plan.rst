@@ -130,7 +130,10 @@ Stalls:
 - the queue head waits for its slots to be valid and for a free skid-buffer
   entry,
 - a lost row write stalls every decoder,
-- a decoder starts only when no decoder writes row 0,
+- a decoder starts only in an unstalled cycle, and at most one starts a
+  cycle, so no two decoders ever write the same row (this is how the rule
+  that a decoder starts only when no decoder writes row 0 is built, since
+  read literally with a decoder latency of two it would halve the fill rate),
 - ``l1_rsp_ready`` follows the return buffer's free entries.
 
 Bypasses:

@@ -150,11 +150,24 @@ module txd_regs (
 
   // An access whose request falls before it finishes was withdrawn by
   // reg_rst_n. It still completes but raises no done.
+  //
+  // rst_n keeps a completed access in CORE_DONE, with done hidden during the
+  // reset. The request's withdrawal reaches the core two cycles after the
+  // acknowledge, and an access completed before rst_n would otherwise be
+  // carried out a second time after it (FORMAT written again after rst_n
+  // had set it to RGB8).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_state <= CORE_IDLE;
+      if (core_state != CORE_DONE) begin
+        core_state <= CORE_IDLE;
+      end
       core_done <= 1'b0;
       withdrawn <= 1'b0;
+    end else if (core_state == CORE_DONE && !core_done) begin
+      core_done <= core_request;
+      if (!core_request) begin
+        core_state <= CORE_IDLE;
+      end
     end else begin
       case (core_state)
         CORE_IDLE: begin
