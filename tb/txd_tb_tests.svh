@@ -1,0 +1,1126 @@
+  // request builders
+  function automatic quad_t make_quad(int level, int x0, int x1, int y0, int y1);
+    quad_t quad;
+    quad.level = 4'(level);
+    quad.x0 = 14'(x0);
+    quad.x1 = 14'(x1);
+    quad.y0 = 14'(y0);
+    quad.y1 = 14'(y1);
+    return quad;
+  endfunction
+
+  // a 2x2 quad at column qx and row qy of one block
+  function automatic quad_t block_quad(int level, int bx, int by, int qx, int qy);
+    return make_quad(level, 4 * bx + qx, 4 * bx + qx + 1, 4 * by + qy, 4 * by + qy + 1);
+  endfunction
+
+  function automatic request_t make_request(logic [1:0] quad_en, quad_t quad0, quad_t quad1, int label = 0);
+    request_t request = random_fields();
+    request.label = 8'(label);
+    request.quad_en = quad_en;
+    if (quad_en[0])
+      request.quad[0] = quad0;
+    if (quad_en[1])
+      request.quad[1] = quad1;
+    return request;
+  endfunction
+
+  function automatic void send(request_t request);
+    request_queue.push_back(request);
+  endfunction
+
+  // fresh blocks, in 2x2 groups on levels 8 to 15, each group in one set of all four classes
+  int unsigned fresh_group = 0;
+
+  function automatic void next_fresh_group(output int level, output int bx, output int by);
+    int unsigned g = fresh_group;
+    fresh_group++;
+    level = 8 + int'((g / 2048) % 8);
+    bx = 2 * int'(g % 32) + 64 * int'((g / 32) % 64);
+    by = 2 * int'((g / 16384) % 2048);
+  endfunction
+
+  // a quad across the corner of a fresh group reads four new blocks of four classes in four banks
+  function automatic quad_t fresh_corner_quad(output int unsigned keys [4]);
+    int level;
+    int bx;
+    int by;
+    next_fresh_group(level, bx, by);
+    for (int i = 0; i < 4; i++)
+      keys[i] = block_key(4'(level), 12'(bx + i % 2), 12'(by + i / 2));
+    return make_quad(level, 4 * bx + 3, 4 * bx + 4, 4 * by + 3, 4 * by + 4);
+  endfunction
+
+  // a block of a chosen class and set, following the microarchitecture's slot mapping
+  function automatic int unsigned class_set_block(int level, int class_index, int set, int variant, output int bx,
+                                                  output int by);
+    bx = 64 * (variant % 64) + 2 * set + class_index % 2;
+    by = class_index / 2;
+    return block_key(4'(level), 12'(bx), 12'(by));
+  endfunction
+
+  // a bilinear quad inside a texture of size_x by size_y texels, with wrap or clamp at its edges
+  function automatic quad_t texture_quad(int level, int origin_x, int origin_y, int size_x, int size_y);
+    int x0 = random_below(size_x);
+    int y0 = random_below(size_y);
+    int x1 = x0 + 1;
+    int y1 = y0 + 1;
+    if (x1 == size_x)
+      x1 = chance(50) ? 0 : x0;
+    if (y1 == size_y)
+      y1 = chance(50) ? 0 : y0;
+    return make_quad(level, origin_x + x0, origin_x + x1, origin_y + y0, origin_y + y1);
+  endfunction
+
+  // workload mip pyramid of 12, 6, 3, 2 and 1 blocks a side on levels 0 to 4
+  function automatic int mip_blocks(int level);
+    case (level)
+      0: return 12;
+      1: return 6;
+      2: return 3;
+      3: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic quad_t mip_quad(int level);
+    int size = 4 * mip_blocks(level);
+    return texture_quad(level, 4 * (100 + 20 * level), 4 * (37 + 3 * level), size, size);
+  endfunction
+
+  function automatic request_t mixed_request(int fresh_percent, int label = 0);
+    int level = random_below(4);
+    int unsigned keys [4];
+    logic [1:0] quad_en;
+    quad_t quad0;
+    quad_t quad1;
+    int pick = random_below(100);
+    quad_en = pick < 85 ? 2'b11 : pick < 90 ? 2'b01 : pick < 95 ? 2'b10 : 2'b00;
+    quad0 = chance(fresh_percent) ? fresh_corner_quad(keys) : mip_quad(level);
+    quad1 = mip_quad(level + 1);
+    return make_request(quad_en, quad0, quad1, label);
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_idle(string what, int limit = 200000);
+    int waited = 0;
+    while ((request_queue.size() > 0 || request_offered || expect_queue.size() > 0 || inflight_count > 0
+            || return_offered || bogus_requests.size() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: not idle after %0d cycles (%0d requests queued, %0d beats expected, %0d fetches in flight)",
+                     what, limit, request_queue.size(), expect_queue.size(), inflight_count));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_accepted(int unsigned count, string what, int limit = 20000);
+    int waited = 0;
+    while (accepted_total < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: only %0d of %0d requests accepted", what, accepted_total, count));
+  endtask
+
+  function automatic void set_traffic(int request, int tex, int l1_request, int l1_return, int latency_min,
+                                      int latency_max);
+    request_percent = request;
+    tex_ready_percent = tex;
+    l1_request_percent = l1_request;
+    l1_return_percent = l1_return;
+    l1_latency_min = latency_min;
+    l1_latency_max = latency_max;
+  endfunction
+
+  // resets
+  task automatic power_up();
+    for (int label = 0; label < 256; label++) begin
+      window_first[label] = 0;
+      window_last[label] = 0;
+      window_beats[label] = 0;
+    end
+    l1_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    #40.0;
+    checking = 1'b1;
+    register_checking = 1'b1;
+    tap_checking = 1'b1;
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    #0.3;
+    reg_rst_n = 1'b1;
+    @(negedge tck);
+    #0.7;
+    trst_n = 1'b1;
+    wait_cycles(10);
+  endtask
+
+  longint reset_rise_cycle = 0;
+
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_rise_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_cycles(length);
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+  endtask
+
+  // During a write in traffic the beats are held until the core has surely seen the write. The first request
+  // taken with nothing outstanding is then the first one after the drain.
+  bit write_released = 1'b0;
+
+  task automatic write_during_traffic(input logic [3:0] address, input logic [31:0] write_data, input bit format,
+                                      input int unsigned upload);
+    int unsigned older;
+    int waited = 0;
+    tex_hold = 1'b1;
+    while (expect_queue.size() == 0 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail("no traffic outstanding for a write during traffic");
+    older = accepted_total;
+    next_format = format;
+    next_upload = upload;
+    switch_pending = 1'b1;
+    switch_armed = 1'b0;
+    write_released = 1'b0;
+    fork
+      begin
+        wait_cycles(150);
+        switch_armed = 1'b1;
+        tex_hold = 1'b0;
+        write_released = 1'b1;
+      end
+    join_none
+    register_write(address, write_data);
+    if (!write_released)
+      fail("register write acknowledged while beats of older requests were held back");
+    if (expect_queue.size() > 0 && expect_queue[0].serial < older)
+      fail($sformatf("register write acknowledged before request %0d was delivered", expect_queue[0].serial));
+    if (switch_pending)
+      switch_epoch();
+    while (!write_released)
+      @(negedge clk);
+  endtask
+
+  // throughput windows
+  task automatic measure_hits(bit conflict, int label, output int rate);
+    request_t pairs [$];
+    int count = 400;
+    for (int k = 0; k < 8; k++) begin
+      quad_t quad0;
+      quad_t quad1;
+      if (conflict) begin
+        quad0 = block_quad(4, 40 + 2 * k, 40, 0, 2 * (k % 2));
+        quad1 = block_quad(4, 41 + 2 * k, 40, 0, 2 * (k % 2));
+      end
+      else begin
+        quad0 = block_quad(4, 40 + 2 * k, 40, 2 * (k % 2), 0);
+        quad1 = block_quad(4, 41 + 2 * k, 40, 2 * ((k + 1) % 2), 2);
+      end
+      pairs.push_back(make_request(2'b11, quad0, quad1, label));
+    end
+
+    foreach (pairs[i])
+      send(pairs[i]);
+    wait_idle("hit warm-up");
+    window_beats[label] = 0;
+    for (int i = 0; i < count; i++)
+      send(pairs[random_below(8)]);
+    wait_idle("hit window");
+    rate = int'(1000.0 * 8.0 * real'(window_beats[label] - 1) / real'(window_last[label] - window_first[label]));
+  endtask
+
+  task automatic measure_latency(output int latency);
+    quad_t quad0 = block_quad(4, 40, 40, 0, 0);
+    quad_t quad1 = block_quad(4, 41, 40, 2, 2);
+    send(make_request(2'b11, quad0, quad1, 3));
+    wait_idle("warm-up for latency");
+    window_beats[3] = 0;
+    send(make_request(2'b11, quad0, quad1, 3));
+    wait_idle("latency");
+    latency = int'(window_first[3] - 1 - last_accept_cycle);
+  endtask
+
+  task automatic measure_fill(output int rate);
+    int unsigned keys [4];
+    int unsigned oldest [4];
+    int unsigned others [$];
+    int requests = 30;
+    int waited = 0;
+
+    l1_return_hold = 1'b1;
+    for (int r = 0; r < requests; r++) begin
+      quad_t quad = fresh_corner_quad(keys);
+      send(make_request(2'b01, quad, quad, 4));
+      for (int i = 0; i < 4; i++)
+        if (r == 0)
+          oldest[i] = keys[i];
+        else
+          others.push_back(keys[i]);
+    end
+    while (inflight_count < 4 * requests && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("fill window: only %0d of %0d fetches issued", inflight_count, 4 * requests));
+    wait_cycles(20);
+
+    // the blocks of the oldest pass come last, so no pass reads the banks in the window
+    fill_first_offer = -1;
+    fill_taken = 0;
+    fill_window = 1'b1;
+    while (others.size() > 0) begin
+      int pick = random_below(others.size());
+      release_order.push_back(block_inflight[others[pick]]);
+      others.delete(pick);
+    end
+    for (int i = 0; i < 4; i++)
+      release_order.push_back(block_inflight[oldest[i]]);
+    l1_return_hold = 1'b0;
+    while (release_order.size() > 0)
+      @(negedge clk);
+    fill_window = 1'b0;
+    rate = int'(1000.0 * real'(fill_taken) / real'(fill_last_take - fill_first_offer + 1));
+    wait_idle("fill window");
+  endtask
+
+  task automatic measure_all_miss(output int rate);
+    int unsigned keys [4];
+    int requests = 150;
+    longint start;
+    set_traffic(100, 100, 100, 100, 6, 6);
+    for (int r = 0; r < requests; r++) begin
+      quad_t quad = fresh_corner_quad(keys);
+      send(make_request(2'b01, quad, quad, 5));
+    end
+    start = cycle;
+    window_beats[5] = 0;
+    wait_idle("all-miss stream");
+    rate = int'(1000.0 * real'(4 * requests) / real'(window_last[5] - start));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int hit_rate;
+    int conflict_rate;
+    int fill_rate;
+    int latency;
+    int all_miss_rate;
+    int expected_fill = 250 * txd_pkg::DECODERS;
+
+    watchdog_ns = 60000.0;
+    power_up();
+
+    // sustained mixed traffic with modest back-pressure
+    set_traffic(95, 90, 90, 85, 4, 30);
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    for (int i = 0; i < 2500; i++)
+      send(mixed_request(8));
+    wait_idle("mixed traffic");
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+
+    set_traffic(100, 100, 100, 100, 4, 4);
+    measure_hits(1'b0, 1, hit_rate);
+    measure_hits(1'b1, 2, conflict_rate);
+    measure_latency(latency);
+    measure_fill(fill_rate);
+    measure_all_miss(all_miss_rate);
+
+    $display("FIGURE hit_texels_per_kcycle %0d", hit_rate);
+    $display("FIGURE conflict_texels_per_kcycle %0d", conflict_rate);
+    $display("FIGURE fill_blocks_per_kcycle %0d", fill_rate);
+    $display("FIGURE decoders %0d", txd_pkg::DECODERS);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    $display("FIGURE all_miss_blocks_per_kcycle %0d", all_miss_rate);
+
+    if (hit_rate < 7950)
+      fail($sformatf("hit stream gives %0d texels per kilocycle, 8000 required", hit_rate));
+    if (conflict_rate < 3950)
+      fail($sformatf("conflicting hit stream gives %0d texels per kilocycle, 4000 required", conflict_rate));
+    if (latency > 7)
+      fail($sformatf("hit latency %0d cycles, 7 required", latency));
+    if (fill_rate < expected_fill * 97 / 100)
+      fail($sformatf("fill path takes %0d blocks per kilocycle, %0d required", fill_rate, expected_fill));
+  endtask
+
+  function automatic void shuffle_four(output int order [4]);
+    order = '{0, 1, 2, 3};
+    for (int i = 3; i > 0; i--) begin
+      int j = random_below(i + 1);
+      int swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+  endfunction
+
+  task automatic run_decode(bit format);
+    int count;
+    watchdog_ns = 40000.0;
+    power_up();
+    if (format) begin
+      epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+      expect_register(FORMAT_ADDRESS, 32'h1, 32'h1, "FORMAT after a write of RGBA8");
+    end
+    set_traffic(90, 85, 85, 80, 2, 24);
+
+    count = pool_size[format];
+    for (int i = 0; i < count; i++) begin
+      int level = i % 16;
+      int t = int'((longint'(i) - 4099 * longint'(level) % longint'(count) + 2 * longint'(count)) % longint'(count));
+      int bx = t % 64;
+      int by = t / 64;
+      int columns [4];
+      int rows [4];
+      shuffle_four(columns);
+      shuffle_four(rows);
+      for (int half = 0; half < 2; half++) begin
+        quad_t quad0 = make_quad(level, 4 * bx + columns[0], 4 * bx + columns[1], 4 * by + rows[2 * half],
+                                 4 * by + rows[2 * half + 1]);
+        quad_t quad1 = make_quad(level, 4 * bx + columns[2], 4 * bx + columns[3], 4 * by + rows[2 * half],
+                                 4 * by + rows[2 * half + 1]);
+        send(make_request(2'b11, quad0, quad1));
+      end
+      if (pool_index(format, block_key(4'(level), 12'(bx), 12'(by)), current_upload) != i)
+        fail($sformatf("bench mapping of vector %0d is wrong", i));
+    end
+    wait_idle("decode");
+    if (delivered_total < 2 * count)
+      fail($sformatf("only %0d of %0d decode beats checked", delivered_total, 2 * count));
+  endtask
+
+  task automatic run_conflicts();
+    int unsigned keys [4];
+    watchdog_ns = 40000.0;
+    power_up();
+    set_traffic(100, 100, 100, 100, 3, 12);
+
+    // quads sharing a bank, then a tag array, then both
+    for (int k = 0; k < 4; k++) begin
+      send(make_request(2'b11, block_quad(1, 2 * k, 6, 0, 0), block_quad(2, 2 * k + 1, 6, 0, 0)));
+      send(make_request(2'b11, block_quad(1, 2 * k, 6, 0, 0), block_quad(1, 2 * k + 2, 6, 2, 2)));
+      send(make_request(2'b11, block_quad(1, 2 * k, 6, 1, 1), block_quad(1, 2 * k + 4, 8, 1, 1)));
+    end
+
+    // one quad needing two blocks of one class, by wrap across three blocks and by clamp
+    for (int level = 0; level < 3; level++) begin
+      send(make_request(2'b01, make_quad(level, 11, 0, 5, 6), '0));
+      send(make_request(2'b10, '0, make_quad(level, 4, 5, 11, 0)));
+      send(make_request(2'b11, make_quad(level, 11, 0, 11, 0), make_quad(level, 11, 11, 11, 11)));
+      send(make_request(2'b01, make_quad(level, 1, 9, 2, 10), '0));
+      send(make_request(2'b11, make_quad(level, 19, 0, 3, 3), make_quad(level + 1, 9, 0, 1, 2)));
+    end
+
+    // both quads on the same level and texels, the same block, one or both disabled
+    for (int i = 0; i < 6; i++) begin
+      quad_t quad = texture_quad(3, 0, 0, 12, 12);
+      quad_t other = block_quad(3, int'(quad.x0) / 4, int'(quad.y0) / 4, 2 * (i % 2), 2 * (i / 3));
+      send(make_request(2'b11, quad, quad));
+      send(make_request(2'b11, quad, other));
+      send(make_request(2'b01, quad, quad));
+      send(make_request(2'b10, quad, quad));
+      send(make_request(2'b00, quad, quad));
+    end
+    wait_idle("directed conflicts");
+
+    // the same with fresh blocks, so every case also meets misses
+    for (int i = 0; i < 20; i++) begin
+      quad_t quad = fresh_corner_quad(keys);
+      send(make_request(2'b11, quad, quad));
+      send(make_request(2'b11, quad, make_quad(int'(quad.level), int'(quad.x0), int'(quad.x0), int'(quad.y1), int'(quad.y1))));
+      send(make_request(2'b00, quad, quad));
+      send(make_request(2'b10, quad, quad));
+    end
+    wait_idle("fresh conflicts");
+
+    // random quads in small textures of odd and even block counts
+    set_traffic(90, 90, 90, 85, 2, 30);
+    for (int i = 0; i < 1500; i++) begin
+      int width = 1 + random_below(5);
+      int height = 1 + random_below(5);
+      int level = random_below(6);
+      quad_t quad0 = texture_quad(level, 0, 0, 4 * width, 4 * height);
+      quad_t quad1 = chance(30) ? quad0 : texture_quad(level + random_below(2), 0, 0, 4 * width, 4 * height);
+      send(make_request(2'(random_word()), quad0, quad1));
+    end
+    wait_idle("random conflicts");
+  endtask
+
+  task automatic run_backpressure();
+    int unsigned fetches;
+    watchdog_ns = 80000.0;
+    power_up();
+    set_traffic(80, 60, 50, 60, 0, 60);
+
+    for (int i = 0; i < 1200; i++)
+      send(mixed_request(15));
+    wait_idle("back-pressure traffic");
+
+    // a return for an id that is not pending, on a slot that holds a valid block
+    begin
+      int unsigned keys [4];
+      quad_t quad = fresh_corner_quad(keys);
+      send(make_request(2'b01, quad, quad));
+      wait_idle("block for the stale return");
+      if (!fetch_count.exists(keys[0]) || fetch_count[keys[0]] != 1)
+        fail("bench setup: the fresh block was not fetched once");
+      bogus_requests.push_back(int'(last_fetch_id[keys[0]]));
+      bogus_requests.push_back(int'(last_fetch_id[keys[3]]));
+      wait_idle("stale return");
+      fetches = fetches_total;
+      send(make_request(2'b01, quad, quad));
+      send(make_request(2'b01, make_quad(int'(quad.level), int'(quad.x1), int'(quad.x0), int'(quad.y1), int'(quad.y0)), quad));
+      wait_idle("after the stale return");
+      if (fetches_total != fetches)
+        fail("a stale return disturbed a valid slot: its block had to be fetched again");
+    end
+
+    // invalidate in the middle of back-pressured traffic
+    for (int i = 0; i < 600; i++)
+      send(mixed_request(10));
+    wait_cycles(300);
+    write_during_traffic(INVALIDATE_ADDRESS, 32'd0, current_format, current_upload);
+    wait_idle("traffic around an invalidate");
+  endtask
+
+  // pool entry with the most bits clear where the first entry has them set
+  function automatic int complementary_entry(bit format, int first);
+    logic [511:0] a = format ? rgba8_texels[first] : rgb8_texels[first];
+    int best = (first + 1) % pool_size[format];
+    int best_count = -1;
+    for (int i = 0; i < pool_size[format]; i++) begin
+      logic [511:0] b = format ? rgba8_texels[i] : rgb8_texels[i];
+      int count = $countones(a & ~b);
+      if (count > best_count) begin
+        best = i;
+        best_count = count;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic run_registers();
+    int unsigned keys [4];
+    watchdog_ns = 60000.0;
+    power_up();
+    set_traffic(95, 85, 90, 85, 2, 30);
+
+    // reset values and reserved addresses
+    expect_register(FORMAT_ADDRESS, 32'hFFFF_FFFF, 32'd0, "FORMAT after reset");
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0007, 32'd0, "STATUS after reset");
+    expect_register(INVALIDATE_ADDRESS, 32'hFFFF_FFFF, 32'd0, "INVALIDATE read");
+    for (int address = 3; address < 16; address++) begin
+      register_write(4'(address), 32'hFFFF_FFFF);
+      expect_register(4'(address), 32'hFFFF_FFFF, 32'd0, "reserved address");
+    end
+    expect_register(FORMAT_ADDRESS, 32'hFFFF_FFFF, 32'd0, "FORMAT after writes to reserved addresses");
+
+    // format written in mid-traffic, both ways
+    for (int i = 0; i < 600; i++)
+      send(mixed_request(5));
+    wait_cycles(200);
+    write_during_traffic(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h1, "FORMAT after RGBA8 was written");
+    wait_idle("traffic around a format write");
+    for (int i = 0; i < 600; i++)
+      send(mixed_request(5));
+    wait_cycles(300);
+    write_during_traffic(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h0, "FORMAT after RGB8 was written");
+    wait_idle("traffic around a second format write");
+
+    // invalidate in mid-traffic with unchanged contents, which only the fetch check can see
+    for (int i = 0; i < 400; i++)
+      send(mixed_request(5));
+    wait_cycles(150);
+    write_during_traffic(INVALIDATE_ADDRESS, 32'hFFFF_FFFF, current_format, current_upload);
+    wait_idle("traffic around an invalidate");
+
+    // new texture contents, then an invalidate
+    epoch_write(INVALIDATE_ADDRESS, 32'd1, current_format, current_upload + 7);
+    for (int i = 0; i < 400; i++)
+      send(mixed_request(5));
+    wait_idle("traffic with new contents");
+
+    // one slot reused with complementary data
+    for (int format = 0; format < 2; format++) begin
+      quad_t quad = fresh_corner_quad(keys);
+      int first;
+      int second;
+      int first_id;
+      if (format == 1)
+        epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+      first = pool_index(current_format, keys[0], current_upload);
+      second = complementary_entry(current_format, first);
+      send(make_request(2'b01, quad, quad));
+      send(make_request(2'b01, make_quad(int'(quad.level), int'(quad.x0) - 1, int'(quad.x0) - 2, int'(quad.y0) - 1, int'(quad.y0) - 3), quad));
+      wait_idle("first use of the slot");
+      first_id = int'(last_fetch_id[keys[0]]);
+      epoch_write(INVALIDATE_ADDRESS, 32'd0, current_format,
+                  current_upload + int'((longint'(second) - longint'(first) + longint'(pool_size[current_format]))
+                                        % longint'(pool_size[current_format])));
+      if (pool_index(current_format, keys[0], current_upload) != second)
+        fail("bench mapping for slot reuse is wrong");
+      send(make_request(2'b01, make_quad(int'(quad.level), int'(quad.x0) - 1, int'(quad.x0) - 2, int'(quad.y0) - 1, int'(quad.y0) - 3), quad));
+      send(make_request(2'b01, quad, quad));
+      wait_idle("second use of the slot");
+      if (int'(last_fetch_id[keys[0]]) != first_id)
+        note($sformatf("block went to slot %0d after the invalidate, not slot %0d", last_fetch_id[keys[0]], first_id));
+    end
+    epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0007, 32'd0, "STATUS when idle");
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic run_reset_core();
+    logic [31:0] data;
+    longint rise;
+    watchdog_ns = 60000.0;
+    power_up();
+    set_traffic(95, 85, 85, 80, 2, 40);
+    epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 500; i++)
+        send(mixed_request(10));
+      wait_cycles(200 + random_below(200));
+
+      // the second round resets with returns held, so the L1 model forgets fetches that the core made
+      if (round == 1) begin
+        l1_return_hold = 1'b1;
+        wait_cycles(40);
+      end
+      if (expect_queue.size() == 0)
+        fail("bench setup: no traffic outstanding at the core reset");
+
+      fork
+        core_reset_pulse(30 + random_below(20));
+      join_none
+      wait_cycles(4);
+      l1_return_hold = 1'b0;
+
+      // an access made while the core is in reset is carried out after it
+      register_read(FORMAT_ADDRESS, data);
+      if (!rst_n || last_ack_rise_cycle <= reset_rise_cycle)
+        fail("register access acknowledged while the core was in reset");
+      if (data[0] !== 1'b0)
+        fail("FORMAT does not read RGB8 after rst_n");
+
+      // the held request is taken in the first cycle that req_ready is high again
+      rise = reset_rise_cycle;
+      wait_cycles(20);
+      $display("first request after rst_n taken %0d cycles after the pin rose", first_accept_after_reset - rise);
+      if (first_accept_after_reset == 0 || first_accept_after_reset - rise > 8)
+        fail($sformatf("request held through rst_n not taken within 8 cycles of the pin rising (%0d)",
+                       first_accept_after_reset - rise));
+      wait_idle("traffic after rst_n");
+      if (round == 0)
+        epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+    end
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_idle("final traffic");
+  endtask
+
+  // reg_rst_n alone during an invalidate whose drain waits on held returns
+  task automatic run_reset_reg();
+    logic [31:0] data;
+    longint returns_done;
+    bit invalidate_done = 1'b0;
+    watchdog_ns = 60000.0;
+    returns_done = 64'h7FFF_FFFF_FFFF_FFFF;
+    power_up();
+    set_traffic(95, 85, 85, 80, 2, 30);
+    epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_idle("traffic before reg_rst_n");
+    l1_return_hold = 1'b1;
+    for (int i = 0; i < 8; i++)
+      send(mixed_request(50));
+    wait_accepted(accepted_total + 8, "requests before the held drain");
+    wait_cycles(60);
+    request_pause = 1'b1;
+    if (inflight_count == 0)
+      fail("bench setup: no fetch held for the drain");
+
+    next_format = current_format;
+    next_upload = current_upload;
+    switch_pending = 1'b1;
+    register_abort = 1'b0;
+    fork
+      begin
+        register_write(INVALIDATE_ADDRESS, 32'd1);
+        invalidate_done = 1'b1;
+      end
+    join_none
+    wait_cycles(300);
+    if (invalidate_done)
+      fail("INVALIDATE acknowledged while fetches were still held");
+
+    // the register side is reset and withdraws the access
+    @(negedge reg_clk);
+    register_abort = 1'b1;
+    reg_req = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4)
+      @(negedge reg_clk);
+    #3.7;
+    reg_rst_n = 1'b1;
+    register_abort = 1'b0;
+
+    // an access in the first cycle after the reset is held until the core is idle
+    fork
+      begin
+        wait_cycles(400);
+        returns_done = cycle;
+        l1_return_hold = 1'b0;
+      end
+    join_none
+    register_read(FORMAT_ADDRESS, data);
+    if (last_ack_rise_cycle <= returns_done)
+      fail("access after reg_rst_n acknowledged before the interrupted invalidate could finish");
+    if (data[0] !== 1'b1)
+      fail("FORMAT changed by reg_rst_n alone");
+    wait_idle("drain after reg_rst_n");
+    switch_epoch();
+    request_pause = 1'b0;
+
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after reg_rst_n");
+    epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h0, "FORMAT written after reg_rst_n");
+    for (int i = 0; i < 200; i++)
+      send(mixed_request(10));
+    wait_idle("traffic in RGB8");
+  endtask
+
+  // BIST through the TAP, during traffic
+  task automatic bist_start(input logic [31:0] run_value);
+    logic [31:0] ignored;
+    request_pause = 1'b1;
+    next_format = current_format;
+    next_upload = current_upload;
+    switch_pending = 1'b1;
+    switch_armed = 1'b0;
+    tap_instruction(IR_BIST);
+    tap_data(14, run_value, ignored);
+  endtask
+
+  function automatic logic [11:0] fault_mask();
+    string text;
+    logic [11:0] mask = '0;
+    if (!$value$plusargs("macro_fault=%s", text))
+      return mask;
+    for (int b = 0; b < 8; b++)
+      for (int start = 0; start + 11 < text.len(); start++)
+        if (text.substr(start, start + 11) == $sformatf("gen_bank[%0d].", b))
+          mask[b] = 1'b1;
+    for (int c = 0; c < 4; c++)
+      for (int start = 0; start + 12 < text.len(); start++)
+        if (text.substr(start, start + 12) == $sformatf("gen_array[%0d].", c))
+          mask[8 + c] = 1'b1;
+    return mask;
+  endfunction
+
+  // one BIST run through the TAP, from the update of run = 1 to the update of run = 0
+  task automatic bist_once(input bit in_traffic, input logic [11:0] expected, output longint cycles);
+    logic [31:0] data;
+    logic [31:0] status;
+    longint start;
+    int polls = 0;
+    bit status_done = 1'b0;
+
+    // during traffic the drain waits on held returns
+    if (in_traffic) begin
+      for (int i = 0; i < 300; i++)
+        send(mixed_request(10));
+      wait_cycles(250);
+      l1_return_hold = 1'b1;
+      wait_cycles(30);
+    end
+    bist_start(32'd1);
+    start = tap_update_cycle;
+    if (in_traffic) begin
+      fork
+        begin
+          register_read(STATUS_ADDRESS, status);
+          $display("STATUS during the drain: %08h", status);
+          status_done = 1'b1;
+        end
+      join_none
+      wait_cycles(300);
+      l1_return_hold = 1'b0;
+      wait_cycles(200);
+    end
+    else
+      status_done = 1'b1;
+    switch_armed = 1'b1;
+    watched_accept_cycle = 0;
+    watch_accept = 1'b1;
+    request_pause = expected != '0;
+
+    // done within the bound, then run written as 0
+    do begin
+      tap_data(14, 32'd1, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    cycles = tap_capture_cycle - start;
+    if (data[1] !== 1'b1)
+      fail("BIST not done after 200 polls");
+    if (cycles > 10000)
+      fail($sformatf("BIST took %0d core clocks, 10000 allowed", cycles));
+    if (data[0] !== 1'b1)
+      fail("BIST capture does not show run");
+    if (data[13:2] !== expected)
+      fail($sformatf("BIST fail flags %03h, expected %03h", data[13:2], expected));
+    while (!status_done)
+      @(negedge clk);
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0006, {4'd0, expected, 16'h0004}, "STATUS after BIST");
+    watch_accept = 1'b0;
+    if (watched_accept_cycle != 0 && watched_accept_cycle < start + 2560)
+      fail($sformatf("request taken at cycle %0d, while BIST ran", watched_accept_cycle));
+    tap_data(14, 32'd0, data);
+    if (switch_pending)
+      switch_epoch();
+  endtask
+
+  task automatic run_bist(bit faulty);
+    logic [31:0] data;
+    logic [11:0] expected = fault_mask();
+    longint cycles;
+    watchdog_ns = 60000.0;
+    if (faulty && expected == '0)
+      fail("bist_fail needs +macro_fault naming a bank or tag array");
+    power_up();
+    set_traffic(95, 85, 85, 80, 2, 30);
+    tap_reset();
+
+    // identification and bypass
+    check_idcode("after trst_n");
+    tap_instruction(IR_BYPASS);
+    tap_data(8, 32'h0000_00B5, data);
+    if (data[7:0] !== 8'h6A)
+      fail($sformatf("BYPASS shifts out %02h, expected 6a", data[7:0]));
+    tap_instruction(4'b0011);
+    tap_data(8, 32'h0000_00C3, data);
+    if (data[7:0] !== 8'h86)
+      fail($sformatf("unused instruction shifts out %02h, expected the bypass result 86", data[7:0]));
+
+    check_idcode_paused("pause states");
+
+    // a faulty macro allows no traffic, since every read of it is wrong
+    if (faulty) begin
+      bist_once(1'b0, expected, cycles);
+      $display("BIST with a faulty macro took %0d core clocks", cycles);
+    end
+    else begin
+
+      // started during traffic, then from idle for the figure
+      bist_once(1'b1, expected, cycles);
+      $display("BIST started during traffic took %0d core clocks", cycles);
+      request_pause = 1'b0;
+      for (int i = 0; i < 300; i++)
+        send(mixed_request(10));
+      wait_idle("traffic after BIST");
+      bist_once(1'b0, expected, cycles);
+      $display("FIGURE bist_cycles %0d", cycles);
+      request_pause = 1'b0;
+      for (int i = 0; i < 300; i++)
+        send(mixed_request(10));
+      wait_idle("traffic after the second BIST");
+      check_idcode("after BIST");
+
+      // Run is written as 0 while the drain still waits. Whether the slots are then cleared is not specified,
+      // and the fetch check holds either way because the epoch is kept.
+      for (int i = 0; i < 200; i++)
+        send(mixed_request(20));
+      wait_cycles(150);
+      l1_return_hold = 1'b1;
+      wait_cycles(30);
+      bist_start(32'd1);
+      switch_pending = 1'b0;
+      wait_cycles(100);
+      tap_data(14, 32'd0, data);
+      wait_cycles(50);
+      l1_return_hold = 1'b0;
+      request_pause = 1'b0;
+      wait_idle("traffic after a BIST aborted in its drain");
+      expect_register(STATUS_ADDRESS, 32'h0000_0003, 32'd0, "STATUS after BIST aborted in its drain");
+    end
+  endtask
+
+  // trst_n alone while BIST runs
+  task automatic run_reset_tap();
+    logic [31:0] data;
+    watchdog_ns = 60000.0;
+    power_up();
+    set_traffic(95, 85, 85, 80, 2, 30);
+    tap_reset();
+
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_cycles(200);
+    bist_start(32'd1);
+    wait_cycles(1000);
+
+    @(posedge tck);
+    #2.3;
+    trst_n = 1'b0;
+    tms = 1'b0;
+    #15.0;
+    @(negedge tck);
+    #0.4;
+    trst_n = 1'b1;
+
+    // the first cycle after trst_n starts an IDCODE read from test-logic-reset
+    begin
+      bit out_bit;
+      @(posedge tck);
+      for (int i = 0; i < 3; i++)
+        tap_clock(i == 0, 1'b0, out_bit);
+      tap_capture_cycle = cycle;
+      for (int i = 0; i < 32; i++) begin
+        tap_clock(i == 31, 1'b0, out_bit);
+        data[i] = out_bit;
+      end
+      tap_clock(1'b1, 1'b0, out_bit);
+      tap_clock(1'b0, 1'b0, out_bit);
+      if (data !== IDCODE_VALUE)
+        fail($sformatf("IDCODE after trst_n reads %08h", data));
+    end
+
+    switch_armed = 1'b1;
+    request_pause = 1'b0;
+    wait_cycles(100);
+    expect_register(STATUS_ADDRESS, 32'h0000_0003, 32'd0, "STATUS after trst_n stopped BIST");
+    wait_idle("traffic after trst_n");
+    if (switch_pending)
+      switch_epoch();
+
+    // test mode cannot be set while rst_n is high
+    tap_instruction(IR_TEST_SETUP);
+    tap_data(1, 32'd1, data);
+    for (int i = 0; i < 400; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after a refused TEST_SETUP");
+    check_idcode("after TEST_SETUP");
+
+    // test mode set and cleared again while rst_n is low leaves the functional mode as it was
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    tap_instruction(IR_TEST_SETUP);
+    tap_data(1, 32'd1, data);
+    tap_data(1, 32'd0, data);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after test mode during rst_n");
+  endtask
+
+  // stalls and bypasses of the plan
+  task automatic run_hazards();
+    int unsigned keys [4];
+    int bx;
+    int by;
+    watchdog_ns = 60000.0;
+    power_up();
+    set_traffic(100, 100, 100, 100, 3, 10);
+
+    // back-to-back passes in one set, the second missing while the first hits the least recent way
+    for (int set = 0; set < 8; set++) begin
+      int class_index = set % 4;
+      quad_t quad_a;
+      quad_t quad_b;
+      quad_t quad_c;
+      void'(class_set_block(6, class_index, set, 3 * set + 1, bx, by));
+      quad_a = block_quad(6, bx, by, 0, 0);
+      void'(class_set_block(6, class_index, set, 3 * set + 2, bx, by));
+      quad_b = block_quad(6, bx, by, 2, 2);
+      void'(class_set_block(6, class_index, set, 3 * set + 3, bx, by));
+      quad_c = block_quad(6, bx, by, 2, 0);
+      send(make_request(2'b01, quad_a, quad_a));
+      wait_idle("first way");
+      if (set % 2 == 1)
+        l1_return_hold = 1'b1;
+      send(make_request(2'b01, quad_b, quad_b));
+      if (set % 2 == 0) begin
+        wait_idle("second way");
+        send(make_request(2'b01, quad_b, quad_b));
+        wait_idle("second way again");
+      end
+      else
+        wait_cycles(12);
+      send(make_request(2'b01, quad_a, quad_a));
+      send(make_request(2'b01, quad_c, quad_c));
+      send(make_request(2'b01, quad_a, quad_a));
+      wait_cycles(30);
+      l1_return_hold = 1'b0;
+      wait_idle("one set, back to back");
+    end
+
+    // one block in four consecutive requests
+    for (int round = 0; round < 8; round++) begin
+      quad_t quad = fresh_corner_quad(keys);
+      l1_latency_min = 1 + 6 * round;
+      l1_latency_max = 1 + 6 * round;
+      send(make_request(2'b01, quad, quad));
+      send(make_request(2'b11, quad, block_quad(int'(quad.level), int'(quad.x0) / 4, int'(quad.y0) / 4, 0, 0)));
+      send(make_request(2'b10, quad, make_quad(int'(quad.level), int'(quad.x1), int'(quad.x0), int'(quad.y1), int'(quad.y0))));
+      send(make_request(2'b11, block_quad(int'(quad.level), int'(quad.x1) / 4, int'(quad.y1) / 4, 2, 2), quad));
+      wait_idle("one block, four requests");
+      for (int i = 0; i < 4; i++)
+        if (fetch_count[keys[i]] != 1)
+          fail($sformatf("block %07h fetched %0d times for four consecutive requests", keys[i], fetch_count[keys[i]]));
+    end
+    l1_latency_min = 3;
+    l1_latency_max = 10;
+
+    // tex_ready low through a long hit stream
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 16; i++)
+        send(make_request(2'b11, block_quad(2, 2 * (i % 4), 2 * (i / 4), 0, 2 * (i % 2)),
+                          block_quad(2, 2 * (i % 4) + 1, 2 * (i / 4), 2, 2 * ((i + 1) % 2))));
+      wait_idle("hit set");
+      tex_hold = 1'b1;
+      for (int i = 0; i < 200; i++)
+        send(make_request(2'b11, block_quad(2, 2 * (i % 4), 2 * ((i / 4) % 4), 0, 2 * (i % 2)),
+                          block_quad(2, 2 * (i % 4) + 1, 2 * ((i / 4) % 4), 2, 2 * ((i + 1) % 2))));
+      wait_cycles(100 + 50 * round);
+      tex_hold = 1'b0;
+      wait_cycles(20);
+      tex_hold = 1'b1;
+      wait_cycles(30);
+      tex_hold = 1'b0;
+      wait_idle("hits behind tex_ready");
+    end
+
+    // hits colliding with fills on every bank row
+    set_traffic(100, 100, 100, 100, 1, 4);
+    for (int i = 0; i < 600; i++) begin
+      int row = i % 4;
+      if (i % 3 == 2) begin
+        quad_t quad = fresh_corner_quad(keys);
+        send(make_request(2'b01, quad, quad));
+      end
+      else
+        send(make_request(2'b11, block_quad(2, 2 * (i % 4), 2 * ((i / 4) % 4), 2 * (i % 2), row % 3),
+                          block_quad(2, 2 * (i % 4) + 1, 2 * ((i / 4) % 4), 2 * ((i + 1) % 2), (row + 2) % 3)));
+    end
+    wait_idle("hits against fills");
+
+    // a lookup behind a long allocation stall reads a set whose fill completes meanwhile
+    set_traffic(100, 100, 100, 100, 3, 10);
+    for (int set = 8; set < 14; set++) begin
+      int unsigned d;
+      quad_t quad_a;
+      quad_t quad_b;
+      quad_t quad_c;
+      quad_t quad_d;
+      void'(class_set_block(7, 0, set, set, bx, by));
+      quad_a = block_quad(7, bx, by, 0, 0);
+      void'(class_set_block(7, 0, set, set + 20, bx, by));
+      quad_b = block_quad(7, bx, by, 2, 0);
+      void'(class_set_block(7, 0, set, set + 40, bx, by));
+      quad_c = block_quad(7, bx, by, 0, 2);
+      d = class_set_block(7, 1, set, set + 50, bx, by);
+      quad_d = block_quad(7, bx, by, 2, 2);
+      l1_return_hold = 1'b1;
+      send(make_request(2'b01, quad_a, quad_a));
+      send(make_request(2'b01, quad_b, quad_b));
+      send(make_request(2'b01, quad_d, quad_d));
+      send(make_request(2'b01, quad_c, quad_c));
+      send(make_request(2'b01, quad_d, quad_d));
+      send(make_request(2'b11, quad_d, make_quad(7, int'(quad_d.x1), int'(quad_d.x0), int'(quad_d.y0), int'(quad_d.y0))));
+      wait_cycles(12);
+      if (block_is_inflight(d))
+        release_block(d);
+      wait_cycles(20);
+      l1_return_hold = 1'b0;
+      wait_idle("allocation stall");
+      if (fetch_count[d] != 1)
+        fail("block behind the allocation stall fetched twice");
+    end
+
+    // the miss FIFO fills while L1 requests are refused
+    begin
+      int unsigned accepted = accepted_total;
+      l1_request_hold = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        void'(class_set_block(9, i % 4, i % 32, i / 4, bx, by));
+        send(make_request(2'b01, block_quad(9, bx, by, 0, 0), '0));
+      end
+      wait_cycles(300);
+      $display("requests taken with L1 requests refused: %0d", accepted_total - accepted);
+      if (accepted_total - accepted < 16)
+        fail($sformatf("only %0d single-miss requests taken while L1 requests were refused, the miss FIFO holds 16",
+                       accepted_total - accepted));
+      l1_request_hold = 1'b0;
+      wait_idle("miss FIFO");
+    end
+
+    // the pass queue fills behind held returns
+    begin
+      int unsigned accepted = accepted_total;
+      quad_t pending [8];
+      l1_return_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        pending[i] = fresh_corner_quad(keys);
+        send(make_request(2'b01, pending[i], '0));
+      end
+      for (int i = 0; i < 48; i++)
+        send(make_request(2'b01, pending[i % 8], '0));
+      wait_cycles(400);
+      $display("requests taken with returns held: %0d", accepted_total - accepted);
+      if (accepted_total - accepted < 32)
+        fail($sformatf("only %0d requests taken while returns were held, the pass queue holds 32",
+                       accepted_total - accepted));
+      l1_return_hold = 1'b0;
+      wait_idle("pass queue");
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "decode_rgb8": run_decode(1'b0);
+      "decode_rgba8": run_decode(1'b1);
+      "conflicts": run_conflicts();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_tap": run_reset_tap();
+      "bist": run_bist(1'b0);
+      "bist_fail": run_bist(1'b1);
+      "hazards": run_hazards();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
