@@ -228,8 +228,11 @@ Resets
 Each reset acts on its own domain.
 
 ``rst_n``
-    The reset takes effect within three ``clk`` edges of the pin falling and
-    ends within three edges of it rising. While the core is in reset,
+    The pin is synchronized by two flops, so the core is in reset from the
+    third ``clk`` edge after the pin falls to the third edge after it rises.
+    The outputs below are low after the third edge following the fall, and
+    ``req_ready`` rises after the third edge following the rise, not
+    earlier. While the core is in reset,
     ``req_ready``, ``tex_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` are low
     and no register access is acknowledged. An access that is pending then is
     carried out after the reset ends. After the reset every slot is invalid and
