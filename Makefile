@@ -1,0 +1,159 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+include flow/settings.mk
+
+# OpenROAD runs on 8 threads, the most this shared machine gives one flow.
+THREADS = 8
+FLOW_DIR ?= build/flow
+OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -no_splash -exit
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BUMP_FILE ?= signoff/dobby_txd.toml
+export BUMP_FILE
+
+.SECONDARY:
+.PHONY: all synth floorplan ir place ci-flow check-floorplan early clean-flow FORCE
+all: place
+
+# A stage reruns when the content of one of its inputs changes. Each stage
+# depends on a list of its inputs' checksums, which is rewritten only when a
+# checksum differs.
+define inputs
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAGE_TCL = flow/load.tcl flow/settings.mk constraints/func.sdc $(wildcard constraints/*.tcl)
+
+# synthesis
+# The platform sets DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 is barred because it has no scan twin.
+NETLIST = $(FLOW_DIR)/results/asap7/dobby_txd/base/1_2_yosys.v
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    PROJECT_DIR=$(CURDIR) \
+    WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+    RTL_FILES="$(abspath $(RTL_FILES))" \
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+    NUM_CORES=$(THREADS)
+
+$(FLOW_DIR)/synth.inputs: $(RTL_FILES) flow/config.mk flow/settings.mk FORCE
+	$(inputs)
+
+$(NETLIST): $(FLOW_DIR)/synth.inputs
+	$(ORFS) $(abspath $(NETLIST)) 2>&1 | tee $(FLOW_DIR)/synth.log > /dev/null
+	@grep -E " cells$$|Chip area" $(FLOW_DIR)/reports/asap7/dobby_txd/base/synth_stat.txt
+	@touch $@
+
+synth: $(NETLIST)
+
+# floorplan, scan replacement and power grid
+$(FLOW_DIR)/floorplan.inputs: $(NETLIST) flow/floorplan.tcl $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	NETLIST=$(NETLIST) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log | sed "/PPL-0070/d"
+
+ifneq ($(wildcard flow/scan_replace.tcl),)
+GRID_INPUT = $(FLOW_DIR)/2_scan.odb
+$(FLOW_DIR)/scan_replace.inputs: $(FLOW_DIR)/2_floorplan.odb flow/scan_replace.tcl FORCE
+	$(inputs)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan_replace.inputs
+	SCAN_INPUT_DB=$(FLOW_DIR)/2_floorplan.odb SCAN_OUTPUT_DB=$@ \
+	    $(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(FLOW_DIR)/scan_replace.log
+else
+GRID_INPUT = $(FLOW_DIR)/2_floorplan.odb
+endif
+
+$(FLOW_DIR)/pdn.inputs: $(GRID_INPUT) flow/pdn.tcl $(BUMP_FILE) $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.inputs
+	STAGE_INPUT=$(GRID_INPUT) STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log | sed "/PPL-0070/d; /PDN-0001/d"
+
+floorplan: $(FLOW_DIR)/3_pdn.odb
+
+# static drop of the grid alone, before placement
+$(FLOW_DIR)/ir.inputs: $(FLOW_DIR)/3_pdn.odb flow/ir.tcl signoff/dobby_txd.limits.toml FORCE
+	$(inputs)
+
+$(FLOW_DIR)/ir.txt: $(FLOW_DIR)/ir.inputs
+	STAGE_INPUT=$(FLOW_DIR)/3_pdn.odb $(OPENROAD) flow/ir.tcl 2>&1 | tee $(FLOW_DIR)/ir.log
+	grep "power estimate\|total load\|^Net\|Worstcase IR\|Percentage\|worst node" $(FLOW_DIR)/ir.log > $@
+
+ir: $(FLOW_DIR)/ir.txt
+
+# placement
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.inputs
+	STAGE_INPUT=$(FLOW_DIR)/3_pdn.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log | sed "/PPL-0070/d"
+
+ifneq ($(wildcard flow/scan_stitch.tcl),)
+DETAIL_INPUT = $(FLOW_DIR)/4_scan.odb
+$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/settings.mk FORCE
+	$(inputs)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan_stitch.inputs
+	SCAN_INPUT_DB=$(FLOW_DIR)/4_global_place.odb SCAN_OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(FLOW_DIR)/scan_chains.txt \
+	    $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/scan_stitch.log
+else
+DETAIL_INPUT = $(FLOW_DIR)/4_global_place.odb
+endif
+
+$(FLOW_DIR)/detail_place.inputs: $(DETAIL_INPUT) flow/detail_place.tcl flow/checks.tcl $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/detail_place.inputs
+	STAGE_INPUT=$(DETAIL_INPUT) STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log | sed "/PPL-0070/d"
+
+# timing in every mode at the slow corner
+MODES = func shift capture bist tap
+
+$(FLOW_DIR)/reports/%.timing.inputs: $(FLOW_DIR)/%.odb flow/report.tcl flow/load.tcl $(wildcard constraints/*) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.timing.inputs
+	@rm -f $@
+	@for mode in $(MODES); do \
+	    MODE=$$mode STAGE=$* STAGE_INPUT=$(FLOW_DIR)/$*.odb $(OPENROAD) flow/report.tcl > $(@D)/$*_$$mode.log 2>&1 \
+	        || { tail -20 $(@D)/$*_$$mode.log; exit 1; }; \
+	    head -1 $(@D)/$*_$${mode}_summary.txt | tee -a $@; \
+	done
+
+# congestion from a global route, and a picture of the placement
+$(FLOW_DIR)/reports/congestion.inputs: $(FLOW_DIR)/5_detail_place.odb flow/congestion.tcl flow/picture.py FORCE
+	$(inputs)
+
+$(FLOW_DIR)/reports/5_detail_place.congestion: $(FLOW_DIR)/reports/congestion.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_detail_place.odb $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/congestion.log \
+	    | grep "overflow\|Total\|wire length" > $@
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/5_detail_place.def $(FLOW_DIR)/5_detail_place.png
+
+place: $(FLOW_DIR)/reports/4_global_place.timing $(FLOW_DIR)/reports/5_detail_place.timing \
+       $(FLOW_DIR)/reports/5_detail_place.congestion
+
+# checks
+check-floorplan: $(DETAIL_INPUT)
+	$(PYTHON) scripts/check_floorplan.py $< flow/settings.mk
+
+early: $(DETAIL_INPUT)
+	signoff run signoff/dobby_txd.toml --early $<
+
+# CI: the flow through global placement. The stage itself fails on an
+# illegal macro or an unconnected supply pin, and the timing reports on an
+# unconstrained endpoint or a constraint that matches nothing.
+ci-flow: $(FLOW_DIR)/reports/4_global_place.timing check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

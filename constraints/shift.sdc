@@ -1,0 +1,24 @@
+set clk_period 10000
+set reg_clk_period 10000
+set tck_period 10000
+source constraints/clocks.tcl
+
+# clk and reg_clk are one tester clock on two pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_tap.u_test_mode_buffer.u_cell/Y]
+
+# every data port against the shift clock
+set unit_budget 4500
+set l1_budget 4500
+set register_budget 4500
+set scan_budget 4500
+source constraints/interfaces.tcl
+
+set tester_clock 1
+source constraints/crossings.tcl
+
+# scan chains
+set_input_delay {*}$core -max 4500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,26 @@
+export DESIGN_NAME = dobby_txd
+export DESIGN_NICKNAME = dobby_txd
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# The stock adder map (FAx1, HAxp5) and RVT-first mapping leave paths of this
+# clock far short after placement, so adders are left to ABC and LVT comes first.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# the kit ships no layout of either macro
+export GDS_ALLOW_EMPTY = fake.*

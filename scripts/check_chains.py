@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    # odb is only served by OpenROAD's own interpreter
+    command = ["openroad", "-python", "-no_init", "-no_splash", "-threads", "4",
+               "-exit", os.path.abspath(__file__), *sys.argv[1:]]
+    os.execvp(command[0], command)
+
+CHAINS = 16
+BALANCE = 0.01
+LIMIT_SHARE = 0.04
+EXCLUDED = ["u_tap.*", "*.reset_stage1*", "*.reset_stage2*"]
+FIRST_STAGE = "*sync_stage1*"
+SEQUENTIAL = re.compile(r"^(DFF|ASYNC_DFF|SDF|DHL|DLL)")
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL: " + message)
+
+
+def driver(net):
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def trace(net):
+    # follow buffers and inverter pairs back to the real driver
+    inversions = 0
+    path = [net]
+    while True:
+        source = driver(net)
+        if source is None or isinstance(source, odb.dbBTerm):
+            return source, inversions, path
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if PASS_THROUGH.match(master) or INVERTER.match(master):
+            if INVERTER.match(master):
+                inversions += 1
+            net = inst.findITerm("A").getNet()
+            if net is None:
+                return None, inversions, path
+            path.append(net)
+            continue
+        return source, inversions, path
+
+
+def clock_root(net):
+    source, _, _ = trace(net)
+    if source is None:
+        return net.getName()
+    if isinstance(source, odb.dbBTerm):
+        return source.getName()
+    return source.getInst().getName()
+
+
+def output_pin(inst):
+    return "Q" if inst.getMaster().getName().startswith("DLL") else "QN"
+
+
+def center(thing):
+    box = thing.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def key(term):
+    if isinstance(term, odb.dbBTerm):
+        return term.getName()
+    return (term.getInst().getName(), term.getMTerm().getName())
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def half_perimeter(block):
+    total = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        points = [center(term) for term in [*net.getITerms(), *net.getBTerms()]]
+        if len(points) > 1:
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            total += max(xs) - min(xs) + max(ys) - min(ys)
+    return total
+
+
+def wire_length(net):
+    wire = net.getWire()
+    return wire.getLength() if wire is not None else 0
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["chain", "position", "kind", "instance", "branch", "clock"]:
+            fail(f"{path}: unexpected header {header}")
+            return chains
+        for number, line in enumerate(handle, start=2):
+            fields = line.split("\t")
+            if len(fields) != 6:
+                fail(f"{path}:{number}: {len(fields)} fields")
+                continue
+            chain, position, kind, instance, _, _ = fields
+            chains.setdefault(int(chain), []).append((int(position), kind, instance))
+    for chain in chains.values():
+        chain.sort()
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("chains", help="chain description written by scan_stitch.tcl")
+    parser.add_argument("database", help="stitched, placed or routed database")
+    arguments = parser.parse_args()
+
+    for path in (arguments.chains, arguments.database):
+        if not os.path.isfile(path):
+            print(f"FAIL: {path} does not exist")
+            return 1
+    chains = read_chains(arguments.chains)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.database)
+    block = database.getChip().getBlock()
+    micron = block.getDbUnitsPerMicron()
+
+    # chain count and positions
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
+    for number, chain in chains.items():
+        if [entry[0] for entry in chain] != list(range(len(chain))):
+            fail(f"chain {number}: positions are not 0 to {len(chain) - 1}")
+
+    # every flop but the exclusions on exactly one chain
+    sequential = {}
+    for inst in block.getInsts():
+        if SEQUENTIAL.match(inst.getMaster().getName()):
+            sequential[inst.getName()] = inst
+    listed = {}
+    for number, chain in chains.items():
+        for position, kind, name in chain:
+            if name in listed:
+                fail(f"{name} is on chain {listed[name][0]} and chain {number}")
+            listed[name] = (number, position, kind)
+            inst = sequential.get(name)
+            if inst is None:
+                fail(f"chain {number} position {position}: {name} is not a flop or latch in the database")
+                continue
+            master = inst.getMaster().getName()
+            if kind == "flop" and not master.startswith("SDFH"):
+                fail(f"{name} is listed as a flop but is {master}")
+            if kind == "latch" and not master.startswith("DLL"):
+                fail(f"{name} is listed as a latch but is {master}")
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in EXCLUDED):
+                fail(f"{name} is excluded from scan but on chain {number}")
+    excluded = 0
+    for name, inst in sequential.items():
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in EXCLUDED):
+            excluded += 1
+        elif name not in listed:
+            fail(f"{name} ({inst.getMaster().getName()}) is on no chain")
+
+    # connections, latches and chain ends
+    lengths = []
+    latches = 0
+    branches = set()
+    hop_nets = []
+    for number in sorted(chains):
+        chain = [(kind, sequential.get(name), name) for _, kind, name in chains[number]]
+        if any(inst is None for _, inst, _ in chain):
+            continue
+        lengths.append(sum(1 for kind, _, _ in chain if kind == "flop"))
+        scan_in = block.findBTerm(f"scan_in[{number}]")
+        scan_out = block.findBTerm(f"scan_out[{number}]")
+        previous = None
+        previous_kind = None
+        last_flop = None
+        for kind, inst, name in chain:
+            if kind == "flop":
+                branch = clock_root(inst.findITerm("CLK").getNet())
+                branches.add(branch)
+                if last_flop is not None:
+                    last_branch = clock_root(last_flop.findITerm("CLK").getNet())
+                    if branch != last_branch and previous_kind != "latch":
+                        fail(f"chain {number}: no lockup latch between {last_flop.getName()} ({last_branch}) and {name} ({branch})")
+                    if branch == last_branch and previous_kind == "latch":
+                        fail(f"chain {number}: lockup latch {previous.getName()} inside branch {branch}")
+                se_net = inst.findITerm("SE").getNet()
+                source, _, _ = trace(se_net) if se_net is not None else (None, 0, [])
+                if not (isinstance(source, odb.dbBTerm) and source.getName() == "scan_en"):
+                    fail(f"{name}: SE is not driven by scan_en")
+                input_pin = "SI"
+                last_flop = inst
+            else:
+                latches += 1
+                if previous_kind != "flop":
+                    fail(f"chain {number}: latch {name} does not follow a flop")
+                else:
+                    latch_clock = clock_root(inst.findITerm("CLK").getNet())
+                    flop_clock = clock_root(previous.findITerm("CLK").getNet())
+                    if latch_clock != flop_clock:
+                        fail(f"chain {number}: latch {name} is clocked by {latch_clock}, the flop before it by {flop_clock}")
+                if previous is not None and fnmatch.fnmatchcase(previous.getName(), FIRST_STAGE):
+                    fail(f"chain {number}: synchronizer first stage {previous.getName()} feeds lockup latch {name}")
+                input_pin = "D"
+
+            net = inst.findITerm(input_pin).getNet()
+            source, inversions, path = trace(net) if net is not None else (None, 0, [])
+            if previous is None:
+                expected = scan_in
+                good = source is not None and isinstance(source, odb.dbBTerm) and source.getName() == scan_in.getName()
+            else:
+                expected = previous
+                good = (source is not None and not isinstance(source, odb.dbBTerm)
+                        and source.getInst().getName() == previous.getName()
+                        and source.getMTerm().getName() == output_pin(previous))
+            if not good or inversions % 2:
+                what = expected.getName()
+                fail(f"chain {number}: {name}/{input_pin} is not driven by {what}")
+            hop_nets.append((path, inst.findITerm(input_pin)))
+            previous = inst
+            previous_kind = kind
+
+        if previous_kind == "latch":
+            fail(f"chain {number} ends on a latch")
+        if previous is not None:
+            source, inversions, path = trace(scan_out.getNet())
+            good = (source is not None and not isinstance(source, odb.dbBTerm)
+                    and source.getInst().getName() == previous.getName())
+            if not good or inversions % 2:
+                fail(f"chain {number}: scan_out[{number}] is not driven by {previous.getName()}")
+            hop_nets.append((path, scan_out))
+            if fnmatch.fnmatchcase(previous.getName(), FIRST_STAGE):
+                fail(f"chain {number} ends on synchronizer first stage {previous.getName()}")
+
+    # balance
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        print(f"chain lengths: {' '.join(str(length) for length in lengths)}")
+        print(f"flops on chains: {sum(lengths)}, excluded: {excluded}, branches: {len(branches)}, lockup latches: {latches}")
+        print(f"length spread: {100 * spread:.2f}% (limit {100 * BALANCE:.0f}%)")
+        if spread > BALANCE:
+            fail(f"chain lengths differ by {100 * spread:.2f}%")
+
+    # stitching wirelength
+    routed = any(net.getWire() is not None for net in block.getNets())
+    stitch = 0
+    counted = set()
+    for path, load in hop_nets:
+        scan_pin = load
+        for net in path:
+            if net.getName() in counted:
+                break
+            others = [iterm for iterm in net.getITerms()
+                      if iterm.isInputSignal() and key(iterm) != key(scan_pin)]
+            others += [bterm for bterm in net.getBTerms()
+                       if bterm.getIoType() == "OUTPUT" and key(bterm) != key(scan_pin)]
+            source = driver(net)
+            if others or source is None:
+                # A functional net grows by the scan pin's distance to its
+                # nearest other pin, as a Steiner tree would join it.
+                terms = others + ([source] if source is not None else [])
+                stitch += min(distance(center(term), center(scan_pin)) for term in terms)
+                break
+            counted.add(net.getName())
+            stitch += wire_length(net) if routed else distance(center(source), center(scan_pin))
+            if isinstance(source, odb.dbBTerm):
+                break
+            scan_pin = source.getInst().findITerm("A")
+    if routed:
+        total = sum(wire_length(net) for net in block.getNets()
+                    if net.getSigType() not in ("POWER", "GROUND"))
+        share = stitch / total if total else 1.0
+        print(f"stitching wirelength: {stitch / micron:.0f} um of {total / micron:.0f} um routed, "
+              f"{100 * share:.2f}% (limit {100 * LIMIT_SHARE:.0f}%)")
+        if share > LIMIT_SHARE:
+            fail(f"stitching takes {100 * share:.2f}% of the routed wirelength")
+    else:
+        print(f"stitching wirelength: about {stitch / micron:.0f} um from pin distances, database not routed")
+        print(f"signal wirelength: about {half_perimeter(block) / micron:.0f} um as half perimeters")
+
+    if failures:
+        print(f"FAIL: {len(failures)} errors")
+        return 1
+    print("PASS")
+    return 0
+
+
+sys.exit(main())
