@@ -14,7 +14,7 @@ BUMP_FILE ?= signoff/dobby_txd.toml
 export BUMP_FILE
 
 .SECONDARY:
-.PHONY: all synth floorplan ir place ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan ir place ci-flow check-floorplan early clean-flow function model-test reset-xcheck ci FORCE
 all: place
 
 # A stage reruns when the content of one of its inputs changes. Each stage
@@ -152,6 +152,33 @@ early: $(DETAIL_INPUT)
 # illegal macro or an unconnected supply pin, and the timing reports on an
 # unconstrained endpoint or a constraint that matches nothing.
 ci-flow: $(FLOW_DIR)/reports/4_global_place.timing check-floorplan
+
+# function: bench, coverage and mutants through the sign-off command
+function:
+	signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
+
+# protocol models, outside CI
+include protocol/model.mk
+
+# Every CI check runs even when an earlier one fails, and the last line
+# counts them.
+CI_CHECKS = function model-test reset-xcheck ci-flow early
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "ci: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

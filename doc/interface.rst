@@ -204,6 +204,14 @@ core has already started completes.
 Requests that meet
 ------------------
 
+Each block has at most one slot, so it is fetched once however many requests
+name it while it stays in the cache. When a block misses, its tag array's set
+gives one of two ways to it. A way is free when no waiting request reads it
+and its fetch is not outstanding, and when both ways are free the one used
+less recently is taken. After A and B are delivered from one set and A is
+read again, a miss C in that set therefore replaces B, and a later A is not
+fetched again.
+
 =====================================================  ===============================================
 case                                                   outcome
 =====================================================  ===============================================
@@ -243,6 +251,10 @@ Each reset acts on its own domain.
     core completed before the reset is acknowledged after it and is not
     carried out again.
 
+    The register side does not see ``rst_n``. An access that the core
+    completes up to two ``reg_clk`` cycles before its reset takes effect can
+    therefore be acknowledged while the core is in reset.
+
 ``reg_rst_n``
     Clears the register side, so ``reg_ack`` is low. An access that the core
     has already started completes but is not acknowledged. The register side
@@ -271,7 +283,7 @@ instruction  code        DR      use
 ===========  ==========  ======  ==================================================
 IDCODE       ``0001``    32      reads ``32'h1D7B_0001``
 TEST_SETUP   ``0100``    1       test mode; an update takes effect only while
-                                 ``rst_n`` is low
+                                 ``rst_n`` is low, and a capture reads the bit
 BIST         ``0101``    14      bit 0 run; capture gives bit 0 run, bit 1 done,
                                  bits 13:2 fail flags
 BYPASS       ``1111``    1       bypass; every other code selects it too
@@ -284,6 +296,15 @@ each macro. Writing run as 0 ends the BIST, or aborts it. No request is taken
 from the start of the drain until run is written as 0, and every slot is
 invalid afterwards. Run is a TAP register, so it survives ``rst_n``. If run is
 still 1 when ``rst_n`` ends, the BIST runs again.
+
+Test mode
+~~~~~~~~~
+
+In test mode the synchronized resets follow the reset pins directly, so
+``rst_n`` low resets the core at the next ``clk`` edge and ``reg_rst_n`` high
+lets register accesses complete. Everything else behaves as in functional
+mode. Test mode is meant for scan, with ``scan_en`` driving every clock gate
+and the chains described in the plan.
 
 Pin order
 ---------

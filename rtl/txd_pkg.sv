@@ -1,7 +1,8 @@
 package txd_pkg;
 
-  // decoder count: 3 or 4, chosen from the first placed cell count
-  localparam int DECODERS = 4;
+  // The first placement with four decoders held 64,554 cells without taps,
+  // so three come nearer the planned 52,000.
+  localparam int DECODERS = 3;
 
   localparam int SLOTS = 256;
   localparam int SLOT_BITS = 8;

@@ -146,7 +146,11 @@ module txd_regs (
   assign access_write = cross_write;
   assign access_address = cross_address;
   assign access_wdata = cross_wdata;
-  assign core_idle = (core_state == CORE_IDLE);
+
+  // idle is registered so that its synchronizer samples a flop
+  always_ff @(posedge clk) begin
+    core_idle <= (core_state == CORE_IDLE);
+  end
 
   // An access whose request falls before it finishes was withdrawn by
   // reg_rst_n. It still completes but raises no done.

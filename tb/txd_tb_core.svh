@@ -4,6 +4,12 @@
   bit       beat_was_waiting = 1'b0;
   logic [257:0] beat_waiting_fields = '0;
   longint   reset_fall_cycle = 0;
+  longint   reset_rise_cycle = 0;
+  bit       check_ready_after_reset = 1'b0;
+
+  // The core reset takes effect at the third clk edge after the pin changes, or at the first in test mode, where
+  // the pin drives the reset directly.
+  int       reset_edges = 3;
   bit       core_flushed = 1'b0;
   bit       core_reset_seen = 1'b0;
   longint   first_accept_after_reset = 0;
@@ -138,7 +144,9 @@
 
   always @(negedge clk) begin
     bit core_in_reset;
-    core_in_reset = !rst_n && cycle >= reset_fall_cycle + 3;
+    bit core_leaving_reset;
+    core_in_reset = !rst_n && cycle >= reset_fall_cycle + longint'(reset_edges);
+    core_leaving_reset = rst_n && cycle > reset_rise_cycle && cycle < reset_rise_cycle + longint'(reset_edges);
 
     if (!rst_n && !core_reset_seen) begin
       core_reset_seen = 1'b1;
@@ -155,6 +163,16 @@
         fail($sformatf("core in reset but req_ready %b tex_valid %b l1_req_valid %b l1_rsp_ready %b", req_ready,
                        tex_valid, l1_req_valid, l1_rsp_ready));
     end
+
+    // outputs low until the reset ends
+    if (checking && core_leaving_reset
+        && (req_ready !== 1'b0 || tex_valid !== 1'b0 || l1_req_valid !== 1'b0 || l1_rsp_ready !== 1'b0))
+      fail($sformatf("%0d edges after rst_n rose, of %0d in reset: req_ready %b tex_valid %b l1_req_valid %b %s %b",
+                     cycle - reset_rise_cycle, reset_edges, req_ready, tex_valid, l1_req_valid, "l1_rsp_ready",
+                     l1_rsp_ready));
+    if (checking && check_ready_after_reset && rst_n && cycle == reset_rise_cycle + longint'(reset_edges)
+        && req_ready !== 1'b1)
+      fail($sformatf("req_ready still low %0d edges after rst_n rose", reset_edges));
 
     if (checking && $isunknown({req_ready, tex_valid, l1_req_valid, l1_rsp_ready}))
       fail($sformatf("unknown handshake output: req_ready %b tex_valid %b l1_req_valid %b l1_rsp_ready %b",

@@ -7,6 +7,7 @@
   int           inflight_count = 0;
   int           block_inflight [int unsigned];
   logic [7:0]   last_fetch_id [int unsigned];
+  int           id_fetches [256];
 
   bit           return_offered = 1'b0;
   bit           return_bogus = 1'b0;
@@ -51,6 +52,11 @@
       fail($sformatf("L1 request for block level %0d (%0d, %0d), which no outstanding request names",
                      l1_req_level, l1_req_bx, l1_req_by));
 
+    // the id is the slot {class, set, way}, with class {by[0], bx[0]} and set bx[5:1] ^ by[5:1]
+    if (l1_req_id[7:6] !== {l1_req_by[0], l1_req_bx[0]} || l1_req_id[5:1] !== (l1_req_bx[5:1] ^ l1_req_by[5:1]))
+      fail($sformatf("L1 request id %0d for block level %0d (%0d, %0d) is not a slot of its class and set", id,
+                     l1_req_level, l1_req_bx, l1_req_by));
+
     inflight[id] = 1'b1;
     inflight_key[id] = key;
     inflight_data[id] = block_data(current_format, key, current_upload);
@@ -64,6 +70,7 @@
       fetch_count[key]++;
     else
       fetch_count[key] = 1;
+    id_fetches[id]++;
     fetches_total++;
   endfunction
 

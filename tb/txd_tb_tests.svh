@@ -59,6 +59,67 @@
     return block_key(4'(level), 12'(bx), 12'(by));
   endfunction
 
+  // a 2x2 quad inside the block of a chosen class, set and variant
+  function automatic quad_t set_quad(int level, int class_index, int set, int variant);
+    int bx;
+    int by;
+    void'(class_set_block(level, class_index, set, variant, bx, by));
+    return block_quad(level, bx, by, random_below(3), random_below(3));
+  endfunction
+
+  function automatic int fetches_of(int unsigned key);
+    return fetch_count.exists(key) ? fetch_count[key] : 0;
+  endfunction
+
+  // a quad anywhere in the coordinate range, across a block corner so that its four blocks fall in four classes
+  // and four banks
+  function automatic quad_t wide_corner_quad();
+    int x = 4 * random_below(4096) + 3;
+    int y = 4 * random_below(4096) + 3;
+    return make_quad(random_below(16), x, x + 1, y, y + 1);
+  endfunction
+
+  function automatic quad_t flip_coordinate_bit(quad_t quad, int coordinate, int bit_index);
+    case (coordinate)
+      0: quad.x0[bit_index] = !quad.x0[bit_index];
+      1: quad.x1[bit_index] = !quad.x1[bit_index];
+      2: quad.y0[bit_index] = !quad.y0[bit_index];
+      default: quad.y1[bit_index] = !quad.y1[bit_index];
+    endcase
+    return quad;
+  endfunction
+
+  function automatic quad_t force_coordinate_bit(quad_t quad, int coordinate, int bit_index, bit value);
+    case (coordinate)
+      0: quad.x0[bit_index] = value;
+      1: quad.x1[bit_index] = value;
+      2: quad.y0[bit_index] = value;
+      default: quad.y1[bit_index] = value;
+    endcase
+    return quad;
+  endfunction
+
+  // a quad whose columns and rows may each join two blocks of one class, so that a request takes up to eight
+  // passes
+  function automatic quad_t split_quad(int level, int bx, int by);
+    int x0 = 4 * bx + random_below(4);
+    int x1 = 4 * (bx + 2 * random_below(2)) + random_below(4);
+    int y0 = 4 * by + random_below(4);
+    int y1 = 4 * (by + 2 * random_below(2)) + random_below(4);
+    return chance(50) ? make_quad(level, x0, x1, y0, y1) : make_quad(level, x1, x0, y1, y0);
+  endfunction
+
+  function automatic request_t split_request();
+    int level = random_below(2);
+    int bx = 200 + random_below(6);
+    int by = 60 + random_below(6);
+    int pick = random_below(100);
+    logic [1:0] quad_en = pick < 80 ? 2'b11 : pick < 90 ? 2'b01 : 2'b10;
+    quad_t quad0 = split_quad(level, bx, by);
+    quad_t quad1 = split_quad(level + random_below(2), bx + random_below(2), by + random_below(2));
+    return make_request(quad_en, quad0, quad1);
+  endfunction
+
   // a bilinear quad inside a texture of size_x by size_y texels, with wrap or clamp at its edges
   function automatic quad_t texture_quad(int level, int origin_x, int origin_y, int size_x, int size_y);
     int x0 = random_below(size_x);
@@ -159,6 +220,7 @@
     @(negedge clk);
     #0.2;
     rst_n = 1'b1;
+    reset_rise_cycle = cycle;
     @(negedge reg_clk);
     #0.3;
     reg_rst_n = 1'b1;
@@ -167,8 +229,6 @@
     trst_n = 1'b1;
     wait_cycles(10);
   endtask
-
-  longint reset_rise_cycle = 0;
 
   task automatic core_reset_pulse(int length);
     @(negedge clk);
@@ -464,6 +524,27 @@
       send(make_request(2'(random_word()), quad0, quad1));
     end
     wait_idle("random conflicts");
+
+    // every coordinate bit, in quads anywhere in the range
+    for (int i = 0; i < 100; i++) begin
+      request_t request = random_fields();
+      send(make_request(request.quad_en, request.quad[0], request.quad[1]));
+    end
+
+    // Quad 1 is quad 0 with one coordinate bit inverted, and its rows and columns swapped or not. Only the texels
+    // of that coordinate then change block, so the two quads clash in one class exactly where the bit differs.
+    for (int coordinate = 0; coordinate < 4; coordinate++)
+      for (int bit_index = 0; bit_index < 14; bit_index++)
+        for (int value = 0; value < 2; value++)
+          for (int swap = 0; swap < 2; swap++) begin
+            quad_t quad0 = force_coordinate_bit(wide_corner_quad(), coordinate, bit_index, value[0]);
+            quad_t quad1 = flip_coordinate_bit(quad0, coordinate, bit_index);
+            if (swap == 1)
+              quad1 = make_quad(int'(quad1.level), int'(quad1.x1), int'(quad1.x0), int'(quad1.y1),
+                                int'(quad1.y0));
+            send(make_request(2'b11, quad0, quad1));
+          end
+    wait_idle("whole coordinate range");
   endtask
 
   task automatic run_backpressure();
@@ -475,6 +556,13 @@
     for (int i = 0; i < 1200; i++)
       send(mixed_request(15));
     wait_idle("back-pressure traffic");
+
+    // requests of several passes, whose beats are assembled while tex_ready comes and goes
+    set_traffic(95, 35, 70, 70, 0, 40);
+    for (int i = 0; i < 500; i++)
+      send(split_request());
+    wait_idle("split requests");
+    set_traffic(80, 60, 50, 60, 0, 60);
 
     // a return for an id that is not pending, on a slot that holds a valid block
     begin
@@ -556,6 +644,21 @@
     write_during_traffic(INVALIDATE_ADDRESS, 32'hFFFF_FFFF, current_format, current_upload);
     wait_idle("traffic around an invalidate");
 
+    // Writes with only a few beats outstanding, all of them held at the output, so the rest of the pipeline is
+    // already empty while the drain waits.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i <= round; i++)
+        send(make_request(2'b11, block_quad(2, 2 * i, 4, 0, 0), block_quad(2, 2 * i + 1, 4, 2, 2)));
+      wait_idle("blocks for the held beats");
+      for (int i = 0; i <= round; i++)
+        send(make_request(2'b11, block_quad(2, 2 * i, 4, 0, 2), block_quad(2, 2 * i + 1, 4, 2, 0)));
+      if (round % 2 == 0)
+        write_during_traffic(INVALIDATE_ADDRESS, 32'd0, current_format, current_upload);
+      else
+        write_during_traffic(FORMAT_ADDRESS, {31'd0, current_format}, current_format, current_upload);
+      wait_idle("a write with the last beats held");
+    end
+
     // new texture contents, then an invalidate
     epoch_write(INVALIDATE_ADDRESS, 32'd1, current_format, current_upload + 7);
     for (int i = 0; i < 400; i++)
@@ -595,7 +698,9 @@
   task automatic run_reset_core();
     logic [31:0] data;
     longint rise;
+    int latency;
     watchdog_ns = 60000.0;
+    check_ready_after_reset = 1'b1;
     power_up();
     set_traffic(95, 85, 85, 80, 2, 40);
     epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
@@ -640,6 +745,91 @@
     for (int i = 0; i < 300; i++)
       send(mixed_request(10));
     wait_idle("final traffic");
+
+    // rst_n pulsed at each offset after the acknowledge of a FORMAT write, then at each offset before it
+    epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
+    format_write_latency(latency);
+    $display("FORMAT write acknowledged %0d cycles after reg_req rose", latency);
+    for (int offset = 0; offset < 16; offset++)
+      format_write_with_reset(offset, 1'b1, latency);
+    for (int offset = 0; offset < 16; offset++)
+      format_write_with_reset(offset, 1'b0, latency);
+  endtask
+
+  // cycles from reg_req rising to reg_ack rising for a FORMAT write of RGB8 with the core idle
+  task automatic format_write_latency(output int latency);
+    bit written = 1'b0;
+    longint start;
+    fork
+      begin
+        register_write(FORMAT_ADDRESS, 32'd0);
+        written = 1'b1;
+      end
+    join_none
+    while (reg_req !== 1'b1)
+      @(negedge clk);
+    start = cycle;
+    while (reg_ack !== 1'b1)
+      @(negedge clk);
+    latency = int'(cycle - start);
+    while (!written)
+      @(negedge clk);
+  endtask
+
+  // A FORMAT write of RGBA8 with rst_n pulsed offset cycles after reg_ack rises, or offset cycles before the
+  // acknowledge that an undisturbed write would get. An access that the core completed before the reset is not
+  // carried out again, so FORMAT reads RGB8 afterwards. A reset before the acknowledge leaves either format, and
+  // the access is acknowledged exactly once in both cases.
+  task automatic format_write_with_reset(int offset, bit after_ack, int latency);
+    logic [31:0] data;
+    bit written = 1'b0;
+    longint start;
+    longint acknowledged;
+    string side;
+    fork
+      begin
+        register_write(FORMAT_ADDRESS, 32'd1);
+        written = 1'b1;
+      end
+    join_none
+    while (reg_req !== 1'b1)
+      @(negedge clk);
+    start = cycle;
+    if (after_ack) begin
+      while (reg_ack !== 1'b1)
+        @(negedge clk);
+      wait_cycles(offset);
+    end
+    else
+      while (cycle < start + longint'(latency) - longint'(offset))
+        @(negedge clk);
+    core_reset_pulse(4);
+    while (!written)
+      @(negedge clk);
+    wait_cycles(60);
+
+    // An acknowledge seen before the reset ended belongs to a write that the core completed before the reset.
+    acknowledged = last_ack_rise_cycle;
+    register_read(FORMAT_ADDRESS, data);
+    side = after_ack ? "after" : "before";
+    if ((after_ack || acknowledged <= reset_rise_cycle + 2) && data[0] !== 1'b0)
+      fail($sformatf("FORMAT reads RGBA8 after rst_n %0d cycles %s its acknowledge (pin low %0d to %0d, ack seen %0d)",
+                     offset, side, reset_fall_cycle, reset_rise_cycle, acknowledged));
+    if (debug)
+      note($sformatf("reset %0d cycles %s the acknowledge, pin low %0d to %0d, ack seen %0d, FORMAT %0d", offset, side,
+                     reset_fall_cycle, reset_rise_cycle, acknowledged, data[0]));
+
+    // the format that FORMAT reads is the one in force
+    next_format = data[0];
+    next_upload = current_upload;
+    switch_epoch();
+    for (int i = 0; i < 12; i++)
+      send(mixed_request(50));
+    wait_idle("traffic after a reset near a FORMAT write");
+    if (data[0] !== 1'b0) begin
+      epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
+      wait_cycles(10);
+    end
   endtask
 
   // reg_rst_n alone during an invalidate whose drain waits on held returns
@@ -943,6 +1133,123 @@
     for (int i = 0; i < 300; i++)
       send(mixed_request(10));
     wait_idle("traffic after test mode during rst_n");
+
+    // In test mode the resets follow their pins without the synchronizers, so the core enters and leaves reset
+    // at the first clk edge after rst_n changes.
+    check_ready_after_reset = 1'b1;
+    set_test_mode(1'b1);
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h0, "FORMAT read in test mode");
+    epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h1, "FORMAT written in test mode");
+    for (int i = 0; i < 300; i++)
+      send(mixed_request(10));
+    wait_cycles(200);
+    if (expect_queue.size() == 0)
+      fail("bench setup: no traffic outstanding at the core reset in test mode");
+    core_reset_pulse(3);
+    wait_idle("traffic around a core reset in test mode");
+    expect_register(FORMAT_ADDRESS, 32'h1, 32'h0, "FORMAT after rst_n in test mode");
+    core_reset_pulse(3);
+    for (int i = 0; i < 100; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after an idle core reset in test mode");
+
+    // back to the functional mode, where the synchronizers delay the resets again
+    set_test_mode(1'b0);
+    for (int i = 0; i < 100; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after test mode");
+    core_reset_pulse(4);
+    for (int i = 0; i < 100; i++)
+      send(mixed_request(10));
+    wait_idle("traffic after leaving test mode");
+  endtask
+
+  // TEST_SETUP written while rst_n is low, then read back
+  task automatic set_test_mode(bit value);
+    logic [31:0] data;
+    wait_idle("before a test mode change");
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_rise_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    tap_instruction(IR_TEST_SETUP);
+    tap_data(1, {31'd0, value}, data);
+    tap_data(1, {31'd0, value}, data);
+    if (data[0] !== value)
+      fail($sformatf("TEST_SETUP reads %b after %b was written while rst_n was low", data[0], value));
+    reset_edges = value ? 1 : 3;
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    wait_cycles(10);
+  endtask
+
+  // Replacement in every set of every class. When both ways are free the least recently used one is replaced, as
+  // the plan states under misses and fills. After A, B and A again, a miss C must replace B and leave A, and after
+  // C again a miss D must replace A and leave C, so each block is fetched exactly once. The four classes of a set
+  // run together, since each class keeps its own order, and every class is the last one before idle in some step.
+  task automatic check_lru();
+    int order [8] = '{0, 1, 0, 2, 0, 2, 3, 2};
+    int bx;
+    int by;
+    for (int set = 0; set < 32; set++) begin
+      for (int step = 0; step < 8; step++) begin
+        for (int c = 0; c < 4; c++)
+          send(make_request(2'b01, set_quad(5, (c + step) % 4, set, 1 + order[step]), '0));
+        wait_idle("replacement step");
+      end
+      for (int c = 0; c < 4; c++)
+        for (int variant = 1; variant <= 4; variant++) begin
+          int unsigned key = class_set_block(5, c, set, variant, bx, by);
+          if (fetches_of(key) != 1)
+            fail($sformatf("class %0d set %0d: block %s fetched %0d times, once expected", c, set,
+                           variant == 1 ? "A" : variant == 2 ? "B" : variant == 3 ? "C" : "D", fetches_of(key)));
+        end
+    end
+  endtask
+
+  // Four blocks for every class and set, in windows of four sets, with beats and returns held at random so that
+  // passes wait in the queue while other blocks of their set miss. A slot replaced while a pass still needs it, or read
+  // before its fill, gives wrong texels. Every slot must be filled at least twice.
+  task automatic stress_slots();
+    set_traffic(100, 70, 100, 100, 8, 60);
+    for (int id = 0; id < 256; id++)
+      id_fetches[id] = 0;
+    for (int window = 0; window < 8; window++) begin
+      quad_t quads [$];
+
+      // each block of the window three times, in random order
+      for (int round = 0; round < 3; round++)
+        for (int c = 0; c < 4; c++)
+          for (int set = 4 * window; set < 4 * window + 4; set++)
+            for (int variant = 0; variant < 4; variant++)
+              quads.insert(random_below(quads.size() + 1), set_quad(3, c, set, variant));
+      while (quads.size() > 1) begin
+        int pick = random_below(100);
+        quad_t quad0 = quads.pop_front();
+        quad_t quad1 = quads.pop_front();
+        if (pick < 90)
+          send(make_request(2'b11, quad0, quad1));
+        else begin
+          send(make_request(2'b01, quad0, quad1));
+          send(make_request(2'b10, quad0, quad1));
+        end
+      end
+      while (request_queue.size() > 0 || request_offered) begin
+        tex_hold = chance(40);
+        l1_return_hold = chance(40);
+        wait_cycles(10 + random_below(50));
+      end
+      tex_hold = 1'b0;
+      l1_return_hold = 1'b0;
+      wait_idle("slot stress");
+    end
+    for (int id = 0; id < 256; id++)
+      if (id_fetches[id] < 2)
+        fail($sformatf("bench setup: slot %0d filled %0d times in the slot stress", id, id_fetches[id]));
   endtask
 
   // stalls and bypasses of the plan
@@ -950,8 +1257,11 @@
     int unsigned keys [4];
     int bx;
     int by;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
     power_up();
+    set_traffic(100, 100, 100, 100, 3, 10);
+    check_lru();
+    stress_slots();
     set_traffic(100, 100, 100, 100, 3, 10);
 
     // back-to-back passes in one set, the second missing while the first hits the least recent way
