@@ -291,3 +291,49 @@ macro inside is ``u_ram``), ``u_regs``, ``u_control``, ``u_bist`` and
 and the BIST active buffer ``u_control.u_bist_active_buffer``, each a
 ``txd_buffer`` whose instance ``u_cell`` is ``BUFx2_ASAP7_75t_R`` with output
 pin ``Y``.
+
+Unit details
+------------
+
+The units were built with these choices, which the boundaries above leave
+open.
+
+=====================  ======================================================
+unit                   choice
+=====================  ======================================================
+``txd_request``        a head register and one skid register, so that
+                       ``req_ready`` comes from a register and one request a
+                       clock is sustained; the pass split flags are computed
+                       from the pins and registered at edge 0
+``txd_tag``            the victim is chosen again every cycle from the
+                       current slot states while allocation is stalled
+``txd_miss``           four per-class queues of four entries, drained round
+                       robin, since one pass can miss in all four classes at
+                       once; fetches of different classes can leave out of
+                       allocation order
+``txd_pass_queue``     a ready bit per class in every entry, set by a
+                       matching ``fill_done``; references are released one
+                       cycle after the bank read
+``txd_output``         five credits (``BEAT_CREDITS``): the output register
+                       and four skid entries cover the five cycles from a
+                       bank read to the return of its credit
+``txd_fill``           four-entry return buffer; row writes are gathered in
+                       a write register with a skid register behind it, so
+                       a lost write is retried and the decoders see only a
+                       registered stall
+``txd_decoder``        latency 2: row 0 of a block started at edge 0 is on
+                       the outputs after edge 2; a new block every 4 cycles
+``txd_regs``           the core request is dropped at the acknowledge; a
+                       completed access stays done across ``rst_n``; the
+                       idle level is registered before its synchronizer
+``txd_control``        the drain waits for the three idle inputs to hold for
+                       four cycles in a row, which covers the two cycles by
+                       which they lag ``hold_requests``
+``txd_bist``           the tag arrays run on addresses 0 to 31 of the banks'
+                       sequence; 2,564 core cycles from BIST active to done
+=====================  ======================================================
+
+``pipeline_idle`` also requires ``req_ready`` to be low, because
+``hold_requests`` acts through the registered ``req_ready`` one cycle later.
+``txd_control`` therefore keeps ``hold_requests`` high for the whole drain.
+

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner with 5% OCV and
+the uncertainty, WNS and TNS of the worst mode, hold of the worst mode.
+Overflow is from the global-route estimate. The records beside this file give
+the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ir-grid-1
+     - ``184648a``
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``grid_ir.rst``
+   * - place-1
+     - RTL ``db348f3``, flow ``184648a``
+     - detailed placement
+     - -155.9 (capture, tap), -9.1 (func)
+     - -1,944
+     - +12.0
+     - 0
+     - not run
+     - 9,892
+     - ``first_placement.rst``
+
+Verification runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - checks
+     - result
+     - record
+   * - function-1
+     - ``18fdbb8``
+     - lock, design, bench
+     - pass, 17 of 17 bench items
+     - 
+   * - mutants-1
+     - ``18fdbb8``
+     - coverage, mutants
+     - coverage pass, mutants 19 of 30 and 15 of 20
+     - ``mutants.rst``
