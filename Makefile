@@ -89,7 +89,11 @@ $(FLOW_DIR)/ir.txt: $(FLOW_DIR)/ir.inputs
 ir: $(FLOW_DIR)/ir.txt
 
 # placement
-$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(STAGE_TCL) FORCE
+# Placement and its repair read one constraint file in which every test mode's
+# paths are live.
+PLACE_SDC = constraints/flow.sdc
+
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.inputs
@@ -108,7 +112,7 @@ else
 DETAIL_INPUT = $(FLOW_DIR)/4_global_place.odb
 endif
 
-$(FLOW_DIR)/detail_place.inputs: $(DETAIL_INPUT) flow/detail_place.tcl flow/checks.tcl $(STAGE_TCL) FORCE
+$(FLOW_DIR)/detail_place.inputs: $(DETAIL_INPUT) flow/detail_place.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/detail_place.inputs
@@ -129,14 +133,15 @@ $(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.timing.inputs
 	    head -1 $(@D)/$*_$${mode}_summary.txt | tee -a $@; \
 	done
 
-# congestion from a global route, and a picture of the placement
+# congestion from a global route, and pictures of the placement
 $(FLOW_DIR)/reports/congestion.inputs: $(FLOW_DIR)/5_detail_place.odb flow/congestion.tcl flow/picture.py FORCE
 	$(inputs)
 
 $(FLOW_DIR)/reports/5_detail_place.congestion: $(FLOW_DIR)/reports/congestion.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_detail_place.odb $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/congestion.log \
 	    | grep "overflow\|Total\|wire length" > $@
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/5_detail_place.def $(FLOW_DIR)/5_detail_place.png
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/5_detail_place.def $(FLOW_DIR)/5_detail_place.png \
+	    $(FLOW_DIR)/5_detail_place_small.png
 
 place: $(FLOW_DIR)/reports/4_global_place.timing $(FLOW_DIR)/reports/5_detail_place.timing \
        $(FLOW_DIR)/reports/5_detail_place.congestion

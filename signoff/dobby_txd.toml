@@ -105,25 +105,22 @@ reason = "lockup latches where a scan chain passes from one clock or gated branc
 # in both directions. Each source point lies on an M9 strap of its rail under
 # the bump's 16 um pad: the straps are 1.5 um wide, VDD centred on x = 4k and
 # VSS on x = 2 + 4k, with points 2 um and 6 um either side of the pad's centre.
-# flow/bumps.py prints the lists from the die size, 219.942 by 146.610 um.
+# flow/bumps.py prints the lists from the die size, 215.892 by 143.910 um.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 8, 17.305], ["M9", 8, 21.305], ["M9", 8, 25.305], ["M9", 8, 29.305], ["M9", 12, 17.305], ["M9", 12, 21.305], ["M9", 12, 25.305], ["M9", 12, 29.305], ["M9", 16, 17.305], ["M9", 16, 21.305], ["M9", 16, 25.305], ["M9", 16, 29.305],
-    ["M9", 104, 17.305], ["M9", 104, 21.305], ["M9", 104, 25.305], ["M9", 104, 29.305], ["M9", 108, 17.305], ["M9", 108, 21.305], ["M9", 108, 25.305], ["M9", 108, 29.305], ["M9", 112, 17.305], ["M9", 112, 21.305], ["M9", 112, 25.305], ["M9", 112, 29.305], ["M9", 116, 17.305], ["M9", 116, 21.305], ["M9", 116, 25.305], ["M9", 116, 29.305],
-    ["M9", 204, 17.305], ["M9", 204, 21.305], ["M9", 204, 25.305], ["M9", 204, 29.305], ["M9", 208, 17.305], ["M9", 208, 21.305], ["M9", 208, 25.305], ["M9", 208, 29.305], ["M9", 212, 17.305], ["M9", 212, 21.305], ["M9", 212, 25.305], ["M9", 212, 29.305], ["M9", 216, 17.305], ["M9", 216, 21.305], ["M9", 216, 25.305], ["M9", 216, 29.305],
-    ["M9", 56, 67.305], ["M9", 56, 71.305], ["M9", 56, 75.305], ["M9", 56, 79.305], ["M9", 60, 67.305], ["M9", 60, 71.305], ["M9", 60, 75.305], ["M9", 60, 79.305], ["M9", 64, 67.305], ["M9", 64, 71.305], ["M9", 64, 75.305], ["M9", 64, 79.305],
-    ["M9", 156, 67.305], ["M9", 156, 71.305], ["M9", 156, 75.305], ["M9", 156, 79.305], ["M9", 160, 67.305], ["M9", 160, 71.305], ["M9", 160, 75.305], ["M9", 160, 79.305], ["M9", 164, 67.305], ["M9", 164, 71.305], ["M9", 164, 75.305], ["M9", 164, 79.305],
-    ["M9", 8, 117.305], ["M9", 8, 121.305], ["M9", 8, 125.305], ["M9", 8, 129.305], ["M9", 12, 117.305], ["M9", 12, 121.305], ["M9", 12, 125.305], ["M9", 12, 129.305], ["M9", 16, 117.305], ["M9", 16, 121.305], ["M9", 16, 125.305], ["M9", 16, 129.305],
-    ["M9", 104, 117.305], ["M9", 104, 121.305], ["M9", 104, 125.305], ["M9", 104, 129.305], ["M9", 108, 117.305], ["M9", 108, 121.305], ["M9", 108, 125.305], ["M9", 108, 129.305], ["M9", 112, 117.305], ["M9", 112, 121.305], ["M9", 112, 125.305], ["M9", 112, 129.305], ["M9", 116, 117.305], ["M9", 116, 121.305], ["M9", 116, 125.305], ["M9", 116, 129.305],
-    ["M9", 204, 117.305], ["M9", 204, 121.305], ["M9", 204, 125.305], ["M9", 204, 129.305], ["M9", 208, 117.305], ["M9", 208, 121.305], ["M9", 208, 125.305], ["M9", 208, 129.305], ["M9", 212, 117.305], ["M9", 212, 121.305], ["M9", 212, 125.305], ["M9", 212, 129.305], ["M9", 216, 117.305], ["M9", 216, 121.305], ["M9", 216, 125.305], ["M9", 216, 129.305],
+    ["M9", 28, 15.955], ["M9", 28, 19.955], ["M9", 28, 23.955], ["M9", 28, 27.955], ["M9", 32, 15.955], ["M9", 32, 19.955], ["M9", 32, 23.955], ["M9", 32, 27.955], ["M9", 36, 15.955], ["M9", 36, 19.955], ["M9", 36, 23.955], ["M9", 36, 27.955], ["M9", 40, 15.955], ["M9", 40, 19.955], ["M9", 40, 23.955], ["M9", 40, 27.955],
+    ["M9", 128, 15.955], ["M9", 128, 19.955], ["M9", 128, 23.955], ["M9", 128, 27.955], ["M9", 132, 15.955], ["M9", 132, 19.955], ["M9", 132, 23.955], ["M9", 132, 27.955], ["M9", 136, 15.955], ["M9", 136, 19.955], ["M9", 136, 23.955], ["M9", 136, 27.955], ["M9", 140, 15.955], ["M9", 140, 19.955], ["M9", 140, 23.955], ["M9", 140, 27.955],
+    ["M9", 76, 65.955], ["M9", 76, 69.955], ["M9", 76, 73.955], ["M9", 76, 77.955], ["M9", 80, 65.955], ["M9", 80, 69.955], ["M9", 80, 73.955], ["M9", 80, 77.955], ["M9", 84, 65.955], ["M9", 84, 69.955], ["M9", 84, 73.955], ["M9", 84, 77.955], ["M9", 88, 65.955], ["M9", 88, 69.955], ["M9", 88, 73.955], ["M9", 88, 77.955],
+    ["M9", 176, 65.955], ["M9", 176, 69.955], ["M9", 176, 73.955], ["M9", 176, 77.955], ["M9", 180, 65.955], ["M9", 180, 69.955], ["M9", 180, 73.955], ["M9", 180, 77.955], ["M9", 184, 65.955], ["M9", 184, 69.955], ["M9", 184, 73.955], ["M9", 184, 77.955], ["M9", 188, 65.955], ["M9", 188, 69.955], ["M9", 188, 73.955], ["M9", 188, 77.955],
+    ["M9", 28, 115.955], ["M9", 28, 119.955], ["M9", 28, 123.955], ["M9", 28, 127.955], ["M9", 32, 115.955], ["M9", 32, 119.955], ["M9", 32, 123.955], ["M9", 32, 127.955], ["M9", 36, 115.955], ["M9", 36, 119.955], ["M9", 36, 123.955], ["M9", 36, 127.955], ["M9", 40, 115.955], ["M9", 40, 119.955], ["M9", 40, 123.955], ["M9", 40, 127.955],
+    ["M9", 128, 115.955], ["M9", 128, 119.955], ["M9", 128, 123.955], ["M9", 128, 127.955], ["M9", 132, 115.955], ["M9", 132, 119.955], ["M9", 132, 123.955], ["M9", 132, 127.955], ["M9", 136, 115.955], ["M9", 136, 119.955], ["M9", 136, 123.955], ["M9", 136, 127.955], ["M9", 140, 115.955], ["M9", 140, 119.955], ["M9", 140, 123.955], ["M9", 140, 127.955],
 ]
 sources.VSS = [
-    ["M9", 54, 17.305], ["M9", 54, 21.305], ["M9", 54, 25.305], ["M9", 54, 29.305], ["M9", 58, 17.305], ["M9", 58, 21.305], ["M9", 58, 25.305], ["M9", 58, 29.305], ["M9", 62, 17.305], ["M9", 62, 21.305], ["M9", 62, 25.305], ["M9", 62, 29.305], ["M9", 66, 17.305], ["M9", 66, 21.305], ["M9", 66, 25.305], ["M9", 66, 29.305],
-    ["M9", 154, 17.305], ["M9", 154, 21.305], ["M9", 154, 25.305], ["M9", 154, 29.305], ["M9", 158, 17.305], ["M9", 158, 21.305], ["M9", 158, 25.305], ["M9", 158, 29.305], ["M9", 162, 17.305], ["M9", 162, 21.305], ["M9", 162, 25.305], ["M9", 162, 29.305], ["M9", 166, 17.305], ["M9", 166, 21.305], ["M9", 166, 25.305], ["M9", 166, 29.305],
-    ["M9", 6, 67.305], ["M9", 6, 71.305], ["M9", 6, 75.305], ["M9", 6, 79.305], ["M9", 10, 67.305], ["M9", 10, 71.305], ["M9", 10, 75.305], ["M9", 10, 79.305], ["M9", 14, 67.305], ["M9", 14, 71.305], ["M9", 14, 75.305], ["M9", 14, 79.305],
-    ["M9", 106, 67.305], ["M9", 106, 71.305], ["M9", 106, 75.305], ["M9", 106, 79.305], ["M9", 110, 67.305], ["M9", 110, 71.305], ["M9", 110, 75.305], ["M9", 110, 79.305], ["M9", 114, 67.305], ["M9", 114, 71.305], ["M9", 114, 75.305], ["M9", 114, 79.305],
-    ["M9", 206, 67.305], ["M9", 206, 71.305], ["M9", 206, 75.305], ["M9", 206, 79.305], ["M9", 210, 67.305], ["M9", 210, 71.305], ["M9", 210, 75.305], ["M9", 210, 79.305], ["M9", 214, 67.305], ["M9", 214, 71.305], ["M9", 214, 75.305], ["M9", 214, 79.305],
-    ["M9", 54, 117.305], ["M9", 54, 121.305], ["M9", 54, 125.305], ["M9", 54, 129.305], ["M9", 58, 117.305], ["M9", 58, 121.305], ["M9", 58, 125.305], ["M9", 58, 129.305], ["M9", 62, 117.305], ["M9", 62, 121.305], ["M9", 62, 125.305], ["M9", 62, 129.305], ["M9", 66, 117.305], ["M9", 66, 121.305], ["M9", 66, 125.305], ["M9", 66, 129.305],
-    ["M9", 154, 117.305], ["M9", 154, 121.305], ["M9", 154, 125.305], ["M9", 154, 129.305], ["M9", 158, 117.305], ["M9", 158, 121.305], ["M9", 158, 125.305], ["M9", 158, 129.305], ["M9", 162, 117.305], ["M9", 162, 121.305], ["M9", 162, 125.305], ["M9", 162, 129.305], ["M9", 166, 117.305], ["M9", 166, 121.305], ["M9", 166, 125.305], ["M9", 166, 129.305],
+    ["M9", 78, 15.955], ["M9", 78, 19.955], ["M9", 78, 23.955], ["M9", 78, 27.955], ["M9", 82, 15.955], ["M9", 82, 19.955], ["M9", 82, 23.955], ["M9", 82, 27.955], ["M9", 86, 15.955], ["M9", 86, 19.955], ["M9", 86, 23.955], ["M9", 86, 27.955], ["M9", 90, 15.955], ["M9", 90, 19.955], ["M9", 90, 23.955], ["M9", 90, 27.955],
+    ["M9", 178, 15.955], ["M9", 178, 19.955], ["M9", 178, 23.955], ["M9", 178, 27.955], ["M9", 182, 15.955], ["M9", 182, 19.955], ["M9", 182, 23.955], ["M9", 182, 27.955], ["M9", 186, 15.955], ["M9", 186, 19.955], ["M9", 186, 23.955], ["M9", 186, 27.955], ["M9", 190, 15.955], ["M9", 190, 19.955], ["M9", 190, 23.955], ["M9", 190, 27.955],
+    ["M9", 26, 65.955], ["M9", 26, 69.955], ["M9", 26, 73.955], ["M9", 26, 77.955], ["M9", 30, 65.955], ["M9", 30, 69.955], ["M9", 30, 73.955], ["M9", 30, 77.955], ["M9", 34, 65.955], ["M9", 34, 69.955], ["M9", 34, 73.955], ["M9", 34, 77.955], ["M9", 38, 65.955], ["M9", 38, 69.955], ["M9", 38, 73.955], ["M9", 38, 77.955],
+    ["M9", 126, 65.955], ["M9", 126, 69.955], ["M9", 126, 73.955], ["M9", 126, 77.955], ["M9", 130, 65.955], ["M9", 130, 69.955], ["M9", 130, 73.955], ["M9", 130, 77.955], ["M9", 134, 65.955], ["M9", 134, 69.955], ["M9", 134, 73.955], ["M9", 134, 77.955], ["M9", 138, 65.955], ["M9", 138, 69.955], ["M9", 138, 73.955], ["M9", 138, 77.955],
+    ["M9", 78, 115.955], ["M9", 78, 119.955], ["M9", 78, 123.955], ["M9", 78, 127.955], ["M9", 82, 115.955], ["M9", 82, 119.955], ["M9", 82, 123.955], ["M9", 82, 127.955], ["M9", 86, 115.955], ["M9", 86, 119.955], ["M9", 86, 123.955], ["M9", 86, 127.955], ["M9", 90, 115.955], ["M9", 90, 119.955], ["M9", 90, 123.955], ["M9", 90, 127.955],
+    ["M9", 178, 115.955], ["M9", 178, 119.955], ["M9", 178, 123.955], ["M9", 178, 127.955], ["M9", 182, 115.955], ["M9", 182, 119.955], ["M9", 182, 123.955], ["M9", 182, 127.955], ["M9", 186, 115.955], ["M9", 186, 119.955], ["M9", 186, 123.955], ["M9", 186, 127.955], ["M9", 190, 115.955], ["M9", 190, 119.955], ["M9", 190, 123.955], ["M9", 190, 127.955],
 ]
