@@ -40,6 +40,27 @@ the cause and fix of each run that decided something.
      - 9,892
      - ``first_placement.rst``
 
+   * - ir-grid-2
+     - RTL ``4a7d46a``, flow ``184648a``
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``placement_repair.rst``
+   * - place-2
+     - RTL ``4a7d46a``, flow ``c37a35b``
+     - detailed placement
+     - +26.8 (func, capture, bist, tap), +32.7 (shift)
+     - 0
+     - +12.0
+     - 0
+     - not run
+     - 9,414
+     - ``placement_repair.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -59,4 +80,9 @@ Verification runs of the sign-off command:
      - ``18fdbb8``
      - coverage, mutants
      - coverage pass, mutants 19 of 30 and 15 of 20
+     - ``mutants.rst``
+   * - function-2
+     - ``4a7d46a``
+     - lock, design, bench, coverage, mutants
+     - pass; mutants 26 of 30 and 17 of 20
      - ``mutants.rst``

@@ -24,6 +24,16 @@ control logic  15/20   17/20
 
 The runs took 2.3 s before and 3.5 s after, all twelve together.
 
+With ``DECODERS`` = 3 (commit ``4a7d46a``, run function-2) the same draw gave
+26 of 30 and 17 of 20 again, with one control mutant set aside by the
+command. The survivors of that run were the LRU bit, the BIST tag read
+enable, slot 232 made valid when pending and the extra bank read enable, and
+in control logic ``assembling`` (twice) and ``any_pending``. The LRU bit
+(``txd_tag.sv`` line 334, one set's replacement order inverted) was caught
+with four decoders and survived with three. The replacement check in the
+``hazards`` run therefore does not reach every set's LRU bit in every
+configuration, which is a weakness of the test.
+
 Survivors
 ---------
 
@@ -37,7 +47,8 @@ the pins:
   the pending slot become ready early, and the queue issues in order behind
   the pass that waits for the fill,
 - a pending slot counted as free always still holds the reference of the pass
-  that allocated it, so the ``!pending`` term never decides,
+  that allocated it, so the ``!pending`` term never decides (this one was
+  caught in function-2 through a watchdog, so the argument is not complete),
 - an extra bank read enable only costs lost row writes, and no rate bounds
   that from below,
 - the output's ``assembling`` flag stuck at 0 feeds only the idle flag, and a
