@@ -317,9 +317,17 @@ edge          pins, left to right
 ============  ======================================================================
 south         ``l1_req_valid``, ``l1_req_ready``, ``l1_req_id``, ``l1_req_level``,
               ``l1_req_bx``, ``l1_req_by``, ``l1_rsp_valid``, ``l1_rsp_ready``,
-              ``l1_rsp_id``, ``l1_rsp_data[0]`` to ``[127]``; the quad 0 fields, the
-              quad 1 fields, ``req_valid``, ``req_ready``, ``req_quad_en``;
+              ``l1_rsp_id``, ``l1_rsp_data[0]`` to ``[127]``; ``req_quad_en[0]`` and
+              the quad 0 fields, ``req_quad_en[1]`` and the quad 1 fields,
+              ``req_valid``, ``req_ready``;
               ``tex_valid``, ``tex_ready``, ``tex_quad_en``, ``tex_data[0]`` to
               ``[255]``
-north         register port, TAP, scan
+north         ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+              ``reg_wdata``, ``reg_ack``, ``reg_rdata``; ``clk``, ``rst_n`` at the
+              centre; ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
+              ``scan_in``, ``scan_out``
 ============  ======================================================================
+
+Buses run from bit 0 upwards, left to right. ``clk`` and ``rst_n`` sit at the
+centre of the north edge, so that the clock trunk reaches the north band and,
+over the bank row, the south band in the same distance.
