@@ -26,8 +26,8 @@ placement parasitics. Bench figures are from run function-2 (commit
 | setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | +26.8 ps in func, capture, bist and tap, +32.7 ps in shift, at detailed placement | place-2 |
 | hold slack | no negative slack at SS and FF | +12.0 ps at SS at placement; FF not run | place-2 |
 | placed cells | about 52,000 (bound 104,000) | 61,378 with `DECODERS` = 3 | place-2 |
-| utilization | 52% | 52.3% of a 211.572 x 139.590 um core | place-2 |
-| SLVT share of cells | at most 28% | 18.7% of synthesized cells | place-2 |
+| utilization | 52% | 52.7% of a 211.572 x 139.590 um core with taps, 52.3% without | place-2 |
+| SLVT share of cells | at most 28% | 14.0% of placed cells (18.7% of synthesized) | place-2 |
 | static IR drop, each rail | 2.4% at the heaviest load | 1.54% VDD, 1.44% VSS, grid alone with an estimate of the logic | ir-grid-2 |
 | scan chain lengths | within 1% | 785 to 786 flops, 16 chains, 106 lockup latches | place-1 |
 | scan stitching wirelength | at most 4% of signal wiring | 5.3% to 7.5% estimated before routing; not measured | place-1 |
