@@ -14,7 +14,7 @@ BUMP_FILE ?= signoff/dobby_txd.toml
 export BUMP_FILE
 
 .SECONDARY:
-.PHONY: all synth floorplan ir place ci-flow check-floorplan early clean-flow function model-test reset-xcheck ci FORCE
+.PHONY: all synth floorplan ir place cts ci-flow check-floorplan early clean-flow function model-test reset-xcheck ci FORCE
 all: place
 
 # A stage reruns when the content of one of its inputs changes. Each stage
@@ -145,6 +145,16 @@ $(FLOW_DIR)/reports/5_detail_place.congestion: $(FLOW_DIR)/reports/congestion.in
 
 place: $(FLOW_DIR)/reports/4_global_place.timing $(FLOW_DIR)/reports/5_detail_place.timing \
        $(FLOW_DIR)/reports/5_detail_place.congestion
+
+# clock tree and its repair
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/5_detail_place.odb flow/cts.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_detail_place.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log | sed "/PPL-0070/d"
+
+cts: $(FLOW_DIR)/5_cts.odb
 
 # checks
 check-floorplan: $(DETAIL_INPUT)

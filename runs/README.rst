@@ -61,6 +61,17 @@ the cause and fix of each run that decided something.
      - 9,414
      - ``placement_repair.rst``
 
+   * - cts-2
+     - RTL ``4a7d46a``, flow of this record
+     - clock tree
+     - -3.8 (func, capture, bist, tap)
+     - -5.7
+     - -36.8 (shift, FF)
+     - not run
+     - not run
+     - 
+     - ``cts_first.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::

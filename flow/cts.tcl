@@ -1,0 +1,233 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+
+# corners
+# Repair after the tree sees setup at SS 0.63 V 100 C and hold at FF together.
+# The macros have only a typical view, which both corners read. The clock gate's
+# Liberty is patched as in the single-corner stages, so that a gate held open
+# by scan_en still passes an edge.
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+file mkdir $flow_dir/liberty
+
+proc read_corner {corner process} {
+    set lib_dir $::platform/lib/NLDM
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*] 0]
+        }
+
+        set library [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_*.lib] 0]
+        set stream [open $library]
+        set text [read $stream]
+        close $stream
+        set patched [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {!$patched} { error "no clock gate condition to remove in $library" }
+        set copy $::flow_dir/liberty/[file tail $library]
+        set stream [open $copy w]
+        puts -nonewline $stream $text
+        close $stream
+        read_liberty -corner $corner $copy
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
+}
+read_corner slow SS
+read_corner fast FF
+
+# Placement's constraint file times every test mode's paths at once.
+set sdc constraints/flow.sdc
+read_db $::env(STAGE_INPUT)
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The test modes' case-analysis points are the outputs of these two buffers,
+# so repair neither removes nor resizes them.
+set_dont_touch [get_cells {u_tap.u_test_mode_buffer.u_cell u_control.u_bist_active_buffer.u_cell}]
+
+# macro clock pins off the net
+# The tree builder would give the twelve macros a tree of their own, balanced
+# apart from the registers. Their clock pins are taken off the clock nets here
+# and hung on the register tree once it stands.
+set block [ord::get_db_block]
+set clock_nets [lmap port {clk reg_clk tck} { [$block findBTerm $port] getNet }]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net ni $clock_nets} continue
+        lappend macro_clock_pins $iterm $net
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the clock nets"
+
+# tree
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and above,
+# so it is estimated on M5, which has 19.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+report_cts
+
+# macro clock pins onto the register tree
+# Each macro gets a leaf buffer of its own beside its clock pin. The buffer is
+# driven from the ungated tree net, among those driven within 40 um of the pin,
+# whose arrival plus one leaf buffer's delay comes nearest the mean register
+# latency at the slow corner. Nets behind a clock gate are skipped, since the
+# macros run ungated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set units [$block getDbUnitsPerMicron]
+set radius [expr {40 * $units}]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# {driver x y arrival} for every buffered net of an ungated tree, and the
+# delay of the buffer on its most common register leaf
+proc tree_drivers {root} {
+    set drivers {}
+    set leaf_delays {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net ne $root} {
+            set driver [[$net getFirstOutput] getInst]
+            lappend drivers [list $driver {*}[center $driver] [arrival $driver Y]]
+        }
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set master [[$sink getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[[$sink getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            } elseif {![string match ICG* [$master getName]] && ![$master isBlock] && $net ne $root} {
+                lappend leaf_delays [expr {[arrival $driver Y] - [arrival $driver A]}]
+            }
+        }
+    }
+    set leaf_delays [lsort -real $leaf_delays]
+    list $drivers [lindex $leaf_delays [expr {[llength $leaf_delays] / 2}]]
+}
+
+set macro_buffers {}
+foreach {iterm root} $macro_clock_pins {
+    set inst [$iterm getInst]
+    if {![dict exists $macro_buffers $inst]} {
+        set clock [$root getName]
+        if {![info exists drivers($clock)]} {
+            lassign [tree_drivers $root] drivers($clock) leaf_delay($clock)
+            set target($clock) [mean_clock_arrival $clock slow]
+        }
+
+        lassign [center $iterm] x y
+        set best {}
+        foreach candidate $drivers($clock) {
+            lassign $candidate driver driver_x driver_y time
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            set error [expr {abs($time + $leaf_delay($clock) - $target($clock))}]
+            if {$distance > $radius} { set error [expr {$error + 1e6 + $distance}] }
+            if {$best eq "" || $error < [lindex $best 1]} { set best [list $driver $error $distance $time] }
+        }
+        if {$best eq ""} { error "no ungated tree net of $clock for [$inst getName]" }
+        lassign $best driver error distance time
+
+        set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$name]
+        set net [odb::dbNet_create $block clknet_macro_$name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set macro_buffers $inst $net
+        puts [format "cts: %s clocked from %s, %.1f um away, arrival %.1f + %.1f against a register mean of %.1f" \
+            [$inst getName] [[[$driver findITerm Y] getNet] getName] [expr {double($distance) / $units}] \
+            $time $leaf_delay($clock) $target($clock)]
+    }
+    $iterm connect [dict get $macro_buffers $inst]
+}
+
+# register clock against the core clock
+# In shift mode clk and reg_clk are one tester clock on two pins, and the
+# register port's crossings into the core are hold paths between them. The
+# register clock's small tree is therefore delayed at its root, one buffer at
+# a time, until its mean latency meets the core clock's at the slow corner.
+set port_net [[$block findBTerm reg_clk] getNet]
+lassign [center [lindex [[$block findBTerm reg_clk] getBPins] 0]] port_x port_y
+set step 30.0
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
+set delay_buffers 0
+while {$gap > $step / 2 && $delay_buffers < 20} {
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_reg_clk_delay_$delay_buffers]
+    set net [odb::dbNet_create $block clknet_reg_clk_delay_$delay_buffers]
+    $net setSigType CLOCK
+    foreach sink [$port_net getITerms] {
+        $sink disconnect
+        $sink connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x [expr {$port_y - 2 * $units}]
+    $buffer setPlacementStatus PLACED
+    incr delay_buffers
+    estimate_parasitics -placement
+
+    set last $gap
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
+    set step [expr {max(5.0, $last - $gap)}]
+}
+puts [format "cts: %d buffers ahead of the reg_clk tree, mean latency %.1f below clk's" $delay_buffers $gap]
+
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree
+# Reading the constraints again with the tree built moves every port budget
+# onto the mean clock arrival at the port registers.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_stage {title} {
+    puts "cts: $title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+}
+report_stage "tree built, before repair"
+
+# setup and hold repair at both corners
+# Hold is repaired to a margin because routing and sign-off's extraction
+# move short paths by several picoseconds.
+set hold_margin 15
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100
+set cells_after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: [expr {[llength [$block getInsts]] - $cells_after_setup}] cells added by hold repair,\
+    [expr {$cells_after_setup - $cells_before}] by setup repair"
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage "after repair"
+report_design_area
+
+source flow/checks.tcl
+write_db $::env(STAGE_OUTPUT)
