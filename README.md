@@ -71,7 +71,8 @@ make ci
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`,
 the reference model's tests, the four-state reset check, the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan and scan check.
+floorplan and scan check. It takes about 70 minutes on 8 threads, most of it
+in synthesis, timing-driven global placement and the mutants.
 
 | target | what it does |
 |---|---|
@@ -79,6 +80,7 @@ floorplan and scan check.
 | `make floorplan` | floorplan, scan replacement and power grid |
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
+| `make cts` | clock tree and its repair at SS and FF (not yet closed, see `runs/cts_first.rst`) |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
