@@ -72,6 +72,17 @@ the cause and fix of each run that decided something.
      - 
      - ``cts_first.rst``
 
+   * - cts-3
+     - RTL ``4a7d46a``, flow ``e5649c0``
+     - clock tree
+     - -1.3 (all modes at once)
+     - 
+     - +12.3 (FF, crossings excluded)
+     - not run
+     - not run
+     - 
+     - ``cts_first.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::

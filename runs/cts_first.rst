@@ -47,3 +47,15 @@ Open: a hold pass under the shift constraints, the request stage's input
 paths, the late banks 6 and 7, the stage's per-mode reports in the flow, and
 everything after the tree. The figures come from scratch reports, not from
 the flow's own report step, which times ideal clocks only.
+
+Run cts-3 is ``make cts`` in the flow on the placement of place-2 (commit
+``e5649c0``). With the all-modes constraints it ended at a worst setup slack
+of -1.3 ps at SS and a worst hold slack of +12.3 ps at FF, after 4,731 hold
+buffers::
+
+   cts: 4731 cells added by hold repair, -11 by setup repair
+   worst slack max -1.3
+   worst slack min 12.3
+
+Its per-mode reports, and the shift-mode hold on the crossings that those
+constraints leave out, have not been run.
