@@ -71,7 +71,7 @@ make ci
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`,
 the reference model's tests, the four-state reset check, the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. It takes about 70 minutes on 8 threads, most of it
+floorplan and scan check. It took 50 minutes on 8 threads in a fresh clone, most of it
 in synthesis, timing-driven global placement and the mutants.
 
 | target | what it does |
