@@ -16,8 +16,8 @@ table below gives what has been measured and by which run.
 
 ## Targets
 
-Figures of the flow are from run place-2 (RTL of commit `4a7d46a`, flow
-of commit `c37a35b`), timed at the slow corner with ideal clocks and
+Figures of the flow are from run place-2 (RTL of commit 4a7d46a, flow
+of commit c37a35b), timed at the slow corner with ideal clocks and
 placement parasitics. Bench figures are from run function-2 (commit
 `4a7d46a`). Run records are in `runs/`.
 
