@@ -14,7 +14,7 @@ BUMP_FILE ?= signoff/dobby_txd.toml
 export BUMP_FILE
 
 .SECONDARY:
-.PHONY: all synth floorplan ir place cts ci-flow check-floorplan early clean-flow function model-test reset-xcheck ci FORCE
+.PHONY: all synth floorplan ir place cts route signoff signoff-run scan-shift ci-flow check-floorplan early clean-flow function model-test reset-xcheck ci FORCE
 all: place
 
 # A stage reruns when the content of one of its inputs changes. Each stage
@@ -26,7 +26,7 @@ define inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-STAGE_TCL = flow/load.tcl flow/settings.mk constraints/func.sdc $(wildcard constraints/*.tcl)
+STAGE_TCL = flow/load.tcl flow/liberty.tcl flow/case_points.tcl flow/settings.mk constraints/func.sdc $(wildcard constraints/*.tcl)
 
 # synthesis
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
@@ -119,18 +119,39 @@ $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 	STAGE_INPUT=$(DETAIL_INPUT) STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log | sed "/PPL-0070/d"
 
-# timing in every mode at the slow corner
+# timing in every mode
+# Placement is timed at SS with ideal clocks. From the clock tree on, clocks
+# are propagated and hold is read at FF as well. Each mode and corner is a
+# session of its own, five at a time.
 MODES = func shift capture bist tap
+PARASITICS_4_global_place = placement
+PARASITICS_5_detail_place = placement
+PARASITICS_5_cts = tree
+PARASITICS_5_global_route = global_route
+PARASITICS_6_final = $(FLOW_DIR)/6_final.spef
+CORNERS_5_cts = SS FF
+CORNERS_5_global_route = SS FF
+CORNERS_6_final = SS FF
 
-$(FLOW_DIR)/reports/%.timing.inputs: $(FLOW_DIR)/%.odb flow/report.tcl flow/load.tcl $(wildcard constraints/*) FORCE
+$(FLOW_DIR)/reports/%.timing.inputs: $(FLOW_DIR)/%.odb flow/report.tcl flow/load.tcl flow/liberty.tcl $(wildcard constraints/*) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.timing.inputs
-	@rm -f $@
-	@for mode in $(MODES); do \
-	    MODE=$$mode STAGE=$* STAGE_INPUT=$(FLOW_DIR)/$*.odb $(OPENROAD) flow/report.tcl > $(@D)/$*_$$mode.log 2>&1 \
-	        || { tail -20 $(@D)/$*_$$mode.log; exit 1; }; \
-	    head -1 $(@D)/$*_$${mode}_summary.txt | tee -a $@; \
+	@rm -f $@ $(@D)/$*_*.failed
+	@for corner in $(or $(CORNERS_$*),SS); do \
+	    for mode in $(MODES); do \
+	        log=$(@D)/$*_$${mode}_$$corner.log; \
+	        MODE=$$mode STAGE=$* LIBERTY_CORNER=$$corner PARASITICS=$(PARASITICS_$*) STAGE_INPUT=$(FLOW_DIR)/$*.odb \
+	            FLOW_DIR=$(FLOW_DIR) openroad -threads 1 -no_splash -exit flow/report.tcl > $$log 2>&1 \
+	            || touch $(@D)/$*_$${mode}_$$corner.failed & \
+	    done; \
+	    wait; \
+	done
+	@for failed in $$(ls $(@D)/$*_*.failed 2>/dev/null); do \
+	    tail -20 $${failed%.failed}.log; exit 1; \
+	done
+	@for corner in $(or $(CORNERS_$*),SS); do \
+	    for mode in $(MODES); do head -1 $(@D)/$*_$${mode}_$${corner}_summary.txt | tee -a $@; done; \
 	done
 
 # congestion from a global route, and pictures of the placement
@@ -147,14 +168,49 @@ place: $(FLOW_DIR)/reports/4_global_place.timing $(FLOW_DIR)/reports/5_detail_pl
        $(FLOW_DIR)/reports/5_detail_place.congestion
 
 # clock tree and its repair
-$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/5_detail_place.odb flow/cts.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/5_detail_place.odb flow/cts.tcl flow/corners.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_detail_place.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log | sed "/PPL-0070/d"
 
-cts: $(FLOW_DIR)/5_cts.odb
+cts: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/reports/5_cts.timing
+
+# global route and its repair
+$(FLOW_DIR)/global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/corners.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/global_route.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_cts.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log | sed "/PPL-0070/d"
+
+# detailed route and fill
+$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_route.tcl FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_global_route.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log | sed "/^\[INFO DRT/d"
+
+# final database, DEF, netlist and parasitics
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_route.odb flow/final.tcl FORCE
+	$(inputs)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_route.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+
+# GDS
+# The flow's stream-out finds the cells' LEF files relative to the DEF's
+# folder, so the DEF is streamed from the flow's results folder.
+RESULTS = $(FLOW_DIR)/results/asap7/dobby_txd/base
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(RESULTS) $(FLOW_DIR)/logs/asap7/dobby_txd/base
+	cp $(FLOW_DIR)/6_final.def $(RESULTS)/6_final.def
+	$(ORFS) do-gds 2>&1 | tee $(FLOW_DIR)/gds.log | tail -5
+	cp $(RESULTS)/6_final.gds $@
+
+route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/5_global_route.timing $(FLOW_DIR)/reports/6_final.timing
 
 # checks
 check-floorplan: $(DETAIL_INPUT)
@@ -181,19 +237,40 @@ reset-xcheck:
 # protocol models, outside CI
 include protocol/model.mk
 
-# Every CI check runs even when an earlier one fails, and the last line
-# counts them.
+# own layout checks, gate-level simulation and hand-off views
+include $(wildcard scripts/*.mk)
+
+# Every check runs even when an earlier one fails, and the last line counts
+# them.
+define run_checks
+@passed=0; failed=0; \
+for check in $(1); do \
+    echo "$@: $$check"; \
+    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 CI_CHECKS = function model-test reset-xcheck ci-flow early
 
 ci:
-	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
-	    echo "ci: $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_checks,$(CI_CHECKS))
+
+# sign-off: the command in every mode and corner, then the project's own
+# scripts on the final database
+signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final.timing
+	@mkdir -p build/signoff
+	signoff run signoff/dobby_txd.toml --out build/signoff/dobby_txd -j $(THREADS) 2>&1 | tee build/signoff/dobby_txd.log
+
+scan-shift: $(FLOW_DIR)/6_final.odb
+	bash scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan/final
+
+SIGNOFF_CHECKS = signoff-run own-checks scan-shift gatesim reset-xcheck
+
+signoff:
+	$(call run_checks,$(SIGNOFF_CHECKS))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -8,11 +8,19 @@ set test_bound [expr {min($tck_period, 4000)}]
 if {!$tester_clock} {
     # request level with held address and data, into the core synchronizer
     set_max_delay $core_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
     # done and idle levels with held read data, back to the register side
     set_max_delay $register_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+    # The flow's file keeps shift mode's hold check on these crossings, where
+    # clk and reg_clk are one tester clock, as a check against the same edge.
+    if {[info exists shift_crossing_hold] && $shift_crossing_hold} {
+        set_min_delay 0 -from [get_clocks reg_clk] -to [get_clocks clk]
+        set_min_delay 0 -from [get_clocks clk] -to [get_clocks reg_clk]
+    } else {
+        set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+    }
 }
 
 # TAP clock into the core

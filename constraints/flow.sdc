@@ -20,11 +20,13 @@ source constraints/interfaces.tcl
 set_max_delay 5200 -from [get_ports scan_en]
 
 set tester_clock 0
+set shift_crossing_hold 1
 source constraints/crossings.tcl
 
 # The tester drives scan_in and strobes scan_out only in shift mode, so here
-# they are bounded like asynchronous ports, by one register-port period.
+# their setup is bounded like an asynchronous port's, by one register-port
+# period, and their hold is shift mode's.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_max_delay 4000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,39 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set flow_dir $::env(FLOW_DIR)
-
-# corners
-# Repair after the tree sees setup at SS 0.63 V 100 C and hold at FF together.
-# The macros have only a typical view, which both corners read. The clock gate's
-# Liberty is patched as in the single-corner stages, so that a gate held open
-# by scan_en still passes an edge.
-source $platform/liberty_suppressions.tcl
-define_corners slow fast
-file mkdir $flow_dir/liberty
-
-proc read_corner {corner process} {
-    set lib_dir $::platform/lib/NLDM
-    foreach flavour {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*] 0]
-        }
-
-        set library [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_*.lib] 0]
-        set stream [open $library]
-        set text [read $stream]
-        close $stream
-        set patched [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {!$patched} { error "no clock gate condition to remove in $library" }
-        set copy $::flow_dir/liberty/[file tail $library]
-        set stream [open $copy w]
-        puts -nonewline $stream $text
-        close $stream
-        read_liberty -corner $corner $copy
-    }
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
-}
-read_corner slow SS
-read_corner fast FF
+source flow/corners.tcl
 
 # Placement's constraint file times every test mode's paths at once.
 set sdc constraints/flow.sdc
@@ -42,9 +7,7 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The test modes' case-analysis points are the outputs of these two buffers,
-# so repair neither removes nor resizes them.
-set_dont_touch [get_cells {u_tap.u_test_mode_buffer.u_cell u_control.u_bist_active_buffer.u_cell}]
+source flow/case_points.tcl
 
 # macro clock pins off the net
 # The tree builder would give the twelve macros a tree of their own, balanced

@@ -1,9 +1,7 @@
 source flow/load.tcl
 load_design $::env(STAGE_INPUT) constraints/flow.sdc
 
-# The test modes' case-analysis points are the outputs of these two buffers,
-# so repair neither removes nor resizes them.
-set_dont_touch [get_cells {u_tap.u_test_mode_buffer.u_cell u_control.u_bist_active_buffer.u_cell}]
+source flow/case_points.tcl
 
 # port buffers
 # They follow scan stitching, which gives the scan ports their loads.

@@ -3,32 +3,49 @@ set mode $::env(MODE)
 set stage $::env(STAGE)
 set reports $flow_dir/reports
 file mkdir $reports
+set name ${stage}_${mode}_$process
 read_db $::env(STAGE_INPUT)
+
+# From the clock tree on, port budgets follow the built tree and clocks are
+# propagated.
+set parasitics $::env(PARASITICS)
+if {$parasitics ne "placement"} { set ::clock_tree_built 1 }
 
 # A constraint that matches nothing shows as a warning while the SDC is read.
 sta::redirect_string_begin
 read_sdc constraints/$mode.sdc
 set sdc_warnings [sta::redirect_string_end]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+switch -glob -- $parasitics {
+    placement { estimate_parasitics -placement }
+    tree {
+        # as the clock tree stage estimates its wires, on M5
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+    global_route { estimate_parasitics -global_routing }
+    *.spef { read_spef $parasitics }
+    default { error "unknown parasitics $parasitics" }
+}
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set unconstrained [sta::redirect_string_end]
 
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${stage}_${mode}_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $reports/${stage}_${mode}_hold.rpt
-set stream [open $reports/${stage}_${mode}_setup.rpt]
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${name}_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $reports/${name}_hold.rpt
+set stream [open $reports/${name}_setup.rpt]
 set text [read $stream]
 regexp {Startpoint: (\S+)} $text -> start
 regexp {Endpoint: (\S+)} $text -> end
 close $stream
-set summary [format "%-8s %-12s setup WNS %8.1f TNS %10.1f  hold WNS %7.1f TNS %9.1f  worst %s -> %s" \
-    $mode $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+set summary [format "%-8s %-16s %s setup WNS %8.1f TNS %10.1f  hold WNS %7.1f TNS %9.1f  worst %s -> %s" \
+    $mode $stage $process [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
     $start $end]
 puts $summary
-set stream [open $reports/${stage}_${mode}_summary.txt w]
+set stream [open $reports/${name}_summary.txt w]
 puts $stream $summary
 puts $stream $sdc_warnings
 puts $stream $unconstrained

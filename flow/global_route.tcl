@@ -1,0 +1,59 @@
+source flow/corners.tcl
+
+set sdc constraints/flow.sdc
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/case_points.tcl
+set_propagated_clock [all_clocks]
+
+# routing layers
+# Signals use M2 to M7, clocks M4 to M7. M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.4
+
+set reports $flow_dir/reports
+file mkdir $reports
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+proc report_stage {title} {
+    puts "global route: $title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+estimate_parasitics -global_routing
+report_stage "routed, before repair"
+
+# repair on global-route parasitics
+# The slew and capacitance limits first, then setup at SS and hold at FF
+# together. Hold keeps the clock tree stage's margin, since extraction after
+# detailed routing moves short paths by a few picoseconds.
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage "after repair"
+report_design_area
+
+global_connect
+source flow/checks.tcl
+write_db $::env(STAGE_OUTPUT)
