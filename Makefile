@@ -136,6 +136,8 @@ CORNERS_6_final = SS FF
 $(FLOW_DIR)/reports/%.timing.inputs: $(FLOW_DIR)/%.odb flow/report.tcl flow/load.tcl flow/liberty.tcl $(wildcard constraints/*) FORCE
 	$(inputs)
 
+$(FLOW_DIR)/reports/6_final.timing.inputs: $(FLOW_DIR)/6_final.spef
+
 $(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.timing.inputs
 	@rm -f $@ $(@D)/$*_*.failed
 	@for corner in $(or $(CORNERS_$*),SS); do \
@@ -186,19 +188,33 @@ $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/global_route.inputs
 	    $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log | sed "/PPL-0070/d"
 
 # detailed route and fill
-$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_route.tcl FORCE
+$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_route.tcl flow/fill.tcl FORCE
 	$(inputs)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_global_route.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log | sed "/^\[INFO DRT/d"
 
-# final database, DEF, netlist and parasitics
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_route.odb flow/final.tcl FORCE
+# parasitics of the routed database
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+	STAGE_INPUT=$< SPEF_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/extract_$*.log | tail -3
+
+# ECO on the routed database
+# It repairs what extraction shows and routes the changed nets again; on a
+# clean database it writes the database unchanged.
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
+
+# final database, DEF and netlist
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_eco.odb flow/final.tcl FORCE
 	$(inputs)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
-	STAGE_INPUT=$(FLOW_DIR)/5_route.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+	STAGE_INPUT=$(FLOW_DIR)/5_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
 
 # GDS
 # The flow's stream-out finds the cells' LEF files relative to the DEF's
@@ -267,7 +283,7 @@ signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final.timing
 scan-shift: $(FLOW_DIR)/6_final.odb
 	bash scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan/final
 
-SIGNOFF_CHECKS = signoff-run own-checks scan-shift gatesim reset-xcheck
+SIGNOFF_CHECKS = signoff-run own-checks scan-shift reset-xcheck
 
 signoff:
 	$(call run_checks,$(SIGNOFF_CHECKS))

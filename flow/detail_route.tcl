@@ -5,7 +5,7 @@ file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/detail_route_drc.rpt -output_maze $flow_dir/detail_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
 
 # antennas
 # A diode that repair places needs its own short route, so each round is
@@ -14,22 +14,14 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
     detailed_route -output_drc $reports/detail_route_drc.rpt -output_maze $flow_dir/detail_route_maze.log \
-        -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+        -droute_end_iter 64 -verbose 1
     incr rounds
 }
 check_antennas -report_file $reports/detail_route_antennas.rpt
 if {![design_is_routed]} { error "the design has unrouted nets" }
 
 # fill
-# LVT fill and decap cells close the rows' gaps, as the first flavour named
-# to synthesis, so the wells and rails run unbroken.
-set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_L
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+source flow/fill.tcl
 report_design_area
 
 write_db $::env(STAGE_OUTPUT)

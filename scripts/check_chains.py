@@ -8,9 +8,10 @@ import sys
 try:
     import odb
 except ImportError:
-    # odb is only served by OpenROAD's own interpreter
+    # odb is only served by OpenROAD's own interpreter. The script that was
+    # started runs again there, which may be one that imports this one.
     command = ["openroad", "-python", "-no_init", "-no_splash", "-threads", "4",
-               "-exit", os.path.abspath(__file__), *sys.argv[1:]]
+               "-exit", os.path.abspath(sys.argv[0]), *sys.argv[1:]]
     os.execvp(command[0], command)
 
 CHAINS = 16
@@ -105,6 +106,126 @@ def half_perimeter(block):
 def wire_length(net):
     wire = net.getWire()
     return wire.getLength() if wire is not None else 0
+
+
+def wire_graph(net):
+    # Detailed routing writes every segment and via as a path of its own, so
+    # the pieces are joined where their points meet on one layer, and a
+    # segment is split wherever another piece ends on it.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    pieces = []
+    layer = point = None
+    opcode = decoder.next()
+    while opcode != decoder.END_DECODE:
+        if opcode == decoder.PATH:
+            layer, point = decoder.getLayer().getName(), None
+        elif opcode in (decoder.POINT, decoder.POINT_EXT):
+            new = tuple(decoder.getPoint()[:2])
+            if point is not None:
+                pieces.append(((layer, *point), (layer, *new)))
+            point = new
+        elif opcode in (decoder.VIA, decoder.TECH_VIA):
+            via = decoder.getTechVia() if opcode == decoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+            pieces.append(((bottom, *point), (top, *point)))
+            layer = top if layer == bottom else bottom
+        elif opcode in (decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            raise RuntimeError(f"{net.getName()}: wire with junctions, which are not read")
+        opcode = decoder.next()
+
+    nodes = {end for piece in pieces for end in piece}
+    edges = []
+    for a, b in pieces:
+        if a[0] != b[0]:
+            edges.append((a, b, 0))
+            continue
+        on = sorted(node for node in nodes if node[0] == a[0]
+                    and min(a[1], b[1]) <= node[1] <= max(a[1], b[1])
+                    and min(a[2], b[2]) <= node[2] <= max(a[2], b[2]))
+        edges += [(p, q, distance(p[1:], q[1:])) for p, q in zip(on, on[1:])]
+    return edges, nodes
+
+
+def pin_nodes(term, nodes):
+    if isinstance(term, odb.dbBTerm):
+        shapes = [(box.getTechLayer().getName(), box) for pin in term.getBPins() for box in pin.getBoxes()]
+    else:
+        shapes = [(layer.getName(), rect) for layer, rect in term.getGeometries()]
+    found = {node for node in nodes for layer, box in shapes
+             if node[0] == layer and box.xMin() <= node[1] <= box.xMax() and box.yMin() <= node[2] <= box.yMax()}
+    if not found:
+        raise RuntimeError(f"{term.getName() if isinstance(term, odb.dbBTerm) else key(term)}: no routed point on its pin")
+    return found
+
+
+def kept_length(edges, ends):
+    # wire left once every dangling end that is not a pin is trimmed away
+    touching = {}
+    for index, (a, b, _) in enumerate(edges):
+        touching.setdefault(a, set()).add(index)
+        touching.setdefault(b, set()).add(index)
+    alive = set(range(len(edges)))
+    leaves = [node for node, found in touching.items() if len(found) == 1 and node not in ends]
+    while leaves:
+        node = leaves.pop()
+        if len(touching[node]) != 1:
+            continue
+        index = touching[node].pop()
+        alive.discard(index)
+        a, b, _ = edges[index]
+        other = b if a == node else a
+        touching[other].discard(index)
+        if len(touching[other]) == 1 and other not in ends:
+            leaves.append(other)
+    return sum(edges[index][2] for index in alive)
+
+
+def branch_length(net, pin):
+    # the routed wire that serves pin alone, which trimming removes once pin
+    # is no longer an end of the net
+    edges, nodes = wire_graph(net)
+    ends = {key(term): pin_nodes(term, nodes) for term in [*net.getITerms(), *net.getBTerms()]}
+    others = set().union(*(found for name, found in ends.items() if name != key(pin)))
+    return kept_length(edges, set().union(*ends.values())) - kept_length(edges, others)
+
+
+def stitching_length(hops, routed):
+    # Stitching wire is the wire that is there only to carry scan data. A hop
+    # runs from a chain element's output (a flop's QN, a lockup latch's Q) or
+    # scan_in to the next scan input (SI, a lockup latch's D or scan_out).
+    # Walking back from the scan input, a net that feeds nothing else counts
+    # whole, and so do the nets of the buffers behind it. The first net that
+    # also feeds other logic, usually the flop's own QN net, counts only for
+    # the branch that serves the scan input alone. Each lockup latch's clock
+    # pin is a hop of its own. scan_en and the clock tree are not stitching.
+    stitch = 0
+    counted = set()
+    for path, load in hops:
+        scan_pin = load
+        for net in path:
+            if net.getName() in counted:
+                break
+            others = [iterm for iterm in net.getITerms()
+                      if iterm.isInputSignal() and key(iterm) != key(scan_pin)]
+            others += [bterm for bterm in net.getBTerms()
+                       if bterm.getIoType() == "OUTPUT" and key(bterm) != key(scan_pin)]
+            source = driver(net)
+            if (others or source is None) and routed:
+                stitch += branch_length(net, scan_pin)
+                break
+            if others or source is None:
+                # A functional net grows by the scan pin's distance to its
+                # nearest other pin, as a Steiner tree would join it.
+                terms = others + ([source] if source is not None else [])
+                stitch += min(distance(center(term), center(scan_pin)) for term in terms)
+                break
+            counted.add(net.getName())
+            stitch += wire_length(net) if routed else distance(center(source), center(scan_pin))
+            if isinstance(source, odb.dbBTerm):
+                break
+            scan_pin = source.getInst().findITerm("A")
+    return stitch
 
 
 def read_chains(path):
@@ -218,6 +339,8 @@ def main():
                     flop_clock = clock_root(previous.findITerm("CLK").getNet())
                     if latch_clock != flop_clock:
                         fail(f"chain {number}: latch {name} is clocked by {latch_clock}, the flop before it by {flop_clock}")
+                clock = inst.findITerm("CLK")
+                hop_nets.append((trace(clock.getNet())[2], clock))
                 if previous is not None and fnmatch.fnmatchcase(previous.getName(), FIRST_STAGE):
                     fail(f"chain {number}: synchronizer first stage {previous.getName()} feeds lockup latch {name}")
                 input_pin = "D"
@@ -262,29 +385,7 @@ def main():
 
     # stitching wirelength
     routed = any(net.getWire() is not None for net in block.getNets())
-    stitch = 0
-    counted = set()
-    for path, load in hop_nets:
-        scan_pin = load
-        for net in path:
-            if net.getName() in counted:
-                break
-            others = [iterm for iterm in net.getITerms()
-                      if iterm.isInputSignal() and key(iterm) != key(scan_pin)]
-            others += [bterm for bterm in net.getBTerms()
-                       if bterm.getIoType() == "OUTPUT" and key(bterm) != key(scan_pin)]
-            source = driver(net)
-            if others or source is None:
-                # A functional net grows by the scan pin's distance to its
-                # nearest other pin, as a Steiner tree would join it.
-                terms = others + ([source] if source is not None else [])
-                stitch += min(distance(center(term), center(scan_pin)) for term in terms)
-                break
-            counted.add(net.getName())
-            stitch += wire_length(net) if routed else distance(center(source), center(scan_pin))
-            if isinstance(source, odb.dbBTerm):
-                break
-            scan_pin = source.getInst().findITerm("A")
+    stitch = stitching_length(hop_nets, routed)
     if routed:
         total = sum(wire_length(net) for net in block.getNets()
                     if net.getSigType() not in ("POWER", "GROUND"))
@@ -304,4 +405,5 @@ def main():
     return 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())

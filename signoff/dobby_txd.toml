@@ -38,6 +38,14 @@ name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # crossings: resets
+# The TAP's sample of rst_n is listed first, so that the reset entries below
+# leave it to this one.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_tap.u_reset_pin_sync.*"]
+reason = "the TAP samples the core reset pin to gate test-mode writes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
@@ -51,12 +59,6 @@ modes = ["shift", "capture", "bist", "tap"]
 reason = "in test mode the synchronized resets follow the pins through a multiplexer, so the tester drives reset directly"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_tap.u_reset_pin_sync.*"]
-reason = "the TAP samples the core reset pin to gate test-mode writes"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously, since TCK may be stopped; TMS is held high while trst_n is released"
@@ -64,7 +66,7 @@ reason = "IEEE 1149.1 resets the TAP asynchronously, since TCK may be stopped; T
 # crossings: register port and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cross_request*", "u_regs.core_done*", "u_regs.core_state*"]
+from = ["u_regs.cross_request*", "u_regs.core_done*", "u_regs.core_idle*"]
 reason = "four-phase request, done and idle levels between the register clock and the core clock"
 
 [[crossing]]
@@ -94,6 +96,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are inserted after placement; scan_out is tied low in the RTL"
+
+# Register bits that no register defines read 0, and only bit 0 of a write is
+# stored (FORMAT) or looked at (INVALIDATE takes any write).
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[3]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]", "reg_rdata[8]", "reg_rdata[9]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "reserved register bits, which read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits that no register stores"
 
 [[allow]]
 what = "latch"

@@ -1,0 +1,75 @@
+source flow/corners.tcl
+
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/case_points.tcl
+set_propagated_clock [all_clocks]
+
+# parasitics extracted from the routed wires
+read_spef -corner slow $::env(STAGE_SPEF)
+read_spef -corner fast $::env(STAGE_SPEF)
+
+proc report_stage {title} {
+    puts "eco: $title"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+report_stage "routed"
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+if {$setup >= 0 && $hold >= 0} {
+    puts "eco: nothing to repair"
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
+
+# pins of every net before the repair
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+    }
+    lsort $pins
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set before([$net getName]) [net_pins $net]
+}
+
+# repair
+# Fill is taken out so that new and resized cells find room, and put back
+# after the reroute.
+remove_fillers
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# Every net whose pins changed or moved loses its wires and is routed again.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} { error "the design has unrouted nets after the ECO" }
+
+source flow/fill.tcl
+write_db $::env(STAGE_OUTPUT)

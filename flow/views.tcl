@@ -1,0 +1,88 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set views $flow_dir/views
+set work $flow_dir/views_work
+set step $::env(VIEWS_STEP)
+file mkdir $views $work
+
+set design $::env(VIEWS_DESIGN)
+if {![file isfile $design]} { error "views: no database $design" }
+
+# Liberty of one corner
+# Each corner is read in a session of its own, because with two corners
+# loaded write_timing_model gives the fast view the slow corner's
+# clock-to-output.
+if {$step in {sdc model}} {
+    set corner $::env(LIBERTY_CORNER)
+    source flow/load.tcl
+}
+
+read_db $design
+set block [ord::get_db_block]
+
+# routing
+# A database is either routed in full, and read with the final stage's
+# parasitics, or not routed at all, and estimated from placement.
+set signal_nets 0
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    incr signal_nets
+    if {[$net getWire] ne "NULL"} { incr routed_nets }
+}
+puts "views: $routed_nets of $signal_nets signal nets routed in $design"
+if {$routed_nets && $routed_nets < $signal_nets} {
+    error "views: [expr {$signal_nets - $routed_nets}] signal nets of $design have no routing"
+}
+set routed [expr {$routed_nets > 0}]
+
+# The final stage's extracted parasitics are read for a routed database.
+proc annotate_parasitics {} {
+    if {!$::routed} {
+        # as the clock tree stage estimates its wires, on M5
+        source $::platform/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        return
+    }
+    read_spef $::env(VIEWS_SPEF)
+}
+
+# layout abstract
+if {$step eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $views/dobby_txd.lef
+}
+
+# constraints of one mode as the tool writes them
+# Parasitics come first, since the port budgets count from the mean clock
+# arrival at the registers of the built tree.
+if {$step eq "sdc"} {
+    set mode $::env(VIEWS_MODE)
+    annotate_parasitics
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $views/dobby_txd_$mode.sdc
+}
+
+# timing model of one mode and corner
+# The model is written from a copy of the written SDC without its
+# set_driving_cell lines, because write_timing_model counts the clock port's
+# driving cell into every arc, and OpenSTA has no command to remove one.
+# The model keeps the block's 5% derates, so the top must not derate this
+# cell again.
+if {$step eq "model"} {
+    set mode $::env(VIEWS_MODE)
+    set stream [open $views/dobby_txd_$mode.sdc]
+    set lines [split [string map [list \\\n " "] [read $stream]] \n]
+    close $stream
+    set sdc $work/dobby_txd_${mode}_$corner.sdc
+    set stream [open $sdc w]
+    puts $stream [join [lsearch -all -inline -not -glob $lines *set_driving_cell*] \n]
+    close $stream
+
+    read_sdc $sdc
+    annotate_parasitics
+    write_timing_model -library_name dobby_txd_${mode}_$corner -cell_name dobby_txd \
+        $views/dobby_txd_${mode}_$corner.lib
+}
