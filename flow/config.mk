@@ -12,8 +12,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 
 # The stock adder map (FAx1, HAxp5) and RVT-first mapping leave paths of this
 # clock far short after placement, so adders are left to ABC and LVT comes first.
+# State machines keep their written encoding: recoded to one hot, the register
+# port's core_state kept its conditional reset in the state table, and its
+# all-zero code, which a flop can power up in, had no way out.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # macros

@@ -84,6 +84,7 @@ proc tree_drivers {root} {
 }
 
 set macro_buffers {}
+set macro_targets {}
 foreach {iterm root} $macro_clock_pins {
     set inst [$iterm getInst]
     if {![dict exists $macro_buffers $inst]} {
@@ -114,11 +115,52 @@ foreach {iterm root} $macro_clock_pins {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         dict set macro_buffers $inst $net
+        dict set macro_targets $inst $target($clock)
         puts [format "cts: %s clocked from %s, %.1f um away, arrival %.1f + %.1f against a register mean of %.1f" \
             [$inst getName] [[[$driver findITerm Y] getNet] getName] [expr {double($distance) / $units}] \
             $time $leaf_delay($clock) $target($clock)]
     }
     $iterm connect [dict get $macro_buffers $inst]
+}
+
+# One buffer ahead of the given sinks of a clock net, which move to its output.
+proc buffer_ahead {sinks net name x y} {
+    set buffer [odb::dbInst_create $::block $::leaf_master clkbuf_$name]
+    set output [odb::dbNet_create $::block clknet_$name]
+    $output setSigType CLOCK
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# late macros
+# A macro whose nearest ungated nets all arrive early gets buffers ahead of
+# its leaf buffer, one a round, until its clock pin comes within 15 ps of the
+# register mean at the slow corner.
+estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+    set added 0
+    dict for {inst net} $macro_buffers {
+        set leaf [[$net getFirstOutput] getInst]
+        set early [expr {[dict get $macro_targets $inst] - [arrival $leaf Y]}]
+        if {$early < 15} continue
+        set input [$leaf findITerm A]
+        lassign [center $leaf] x y
+        buffer_ahead [list $input] [$input getNet] [string map {clkbuf_ ""} [$leaf getName]]_delay_$round $x [expr {$y + $units}]
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {inst net} $macro_buffers {
+    set leaf [[$net getFirstOutput] getInst]
+    puts [format "cts: %s clock pin at %.1f against a register mean of %.1f" [$inst getName] [arrival $leaf Y] \
+        [dict get $macro_targets $inst]]
 }
 
 # register clock against the core clock
@@ -132,17 +174,7 @@ set step 30.0
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
 set delay_buffers 0
 while {$gap > $step / 2 && $delay_buffers < 20} {
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_reg_clk_delay_$delay_buffers]
-    set net [odb::dbNet_create $block clknet_reg_clk_delay_$delay_buffers]
-    $net setSigType CLOCK
-    foreach sink [$port_net getITerms] {
-        $sink disconnect
-        $sink connect $net
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $port_x [expr {$port_y - 2 * $units}]
-    $buffer setPlacementStatus PLACED
+    buffer_ahead [$port_net getITerms] $port_net reg_clk_delay_$delay_buffers $port_x [expr {$port_y - 2 * $units}]
     incr delay_buffers
     estimate_parasitics -placement
 

@@ -5,7 +5,7 @@ file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/detail_route_drc.rpt -output_maze $flow_dir/detail_route_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # antennas
 # A diode that repair places needs its own short route, so each round is

@@ -11,9 +11,12 @@ set_propagated_clock [all_clocks]
 
 # routing layers
 # Signals use M2 to M7, clocks M4 to M7. M8 and M9 carry only the grid.
+# Detailed routing of grt-1 left most of its violations on M2 and M3, so the
+# global router leaves more of their tracks free.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
 
 set reports $flow_dir/reports
 file mkdir $reports
