@@ -83,6 +83,39 @@ the cause and fix of each run that decided something.
      - 
      - ``cts_first.rst``
 
+   * - cts-4
+     - RTL ``4a7d46a``, flow ``2e8968e``
+     - clock tree
+     - -26.5 (func, capture, bist, tap)
+     - -113.0
+     - -42.6 (shift, SS, scan inputs)
+     - not run
+     - not run
+     - 
+     - ``route_first.rst``
+
+   * - grt-1
+     - RTL ``4a7d46a``, flow ``2e8968e``
+     - global route
+     - -16.7 (func, capture, tap)
+     - -45.8
+     - +15.0 (FF, every mode)
+     - 0
+     - not run
+     - 10,415 (cells), 16,442 with macros
+     - ``route_first.rst``
+
+   * - drt-1
+     - RTL ``4a7d46a``, flow ``e97fd0f``
+     - detailed route, stopped in its second iteration
+     - 
+     - 
+     - 
+     - 
+     - 25,124 after the first iteration
+     - 
+     - ``route_first.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -108,3 +141,18 @@ Verification runs of the sign-off command:
      - lock, design, bench, coverage, mutants
      - pass; mutants 26 of 30 and 17 of 20
      - ``mutants.rst``
+   * - function-3
+     - ``e97fd0f``
+     - lock, design, bench, coverage, mutants
+     - pass, bench 17 of 17
+     - ``route_first.rst``
+   * - gatesim-cts3
+     - ``01f1fb0``
+     - gatesim on the cts-3 database
+     - pass, 24 of 24 items
+     - ``route_first.rst``
+   * - logic-grt1
+     - ``e97fd0f``
+     - size, equiv, rtl, structure, crossings, placement, grid, macros on the grt-1 database
+     - rtl fails (33 of 13,153 registers), the others pass
+     - ``route_first.rst``

@@ -9,37 +9,55 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![placed dobby_txd](runs/placed.png)
+![dobby_txd after global routing](runs/global_route.png)
 
-The design is **not signed off**. It has been placed, not yet routed; the
+The design is **not signed off**. It has been taken through the clock tree
+and global routing; detailed routing was started and stopped before it
+converged, so there is no routed database, GDS or full sign-off run yet. The
 table below gives what has been measured and by which run.
 
 ## Targets
 
-Figures of the flow are from run place-2 (RTL of commit 4a7d46a, flow
-of commit c37a35b), timed at the slow corner with ideal clocks and
-placement parasitics. Bench figures are from run function-2 (commit
-`4a7d46a`). Run records are in `runs/`.
+Flow figures are from run grt-1 (RTL of commit 4a7d46a, flow of commit
+2e8968e) at global route, timed in each mode at SS and FF with propagated
+clocks and global-route parasitics, not extracted. Bench figures are from runs
+function-2 and function-3. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | +26.8 ps in func, capture, bist and tap, +32.7 ps in shift, at detailed placement | place-2 |
-| hold slack | no negative slack at SS and FF | +12.0 ps at SS at placement; FF not run | place-2 |
-| placed cells | about 52,000 (bound 104,000) | 61,378 with `DECODERS` = 3 | place-2 |
-| utilization | 52% | 52.7% of a 211.572 x 139.590 um core with taps, 52.3% without | place-2 |
-| SLVT share of cells | at most 28% | 14.0% of placed cells (18.7% of synthesized) | place-2 |
-| static IR drop, each rail | 2.4% at the heaviest load | 1.54% VDD, 1.44% VSS, grid alone with an estimate of the logic | ir-grid-2 |
-| scan chain lengths | within 1% | 785 to 786 flops, 16 chains, 106 lockup latches | place-1 |
-| scan stitching wirelength | at most 4% of signal wiring | 5.3% to 7.5% estimated before routing; not measured | place-1 |
-| global-route overflow | none | 0 | place-2 |
+| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -16.7 ps in func, capture and tap, -4.5 ps in bist, +1.2 ps in shift, at global route | grt-1 |
+| hold slack | no negative slack at SS and FF | +15.0 ps at FF, +27.9 ps or more at SS, every mode, at global route | grt-1 |
+| placed cells | about 52,000 (bound 104,000) | 73,260 at global route, 69,380 of them logic; 61,602 synthesized | grt-1 |
+| utilization | 52% | 55.67% of a 211.572 x 139.590 um core at global route | grt-1 |
+| SLVT share of cells | at most 28% | 13.18% of logic cells | grt-1 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | 3.96% VDD, 4.01% VSS, estimated on the placed cells | grt-1 |
+| scan chain lengths | within 1% | 751 to 752 flops, 16 chains | grt-1 |
+| scan stitching wirelength | at most 4% of routed signal wiring | not measured, no routed database | |
+| global-route overflow | none | 0 | grt-1 |
+| detailed-route violations | none | 25,124 after the first iteration, stopped | drt-1 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | function-2 |
 | conflict throughput | 4,000 texels per kilocycle | 4,000 | function-2 |
 | fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-2 |
 | hit latency | at most 7 cycles | 7 | function-2 |
 | BIST time | at most 10,000 core clocks | 2,670 | function-2 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-2 |
-| coverage | 90% of lines and branches | pass | function-2 |
-| clock tree, routing, DRC, LVS, power, sign-off timing | SIGNOFF PASS | not run | |
+| coverage | 90% of lines and branches | pass | function-3 |
+| gate-level bench | passes on the synthesized and final netlists | passes on the synthesized and clock-tree netlists | gatesim-cts3 |
+| logic checks | SIGNOFF PASS | equiv, structure, crossings, placement, grid and macros pass; rtl fails on 33 registers | logic-grt1 |
+| routing, DRC, LVS, power, extracted timing | SIGNOFF PASS | not run | |
+
+## RTL freeze
+
+The RTL is frozen at commit 4a7d46a; nothing under `rtl/` has changed since.
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
+The die outline for the limits is **223.560 x 149.040 um** (core 219.240 x
+144.720 um inside the 2.16 um margin). It is 52% utilization at 3:2 of the
+cell and macro area of the global-route database of grt-1, 16,441.9 um2,
+snapped to the rows and sites as `flow/floorplan.tcl` snaps its estimate. The
+flow still sizes the die from the synthesized area (215.892 x 143.910 um)
+until the outline stands in the limits.
 
 ## Documents
 
@@ -56,7 +74,7 @@ placement parasitics. Bench figures are from run function-2 (commit
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS is signed off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`, synthesis only) with the ASAP7 platform,
+OpenROAD-flow-scripts (`$FLOW_HOME`, for synthesis and the GDS stream-out) with the ASAP7 platform,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and rumur for the protocol models.
 
@@ -80,8 +98,15 @@ in synthesis, timing-driven global placement and the mutants.
 | `make floorplan` | floorplan, scan replacement and power grid |
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
-| `make cts` | clock tree and its repair at SS and FF (not yet closed, see `runs/cts_first.rst`) |
+| `make cts` | clock tree, its repair at SS and FF, and every mode's timing at SS and FF |
+| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage, the final database and GDS |
+| `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC and timing models at SS and FF |
+| `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
+| `make signoff` | `signoff run signoff/dobby_txd.toml` on the final database, the own checks, the scan shift simulation of the final netlist and the four-state reset check |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
+
+`make route`, `make views` and `make signoff` have not yet run to the end:
+detailed routing of the first pass was stopped (see `runs/route_first.rst`).
 
 `build/` holds every result and is rebuilt from the committed files.
