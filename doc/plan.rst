@@ -229,6 +229,13 @@ flop and the wire to the pin. The crossings between the three clocks keep a
 bound of one destination period (``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``), and the static test-mode bit 4 ns.
 
+The flow repairs every mode from one constraint file in which scan enable,
+test mode and BIST active are free. In shift mode ``clk`` and ``reg_clk`` are
+one tester clock, so the register port's crossings and the scan inputs are
+hold paths there. The flow's file therefore checks them against the same edge
+(``set_min_delay 0`` between the two clocks, and a zero minimum input delay on
+``scan_in``) instead of leaving them without a hold check.
+
 Floorplan
 ---------
 
@@ -237,6 +244,11 @@ The die is a 3:2 rectangle with the long edges south and north, sized for
 8 x 16.72 x 42 + 4 x 6.08 x 16.8 = 6,026 um2. The estimate of 52,000 cells at
 about 0.13 um2 each adds about 6,800 um2, so 12,800 um2 at 52% needs a core of
 24,600 um2, about 192 x 128 um. The first synthesis replaces the estimate.
+
+The first full pass held 16,441.9 um2 of cells and macros at global route.
+At 52% and 3:2, with the 2.16 um core margin and the core snapped to rows and
+sites, that gives the die outline frozen with the RTL, 223.560 x 149.040 um
+(core 219.240 x 144.720 um).
 
 All data interfaces are on the south edge, left to right: L1 request and
 return, address unit (quad 0, quad 1, handshake), filter unit (handshake, then
