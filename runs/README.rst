@@ -144,7 +144,7 @@ Verification runs of the sign-off command:
    * - function-3
      - ``e97fd0f``
      - lock, design, bench, coverage, mutants
-     - pass, bench 17 of 17
+     - pass, bench 17 of 17, mutants 26 of 30 and 17 of 20
      - ``route_first.rst``
    * - gatesim-cts3
      - ``01f1fb0``

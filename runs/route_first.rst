@@ -174,7 +174,13 @@ that state. From commit ``d77d00c`` synthesis keeps written encodings, which
 should also clear the ``core_idle`` difference.
 
 The function checks (run function-3, commit ``e97fd0f``) passed lock, design,
-bench (17 of 17) and coverage again.
+bench (17 of 17), coverage and mutants (26 of 30 and 17 of 20, the same
+survivors as function-2) again.
+
+The scan shift simulation (``scripts/scan_shift_sim.sh``) on the netlist of
+the grt-1 database, with its hold buffers, flushed every chain::
+
+   PASS scan shift: 16 chains, longest 752 flops, 812 bits each
 
 Own checks
 ----------

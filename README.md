@@ -31,7 +31,7 @@ function-2 and function-3. Run records are in `runs/`.
 | utilization | 52% | 55.67% of a 211.572 x 139.590 um core at global route | grt-1 |
 | SLVT share of cells | at most 28% | 13.18% of logic cells | grt-1 |
 | static IR drop, each rail | 3% at 1.25 times the heaviest load | 3.96% VDD, 4.01% VSS, estimated on the placed cells | grt-1 |
-| scan chain lengths | within 1% | 751 to 752 flops, 16 chains | grt-1 |
+| scan chain lengths | within 1% | 751 to 752 flops, 16 chains; the shift simulation flushes all of them on the grt-1 netlist | grt-1 |
 | scan stitching wirelength | at most 4% of routed signal wiring | not measured, no routed database | |
 | global-route overflow | none | 0 | grt-1 |
 | detailed-route violations | none | 25,124 after the first iteration, stopped | drt-1 |
