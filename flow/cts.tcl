@@ -38,9 +38,11 @@ report_cts
 # macro clock pins onto the register tree
 # Each macro gets a leaf buffer of its own beside its clock pin. The buffer is
 # driven from the ungated tree net, among those driven within 40 um of the pin,
-# whose arrival plus one leaf buffer's delay comes nearest the mean register
-# latency at the slow corner. Nets behind a clock gate are skipped, since the
-# macros run ungated.
+# whose arrival plus the leaf's delay comes nearest the mean register latency
+# at the slow corner. An early macro is delayed below, a late one cannot be,
+# so lateness weighs ten times as much. Nets behind a clock gate are skipped,
+# since the macros run ungated. A macro's clock pin loads its leaf buffer
+# more than a register does, about 15 ps more at SS.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set units [$block getDbUnitsPerMicron]
@@ -83,6 +85,7 @@ proc tree_drivers {root} {
     list $drivers [lindex $leaf_delays [expr {[llength $leaf_delays] / 2}]]
 }
 
+set macro_load_delay 15.0
 set macro_buffers {}
 set macro_targets {}
 foreach {iterm root} $macro_clock_pins {
@@ -99,7 +102,8 @@ foreach {iterm root} $macro_clock_pins {
         foreach candidate $drivers($clock) {
             lassign $candidate driver driver_x driver_y time
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            set error [expr {abs($time + $leaf_delay($clock) - $target($clock))}]
+            set late [expr {$time + $leaf_delay($clock) + $macro_load_delay - $target($clock)}]
+            set error [expr {$late > 0 ? 10 * $late : -$late}]
             if {$distance > $radius} { set error [expr {$error + 1e6 + $distance}] }
             if {$best eq "" || $error < [lindex $best 1]} { set best [list $driver $error $distance $time] }
         }
@@ -116,9 +120,9 @@ foreach {iterm root} $macro_clock_pins {
         $buffer setPlacementStatus PLACED
         dict set macro_buffers $inst $net
         dict set macro_targets $inst $target($clock)
-        puts [format "cts: %s clocked from %s, %.1f um away, arrival %.1f + %.1f against a register mean of %.1f" \
+        puts [format "cts: %s clocked from %s, %.1f um away, arrival %.1f + %.1f + %.1f against a register mean of %.1f" \
             [$inst getName] [[[$driver findITerm Y] getNet] getName] [expr {double($distance) / $units}] \
-            $time $leaf_delay($clock) $target($clock)]
+            $time $leaf_delay($clock) $macro_load_delay $target($clock)]
     }
     $iterm connect [dict get $macro_buffers $inst]
 }
