@@ -90,6 +90,17 @@ scheme = "static"
 from = ["u_tap.test_mode_flop*"]
 reason = "the test-mode bit is written only while rst_n holds the core in reset"
 
+# Synthesis folds these address registers into the read port of the table or
+# register array that they index, and registers the read data instead.
+[[retimed]]
+registers = [
+    "u_fill.gen_decoder*.u_decoder.alpha_word[48]", "u_fill.gen_decoder*.u_decoder.alpha_word[49]",
+    "u_fill.gen_decoder*.u_decoder.alpha_word[50]", "u_fill.gen_decoder*.u_decoder.alpha_word[51]",
+    "u_pipeline.read_texel_bank*", "u_pipeline.read_texel_column*",
+    "u_pipeline.u_crossbar.gen_channel*.gather_texel_bank*", "u_pipeline.u_crossbar.gen_channel*.gather_texel_column*",
+]
+reason = "Yosys moves each register through the read port that it addresses: the EAC modifier table and the crossbar's gather multiplexer"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
