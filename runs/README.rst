@@ -116,6 +116,28 @@ the cause and fix of each run that decided something.
      - 
      - ``route_first.rst``
 
+   * - cts-5
+     - RTL ``4a7d46a``, flow ``d77d00c``
+     - clock tree
+     - -1.3 (all modes at once)
+     - -1.3
+     - +8.4 (FF, all modes at once)
+     - not run
+     - not run
+     - 
+     - ``route_first.rst``
+
+   * - cts-6
+     - RTL ``4a7d46a``, flow ``aeae4c4``
+     - clock tree
+     - -1.7 (all modes at once)
+     - -1.7
+     - +8.4 (FF, all modes at once)
+     - not run
+     - not run
+     - 
+     - ``route_first.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -155,4 +177,9 @@ Verification runs of the sign-off command:
      - ``e97fd0f``
      - size, equiv, rtl, structure, crossings, placement, grid, macros on the grt-1 database
      - rtl fails (33 of 13,153 registers), the others pass
+     - ``route_first.rst``
+   * - rtl-cts5
+     - ``50479a7``
+     - rtl on the cts-5 database
+     - pass, 231 of 40,028 points on random cycles
      - ``route_first.rst``

@@ -207,6 +207,44 @@ spread the logic's power evenly over the taps, had read 1.54%. Each check was
 seen to fail on a bad input (a chain with a cut scan input, a chain moved off
 its port, tightened limits, a database without routing, a missing database).
 
+Second pass, to the clock tree (cts-5, cts-6)
+---------------------------------------------
+
+The fixes above were run from synthesis in a second pass, with the first
+pass's floorplan sizing. Synthesis with written encodings gave 61,834 cells
+(61,602 before). The first tree run of the pass (cts-5, commit ``d77d00c``)
+delayed the early macros, but the nets it had chosen for banks 0 and 1 and
+for the tag arrays were already late, and a macro's clock pin loads its leaf
+buffer about 15 ps more than a register. From commit ``aeae4c4`` the choice
+weighs lateness ten times and counts that load (cts-6). Clock pin arrivals at
+SS against the register mean of 408.2 ps:
+
+===============  ============  ============
+macro            cts-5         cts-6
+===============  ============  ============
+bank 0, 1        469.2, 470.9  413.2, 412.0
+bank 2, 3        424.6, 430.2  413.3, 396.3
+bank 4, 5, 6     406 to 409    406 to 409
+bank 7           428.6         428.6
+tag arrays       439 to 442    399 to 409
+hold buffers     6,146         5,273
+===============  ============  ============
+
+Bank 7 has no ungated net within 40 um but one that arrives late, and stays
+20 ps late. The stage's own session ended cts-6 at -1.7 ps setup and +8.4 ps
+hold.
+
+The rtl check on the cts-5 netlist no longer reports ``u_regs.core_idle``,
+but found 296 registers different, all behind RTL registers with no partner:
+bits 48 to 51 of each decoder's ``alpha_word``, which index the EAC modifier
+table, and the crossbar's texel bank and column selects. The netlist has
+registers of the table's output (``parse_alpha_magnitudes``) in their place,
+so synthesis had moved them through the read port that they address. With
+them listed under ``[[retimed]]`` the check passed::
+
+   PASS  rtl          7 of 7 items passed, 699 s
+           note: not a full proof: 231 of 40028 compare points rest on 20000 random cycles
+
 Not run, or open
 ----------------
 

@@ -43,7 +43,7 @@ function-2 and function-3. Run records are in `runs/`.
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-2 |
 | coverage | 90% of lines and branches | pass | function-3 |
 | gate-level bench | passes on the synthesized and final netlists | passes on the synthesized and clock-tree netlists | gatesim-cts3 |
-| logic checks | SIGNOFF PASS | equiv, structure, crossings, placement, grid and macros pass; rtl fails on 33 registers | logic-grt1 |
+| logic checks | SIGNOFF PASS | equiv, structure, crossings, placement, grid and macros pass on grt-1; rtl passes on the clock-tree netlist of cts-5 with the moved registers listed | logic-grt1, rtl-cts5 |
 | routing, DRC, LVS, power, extracted timing | SIGNOFF PASS | not run | |
 
 ## RTL freeze
@@ -89,8 +89,9 @@ make ci
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`,
 the reference model's tests, the four-state reset check, the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. It took 50 minutes on 8 threads in a fresh clone, most of it
-in synthesis, timing-driven global placement and the mutants.
+floorplan and scan check. It took 48.5 minutes on 8 threads in a fresh clone
+with an empty HOME (commit f60413a), most of it in the bench, the mutants,
+synthesis and timing-driven global placement.
 
 | target | what it does |
 |---|---|
