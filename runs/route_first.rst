@@ -252,9 +252,14 @@ Detailed routing did not finish, so there is no routed database, ECO run,
 final database, GDS, routed picture, extracted timing, scan shift simulation
 of the final netlist or full sign-off run. The routing, antenna, parasitics,
 timing, power, IR, DRC and LVS checks have no figure. The scan stitching
-wirelength is not measured. A probe with one BIST multiplexer select of bank
-3 tied to its functional value still passed the bench's BIST run from random
-starts, because March C- sees a broken select only where the functional
-input holds the opposite value. The changes of commit ``d77d00c`` (written
-state encodings, delayed early macro clocks, M2 and M3 reserved) are
-untested.
+wirelength is not measured.
+
+A probe with one BIST multiplexer select of bank 3 tied to its functional
+value still passed the bench's BIST run from random starts, because March C-
+sees a broken select only where the functional input holds the opposite
+value.
+
+Written state encodings and the macro clock choice have been run to the
+clock tree of the second pass. The reserved M2 and M3 tracks have been run
+through global routing only, and no detailed route of the second pass was
+started.
