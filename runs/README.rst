@@ -138,6 +138,17 @@ the cause and fix of each run that decided something.
      - 
      - ``route_first.rst``
 
+   * - grt-2
+     - RTL ``4a7d46a``, flow ``aeae4c4``
+     - global route
+     - -22.5 (func, capture, bist, tap)
+     - -253.4
+     - +5.3 (FF, every mode)
+     - 0
+     - not run
+     - 
+     - ``route_first.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::

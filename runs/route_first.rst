@@ -207,8 +207,8 @@ spread the logic's power evenly over the taps, had read 1.54%. Each check was
 seen to fail on a bad input (a chain with a cut scan input, a chain moved off
 its port, tightened limits, a database without routing, a missing database).
 
-Second pass, to the clock tree (cts-5, cts-6)
----------------------------------------------
+Second pass, to global route (cts-5, cts-6, grt-2)
+--------------------------------------------------
 
 The fixes above were run from synthesis in a second pass, with the first
 pass's floorplan sizing. Synthesis with written encodings gave 61,834 cells
@@ -245,6 +245,26 @@ them listed under ``[[retimed]]`` the check passed::
    PASS  rtl          7 of 7 items passed, 699 s
            note: not a full proof: 231 of 40028 compare points rest on 20000 random cycles
 
+Global routing of the second pass (grt-2) with M2 and M3 reserved at 65% and
+50% had no overflow, but its wire grew by 7.6% (705,583 um against 655,532)
+and its setup slack before repair fell to -260.3 ps (-148.8 in grt-1). Repair
+added 1,610 cells (543 in grt-1), 353 of them hold buffers:
+
+=================  =====================  =====================
+figure             grt-1                  grt-2
+=================  =====================  =====================
+setup WNS / TNS    -16.7 / -45.8 ps       -22.5 / -253.4 ps
+hold WNS at FF     +15.0 ps               +5.3 ps
+overflow           0                      0
+wirelength         655,532 um             705,583 um
+=================  =====================  =====================
+
+Its worst setup path ends at a clock gate enable of the pass queue
+(``u_pipeline.u_tag.allocate_block_valid[2]`` to
+``u_pipeline.u_pass_queue.gen_entry[12].u_gate.u_cell``). Whether the
+reserved tracks shorten detailed routing is not known, since no detailed
+route of grt-2 ran.
+
 Not run, or open
 ----------------
 
@@ -260,6 +280,5 @@ sees a broken select only where the functional input holds the opposite
 value.
 
 Written state encodings and the macro clock choice have been run to the
-clock tree of the second pass. The reserved M2 and M3 tracks have been run
-through global routing only, and no detailed route of the second pass was
-started.
+clock tree of the second pass, and the reserved M2 and M3 tracks through its
+global route. No detailed route of the second pass was started.
