@@ -73,7 +73,7 @@ foreach net {VDD VSS} {
     close $stream
     set volts [lmap line $lines { lindex [split $line ,] 5 }]
     set worst [expr {$net eq "VDD" ? [tcl::mathfunc::min {*}$volts] : [tcl::mathfunc::max {*}$volts]}]
-    set node [lrange [split [lindex $lines [lsearch -exact $volts $worst]] ,] 0 4]
+    set node [lrange [split [lindex $lines [lsearch -exact -real $volts $worst]] ,] 0 4]
     set percent [expr {100 * ($net eq "VDD" ? $supply - $worst : $worst) / $supply}]
     set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
     puts "worst node of $net at $node"
