@@ -22,7 +22,9 @@ report_stage "routed"
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-if {$setup >= 0 && $hold >= 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
+if {$setup >= 0 && $hold >= 0 && !$electrical} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -42,6 +44,9 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set before([$net getName]) [net_pins $net]
 }
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
 
 # repair
 # Fill is taken out so that new and resized cells find room, and put back
@@ -49,9 +54,22 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+if {$electrical} { repair_design }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that no routed net moves without cause.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
 # Every net whose pins changed or moved loses its wires and is routed again.
