@@ -149,6 +149,39 @@ the cause and fix of each run that decided something.
      - 
      - ``route_first.rst``
 
+   * - drt-2
+     - RTL ``4a7d46a``, flow ``aeae4c4``
+     - detailed route, still running at the end of the session
+     - 
+     - 
+     - 
+     - 
+     - 21,830 after iteration 0, 2,111 after iteration 1
+     - 
+     - ``route_second.rst``
+
+   * - ir-grid-3
+     - grt-2 placement, grid of ``de1c183``
+     - power grid rebuilt on a placed database
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``route_second.rst``
+
+   * - grt-3
+     - RTL ``4a7d46a``, flow ``de1c183``
+     - global route
+     - -9.9 (func, capture, bist, tap)
+     - -19.4
+     - -46.4 (FF, every mode)
+     - 0
+     - not run
+     - 
+     - ``route_second.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -194,3 +227,8 @@ Verification runs of the sign-off command:
      - rtl on the cts-5 database
      - pass, 231 of 40,028 points on random cycles
      - ``route_first.rst``
+   * - logic-grt3
+     - ``6a68772``
+     - equiv, rtl, size, structure, crossings, placement, macros, grid on the grt-3 database
+     - pass
+     - ``route_second.rst``

@@ -1,0 +1,177 @@
+Second pass through routing
+===========================
+
+The second pass (RTL ``4a7d46a``, flow ``aeae4c4``) was taken from its global
+route (grt-2, recorded in ``route_first.rst``) into detailed routing on 8
+threads. The own IR estimate on the same database then led to a denser M5
+grid, and a third pass (flow ``de1c183``) was run from the power grid to
+global route beside it on 7 threads. Neither pass reached a routed database
+within the session, so the ECO stage, the final database, GDS and the full
+sign-off run are still open.
+
+Detailed route (drt-2)
+----------------------
+
+With 65% of M2 and 50% of M3 held back in global routing, the first
+iteration took 62 minutes, against 72 in drt-1, and the second brought the
+count down by a factor of ten::
+
+   [INFO DRT-0199]   Number of violations = 21830.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             18   4373      0   2977      0   1103      0    275      0     53      0      8
+   eolKeepOut           0   4971      0    476      0   1044      0    151      0     21      0      3
+
+   [INFO DRT-0199]   Number of violations = 2111.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     M7
+   Recheck             11    273    179      0     15      0      0      0      0      0
+   eolKeepOut           0    504     79      0    146      0     18      0      0      0
+
+=========  ===========  ==========  ===========
+iteration  violations   time (min)  peak memory
+=========  ===========  ==========  ===========
+0          21,830       62          26.4 GB
+1          2,111        91          29.1 GB
+=========  ===========  ==========  ===========
+
+The per-iteration report of iteration 1 puts the 2,111 markers all over the
+core, at 0 to 47 in each 10 um square, with the most in the pair channel
+between banks 4 and 5 (30 to 47 a square). 468 of them involve a supply net,
+mostly VSS. No single region holds them, so the remaining iterations work on
+most of the die, at about 40 to 90 minutes each.
+
+Power grid at row ends (ir-grid-3)
+----------------------------------
+
+The own IR estimate (``make own-checks``, OpenSTA's power at TT with an input
+activity of 0.2, macros at the plan's figures, all of it times 1.25) read
+4.45% on VDD and 4.65% on VSS on the grt-2 database, against 3%. The load was
+74.51 mW of logic and 36.00 mW of macros. A map of the worst drop in 10 um
+squares showed 1.0% to 2.2% over most of the core and three spots of 3.7% to
+4.5%. All three are row ends beside a macro::
+
+   worst node of VDD at place2932 VDD M1 60.0480 31.5900
+   PHY_EDGE_EDGE_ROW_108_1_Right_2136,VDD,M1,60.9120,31.5900,0.668994
+   PHY_EDGE_EDGE_ROW_106_3_Right_2419,VDD,M1,109.4040,31.0500,0.669821
+   PHY_EDGE_EDGE_ROW_218_6_Right_890,VDD,M1,142.7760,61.2900,0.673821
+
+The first two end at tag arrays 0 and 2, the third at bank 5 in its pair
+channel. A row that ends at a macro is fed from one side only, from the last
+M5 strap before the macro, up to 5.4 um away. The grid was rebuilt on the
+grt-2 placement in a scratch copy, with the bump pins put back, and the
+estimate run again:
+
+==================================================  =======  =======
+grid on the grt-2 placement                         VDD      VSS
+==================================================  =======  =======
+M5 straps every 5.4 um (grt-2)                      4.45%    4.65%
+M5 every 5.4 um, each rail on a 50 um bump grid     3.96%    4.06%
+M5 straps every 2.7 um                              2.40%    2.49%
+==================================================  =======  =======
+
+More bumps help little, because the drop is in the rails. The design's bump
+array is kept (one 50 um array, rails alternating), and from commit
+``de1c183`` the core's M5 straps stand every 2.7 um. The worst nodes are still
+row ends at tag array 0 and bank 5. On the third pass's own global-route
+database (grt-3, below) the estimate reads 2.38% on VDD and 2.44% on VSS, with
+the worst nodes at clock tree buffers::
+
+   worst node of VDD at clkbuf_0_clk VDD M1 109.9980 50.4900
+   ir_drop_VDD 2.38% limit 3.00% PASS
+   ir_drop_VSS 2.44% limit 3.00% PASS
+
+Third pass to global route (grt-3)
+----------------------------------
+
+The denser grid changes nothing before global routing: the tree stage added
+the same 5,273 hold buffers and gave the same slack as cts-6. Global routing
+had 4% fewer M3 and 5% fewer M5 tracks, ended without overflow, and its wire
+grew by 2.7%::
+
+   M3              548567        245731           44.80%             0 /  0 /  0
+   M5              640259        189663           29.62%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 724434 um
+
+Setup improved, but the stage's hold repair gave up with 46 ps left, where
+grt-2 had repaired the same kind of paths with 353 buffers::
+
+   final |       0 |      11 |            0 |    +0.5% | -46.621 | -173.259 | u_pipeline.u_pass_queue.gen_entry[3].stored[27]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+==============  =====================  ==================  ==================
+run             setup WNS / TNS SS     hold WNS FF         wire
+==============  =====================  ==================  ==================
+grt-2           -22.5 / -253.4 ps      +5.3 ps             705,583 um
+grt-3           -9.9 / -19.4 ps        -46.4 / -2,587 ps   724,434 um
+==============  =====================  ==================  ==================
+
+The failing paths are scan hops inside one queue entry, and the capture
+clock is late by 131 ps because one leaf net of the entry's gated tree was
+routed around the bank row on M2 and M3::
+
+   321.5  106.9  399.1 ^ u_pipeline.u_pass_queue.gen_entry[3].stored[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Its driver, ``clkbuf_3_5_0`` of that entry's tree, stands at x = 141.6 um,
+west of banks 5 and 6, while its twelve flops lie in the next pair channel at
+x = 178 to 192 um. The tree stage left 170 of its 1,801 buffers with a sink
+more than 40 um away (98 more than 60 um), almost all in the pass queue's
+entry trees, whose flops are spread over the die. Such a leaf net gives
+the skew inside an entry that hold repair must cover, as on the path above,
+and in grt-3 it also took the detour. The tree's leaf placement around the bank row has to be fixed before the
+next routing.
+
+``make own-checks`` on the grt-3 database:
+
+===========================  ===============  ===========  =======
+check                        figure           limit        verdict
+===========================  ===============  ===========  =======
+slvt_share                   15.36%           28%          pass
+utilization                  55.76%           52% or more  pass
+scan_chain_balance           0.13%            1%           pass
+scan_stitching_wirelength    not routed       4%           fail
+ir_drop_VDD at 1.25 x load   2.38%            3%           pass
+ir_drop_VSS at 1.25 x load   2.44%            3%           pass
+===========================  ===============  ===========  =======
+
+Sign-off checks on grt-3
+------------------------
+
+The logic and layout checks that need no routing were run on the grt-3
+database with a scratch copy of the configuration:
+
+===========  ===============================================
+check        result
+===========  ===============================================
+equiv        pass, 6 of 6
+rtl          pass, 231 of 40,028 points on random cycles
+size         pass, 61,822 synthesized cells
+structure    pass, 7 of 7
+crossings    pass, 17 of 17
+placement    pass, 4 of 4
+macros       pass, 11 of 11
+grid         pass, 7 of 7
+===========  ===============================================
+
+Scan stitching wirelength
+-------------------------
+
+``scripts/check_chains.py`` on the cts database of the third pass estimates
+44,403 um of stitching from pin distances. Against the 560,601 um of signal
+wire of drt-2 after its second iteration this is 7.9%, twice the 4% limit::
+
+   flops on chains: 12023, excluded: 55, branches: 102, lockup latches: 101
+   stitching wirelength: about 44403 um from pin distances, database not routed
+
+Each chain takes a gated branch's flops one after another, so the stitching
+wire is at least the sum of each branch's own shortest tour. The pass queue's
+entry branches spread over the whole die, as above, so their tours are long.
+The limit cannot be met by reordering inside branches. It needs either
+branches that are placed together or more lockup latches between branches,
+which changes the plan's stitching rule.
+
+What did not run
+----------------
+
+No routed database exists yet, so the routing, antenna, parasitics, timing,
+power, IR, DRC, LVS and gatesim checks on a final database, the ECO stage,
+the scan shift simulation of the final netlist, the routed stitching figure
+and the hand-off views have not run.
