@@ -128,14 +128,17 @@ PARASITICS_4_global_place = placement
 PARASITICS_5_detail_place = placement
 PARASITICS_5_cts = tree
 PARASITICS_5_global_route = global_route
+PARASITICS_5_route = $(FLOW_DIR)/5_route.spef
 PARASITICS_6_final = $(FLOW_DIR)/6_final.spef
 CORNERS_5_cts = SS FF
 CORNERS_5_global_route = SS FF
+CORNERS_5_route = SS FF
 CORNERS_6_final = SS FF
 
 $(FLOW_DIR)/reports/%.timing.inputs: $(FLOW_DIR)/%.odb flow/report.tcl flow/load.tcl flow/liberty.tcl $(wildcard constraints/*) FORCE
 	$(inputs)
 
+$(FLOW_DIR)/reports/5_route.timing.inputs: $(FLOW_DIR)/5_route.spef
 $(FLOW_DIR)/reports/6_final.timing.inputs: $(FLOW_DIR)/6_final.spef
 
 $(FLOW_DIR)/reports/%.timing: $(FLOW_DIR)/reports/%.timing.inputs
@@ -226,7 +229,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS) do-gds 2>&1 | tee $(FLOW_DIR)/gds.log | tail -5
 	cp $(RESULTS)/6_final.gds $@
 
-route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/5_global_route.timing $(FLOW_DIR)/reports/6_final.timing
+route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/5_global_route.timing $(FLOW_DIR)/reports/5_route.timing \
+       $(FLOW_DIR)/reports/6_final.timing
 
 # checks
 check-floorplan: $(DETAIL_INPUT)

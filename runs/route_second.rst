@@ -31,6 +31,10 @@ iteration  violations   time (min)  peak memory
 =========  ===========  ==========  ===========
 0          21,830       62          26.4 GB
 1          2,111        91          29.1 GB
+2          1,451        55          29.1 GB
+3          25           28          29.1 GB
+4          6            2           29.1 GB
+5          6            0.3         29.1 GB
 =========  ===========  ==========  ===========
 
 The per-iteration report of iteration 1 puts the 2,111 markers all over the
@@ -38,6 +42,24 @@ core, at 0 to 47 in each 10 um square, with the most in the pair channel
 between banks 4 and 5 (30 to 47 a square). 468 of them involve a supply net,
 mostly VSS. No single region holds them, so the remaining iterations work on
 most of the die, at about 40 to 90 minutes each.
+
+After iteration 2, 267 of the 1,451 markers involve a supply net, 176 of them
+M3 spacing to VSS or VDD::
+
+   violation type: Metal Spacing
+           srcs: net:_008999_ net:VSS
+           bbox = (78.1050, 85.8430) - (78.1200, 85.8440) on Layer M3
+
+Measured from the M5 strap pattern (a VDD and a VSS strap from 2.46 um to
+2.772 um, repeated every 5.4 um), 333 of the 694 markers on M3, M4 and V2 to
+V4 lie within 0.2 um of a strap pair, a band that covers 13% of the core's
+width. They are the
+M3 and M4 landings of the via stacks that tie each M2 rail to each M5 strap,
+one every 0.54 um along every strap, with signal wires squeezed beside them.
+The third pass's 2.7 um strap pitch doubles those stacks, which makes its
+detailed route harder still. The next grid must feed the row ends without
+more M2 to M5 stacks across the core, for example with straps only where rows
+end at a macro.
 
 Power grid at row ends (ir-grid-3)
 ----------------------------------
@@ -68,7 +90,9 @@ M5 every 5.4 um, each rail on a 50 um bump grid     3.96%    4.06%
 M5 straps every 2.7 um                              2.40%    2.49%
 ==================================================  =======  =======
 
-More bumps help little, because the drop is in the rails. The design's bump
+A macro grid drawn over a 1.08 um halo at each macro's sides and tied to the
+M2 rails as well read the same 4.45% and 4.65%, so the row ends gained no
+feed from it. More bumps help little, because the drop is in the rails. The design's bump
 array is kept (one 50 um array, rails alternating), and from commit
 ``de1c183`` the core's M5 straps stand every 2.7 um. The worst nodes are still
 row ends at tag array 0 and bank 5. On the third pass's own global-route
@@ -164,9 +188,21 @@ wire of drt-2 after its second iteration this is 7.9%, twice the 4% limit::
 Each chain takes a gated branch's flops one after another, so the stitching
 wire is at least the sum of each branch's own shortest tour. The pass queue's
 entry branches spread over the whole die, as above, so their tours are long.
-The limit cannot be met by reordering inside branches. It needs either
-branches that are placed together or more lockup latches between branches,
-which changes the plan's stitching rule.
+The limit cannot be met by reordering inside branches.
+
+A scratch prototype, not part of the flow, then split each clock gate whose
+flops spread beyond 50 um into copies that each drive one compact cluster,
+and the project's stitcher and chain script were run on the result. The
+estimate fell only from 43,742 um to 38,108 um, with 422 lockup latches
+instead of 101, and 109 buffers were needed on the gates' enables. At a
+20 um cluster it was 35,754 um with 1,094 latches. A nearest-neighbour
+order through all 12,023 flops, with no branch rule, gives about 15,600 um.
+The 32 queue entries are placed interleaved bit by bit, so one entry's flops
+stay about 5 um apart even inside a cluster. Meeting 4% therefore needs the
+plan's stitching rule to change: a chain must be allowed to pass between
+branches where that saves wire, with a lockup latch at each such change,
+which the plan's review bounded for a reason (R12) and which needs the same
+review before it is built.
 
 What did not run
 ----------------
