@@ -190,13 +190,22 @@ $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/global_route.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_cts.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log | sed "/PPL-0070/d"
 
-# detailed route and fill
-$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_route.tcl flow/fill.tcl FORCE
+# detailed route, then fill
+# The routed database is saved before fill, so that a failing fill step
+# does not cost the hours of routing.
+$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_route.tcl FORCE
 	$(inputs)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
+$(FLOW_DIR)/5_detail_route.odb: $(FLOW_DIR)/detail_route.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_global_route.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log | sed "/^\[INFO DRT/d"
+
+$(FLOW_DIR)/fill.inputs: $(FLOW_DIR)/5_detail_route.odb flow/route_fill.tcl flow/fill.tcl FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/fill.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_detail_route.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(FLOW_DIR)/fill.log
 
 # parasitics of the routed database
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl

@@ -20,8 +20,4 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $reports/detail_route_antennas.rpt
 if {![design_is_routed]} { error "the design has unrouted nets" }
 
-# fill
-source flow/fill.tcl
-report_design_area
-
 write_db $::env(STAGE_OUTPUT)

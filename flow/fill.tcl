@@ -1,8 +1,11 @@
-# LVT fill and decap cells close the rows' gaps, as the first flavour named
-# to synthesis, so the wells and rails run unbroken.
+# The placer fills each gap with cells of its neighbours' threshold implant
+# and stops on an implant that has no filler, so every flavour that synthesis
+# may pick gets its fill and decap cells.
 set fill_cells {}
-foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_L
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
 }
 filler_placement $fill_cells
 check_placement -verbose
