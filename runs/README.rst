@@ -151,12 +151,23 @@ the cause and fix of each run that decided something.
 
    * - drt-2
      - RTL ``4a7d46a``, flow ``aeae4c4``
-     - detailed route, still running at the end of the session
+     - detailed route converged; the database was lost when fill stopped
      - 
      - 
      - 
      - 
-     - 21,830 after iteration 0, 2,111 after iteration 1
+     - 0 after 7 iterations
+     - 
+     - ``route_second.rst``
+
+   * - drt-3
+     - RTL ``4a7d46a``, flow ``909fd67``, 14 threads
+     - detailed route of grt-2, running at the end of the session
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
      - ``route_second.rst``
 

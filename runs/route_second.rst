@@ -3,18 +3,20 @@ Second pass through routing
 
 The second pass (RTL ``4a7d46a``, flow ``aeae4c4``) was taken from its global
 route (grt-2, recorded in ``route_first.rst``) into detailed routing on 8
-threads. The own IR estimate on the same database then led to a denser M5
-grid, and a third pass (flow ``de1c183``) was run from the power grid to
-global route beside it on 7 threads. Neither pass reached a routed database
-within the session, so the ECO stage, the final database, GDS and the full
-sign-off run are still open.
+threads. The own IR estimate on the same database led to a denser M5 grid, and
+a third pass (flow ``de1c183``) was run from the power grid to global route
+beside it on 7 threads. That grid was withdrawn again, for the reasons below.
+Detailed routing of the second pass converged to no violation after 4 hours 18
+minutes, but the fill step that followed in the same stage stopped with an
+error before the database was written, so the routed database was lost. The
+ECO stage, the final database, GDS and the full sign-off run are still open.
 
 Detailed route (drt-2)
 ----------------------
 
-With 65% of M2 and 50% of M3 held back in global routing, the first
-iteration took 62 minutes, against 72 in drt-1, and the second brought the
-count down by a factor of ten::
+With 65% of M2 and 50% of M3 held back in global routing, the first iteration
+took 62 minutes, against 72 in drt-1, and the second brought the count down by
+a factor of ten::
 
    [INFO DRT-0199]   Number of violations = 21830.
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -35,13 +37,26 @@ iteration  violations   time (min)  peak memory
 3          25           28          29.1 GB
 4          6            2           29.1 GB
 5          6            0.3         29.1 GB
+6          0            19          29.1 GB
 =========  ===========  ==========  ===========
+
+The stage then found no antenna violation and went on to fill, which stopped::
+
+   [INFO DRT-0267] cpu time = 32:51:18, elapsed time = 04:18:20, memory = 25705.61 (MB), peak = 29134.73 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list held only the LVT fill and decap cells, and the filler placer
+wants fill of each gap's own threshold implant. From commit ``909fd67`` the
+list holds every flavour's cells (checked on the grt-2 database: 97,598 fill
+cells placed), and fill is a stage of its own after the routed database is
+written.
 
 The per-iteration report of iteration 1 puts the 2,111 markers all over the
 core, at 0 to 47 in each 10 um square, with the most in the pair channel
 between banks 4 and 5 (30 to 47 a square). 468 of them involve a supply net,
-mostly VSS. No single region holds them, so the remaining iterations work on
-most of the die, at about 40 to 90 minutes each.
+mostly VSS. No single region holds them, so iterations 1 and 2 worked on most
+of the die. From iteration 3 the markers were few and the iterations short.
 
 After iteration 2, 267 of the 1,451 markers involve a supply net, 176 of them
 M3 spacing to VSS or VDD::
@@ -53,13 +68,14 @@ M3 spacing to VSS or VDD::
 Measured from the M5 strap pattern (a VDD and a VSS strap from 2.46 um to
 2.772 um, repeated every 5.4 um), 333 of the 694 markers on M3, M4 and V2 to
 V4 lie within 0.2 um of a strap pair, a band that covers 13% of the core's
-width. They are the
-M3 and M4 landings of the via stacks that tie each M2 rail to each M5 strap,
-one every 0.54 um along every strap, with signal wires squeezed beside them.
-The third pass's 2.7 um strap pitch doubles those stacks, which makes its
-detailed route harder still. The next grid must feed the row ends without
-more M2 to M5 stacks across the core, for example with straps only where rows
-end at a macro.
+width. They are the M3 and M4 landings of the via stacks that tie each M2 rail
+to each M5 strap, one every 0.54 um along every strap, with signal wires
+squeezed beside them. The third pass's 2.7 um strap pitch doubles those
+stacks, so its detailed route can only be harder. For that reason, and for the
+hold miss of grt-3 below, the grid returned to 5.4 um straps in commit
+``909fd67``, and the IR miss at row ends stays open. The next grid must feed
+the row ends without more M2 to M5 stacks across the core, for example with
+straps only where rows end at a macro.
 
 Power grid at row ends (ir-grid-3)
 ----------------------------------
@@ -91,13 +107,13 @@ M5 straps every 2.7 um                              2.40%    2.49%
 ==================================================  =======  =======
 
 A macro grid drawn over a 1.08 um halo at each macro's sides and tied to the
-M2 rails as well read the same 4.45% and 4.65%, so the row ends gained no
-feed from it. More bumps help little, because the drop is in the rails. The design's bump
-array is kept (one 50 um array, rails alternating), and from commit
-``de1c183`` the core's M5 straps stand every 2.7 um. The worst nodes are still
-row ends at tag array 0 and bank 5. On the third pass's own global-route
-database (grt-3, below) the estimate reads 2.38% on VDD and 2.44% on VSS, with
-the worst nodes at clock tree buffers::
+M2 rails as well read the same 4.45% and 4.65%, so the row ends gained no feed
+from it. More bumps help little, because the drop is in the rails. The
+design's bump array is kept (one 50 um array, rails alternating). Commit
+``de1c183`` set the core's M5 straps every 2.7 um, and the worst nodes were
+then still row ends at tag array 0 and bank 5. On the third pass's own
+global-route database (grt-3, below) the estimate reads 2.38% on VDD and 2.44%
+on VSS, with the worst nodes at clock tree buffers::
 
    worst node of VDD at clkbuf_0_clk VDD M1 109.9980 50.4900
    ir_drop_VDD 2.38% limit 3.00% PASS
@@ -128,9 +144,9 @@ grt-2           -22.5 / -253.4 ps      +5.3 ps             705,583 um
 grt-3           -9.9 / -19.4 ps        -46.4 / -2,587 ps   724,434 um
 ==============  =====================  ==================  ==================
 
-The failing paths are scan hops inside one queue entry, and the capture
-clock is late by 131 ps because one leaf net of the entry's gated tree was
-routed around the bank row on M2 and M3::
+The failing paths are scan hops inside one queue entry, and the capture clock
+is late by 131 ps because one leaf net of the entry's gated tree was routed
+around the bank row on M2 and M3::
 
    321.5  106.9  399.1 ^ u_pipeline.u_pass_queue.gen_entry[3].stored[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
@@ -138,10 +154,10 @@ Its driver, ``clkbuf_3_5_0`` of that entry's tree, stands at x = 141.6 um,
 west of banks 5 and 6, while its twelve flops lie in the next pair channel at
 x = 178 to 192 um. The tree stage left 170 of its 1,801 buffers with a sink
 more than 40 um away (98 more than 60 um), almost all in the pass queue's
-entry trees, whose flops are spread over the die. Such a leaf net gives
-the skew inside an entry that hold repair must cover, as on the path above,
-and in grt-3 it also took the detour. The tree's leaf placement around the bank row has to be fixed before the
-next routing.
+entry trees, whose flops are spread over the die. Such a leaf net gives the
+skew inside an entry that hold repair must cover, as on the path above, and in
+grt-3 it also took the detour. The tree's leaf placement around the bank row
+has to be fixed before the next routing.
 
 ``make own-checks`` on the grt-3 database:
 
@@ -191,18 +207,25 @@ entry branches spread over the whole die, as above, so their tours are long.
 The limit cannot be met by reordering inside branches.
 
 A scratch prototype, not part of the flow, then split each clock gate whose
-flops spread beyond 50 um into copies that each drive one compact cluster,
-and the project's stitcher and chain script were run on the result. The
-estimate fell only from 43,742 um to 38,108 um, with 422 lockup latches
-instead of 101, and 109 buffers were needed on the gates' enables. At a
-20 um cluster it was 35,754 um with 1,094 latches. A nearest-neighbour
-order through all 12,023 flops, with no branch rule, gives about 15,600 um.
-The 32 queue entries are placed interleaved bit by bit, so one entry's flops
-stay about 5 um apart even inside a cluster. Meeting 4% therefore needs the
-plan's stitching rule to change: a chain must be allowed to pass between
-branches where that saves wire, with a lockup latch at each such change,
-which the plan's review bounded for a reason (R12) and which needs the same
-review before it is built.
+flops spread beyond 50 um into copies that each drive one compact cluster, and
+the project's stitcher and chain script were run on the result. The estimate
+fell only from 43,742 um to 38,108 um, with 422 lockup latches instead of 101,
+and 109 buffers were needed on the gates' enables. At a 20 um cluster it was
+35,754 um with 1,094 latches. A nearest-neighbour order through all 12,023
+flops, with no branch rule, gives about 15,600 um. The 32 queue entries are
+placed interleaved bit by bit, so one entry's flops stay about 5 um apart even
+inside a cluster. Meeting 4% therefore needs the plan's stitching rule to
+change: a chain must be allowed to pass between branches where that saves
+wire, with a lockup latch at each such change, which the plan's review bounded
+for a reason (R12) and which needs the same review before it is built.
+
+Detailed route again (drt-3)
+----------------------------
+
+The second pass's global route was routed again with the fill fix, on 14
+threads so that it could end within the session. A run on 14 threads need not
+give the same wires as ``make route`` on its 8. It was still running when this
+record was written.
 
 What did not run
 ----------------

@@ -12,30 +12,31 @@ BIST on every macro and an IEEE 1149.1 TAP.
 ![dobby_txd after global routing](runs/global_route.png)
 
 The design is **not signed off**. It has been taken through the clock tree
-and global routing. Detailed routing has run for three iterations without
-converging, so there is no routed database, GDS or full sign-off run yet. The
+and global routing. Detailed routing converged once, but that routed
+database was lost to a fill error before it was written, so there is no
+routed database, GDS or full sign-off run yet. The
 table below gives what has been measured and by which run.
 
 ## Targets
 
-Flow figures are from run grt-3 (RTL of commit 4a7d46a, flow of commit
-de1c183) or grt-1 (flow of commit 2e8968e) at global route, timed in each mode
-at SS and FF with propagated clocks and global-route parasitics, not
-extracted. Bench figures are from runs function-2 and function-3. Run records
-are in `runs/`.
+Flow figures are from run grt-2 (RTL of commit 4a7d46a, flow of commit
+aeae4c4, whose stages up to global route the current flow keeps) at global
+route, timed in each mode at SS and FF with propagated clocks and global-route
+parasitics, not extracted, or from grt-1 (flow of commit 2e8968e). Bench
+figures are from runs function-2 and function-3. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -9.9 ps in func, capture, bist and tap, +10.8 ps in shift, at global route | grt-3 |
-| hold slack | no negative slack at SS and FF | -46.4 ps at FF in every mode (scan hops behind clock leaf nets that cross the bank row), +12.6 ps at SS, at global route | grt-3 |
-| placed cells | about 52,000 (bound 104,000) | 74,311 at global route, 70,419 of them logic; 61,822 synthesized | grt-3 |
-| utilization | 52% | 55.76% of a 211.572 x 139.590 um core at global route | grt-3 |
-| SLVT share of cells | at most 28% | 15.36% of logic cells | grt-3 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | 2.38% VDD, 2.44% VSS, estimated on the placed cells | grt-3 |
-| scan chain lengths | within 1% | 751 to 752 flops, 16 chains at grt-3; the shift simulation flushes all of them on the grt-1 netlist | grt-3, grt-1 |
+| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -22.5 ps in func, capture, bist and tap at global route | grt-2 |
+| hold slack | no negative slack at SS and FF | +5.3 ps at FF in every mode at global route | grt-2 |
+| placed cells | about 52,000 (bound 104,000) | 74,501 at global route, 70,609 of them logic; 61,822 synthesized | grt-2 |
+| utilization | 52% | 55.77% of a 211.572 x 139.590 um core at global route | grt-2 |
+| SLVT share of cells | at most 28% | 15.30% of logic cells | grt-2 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | 4.45% VDD, 4.65% VSS, estimated on the placed cells, worst at row ends beside macros | grt-2 |
+| scan chain lengths | within 1% | 751 to 752 flops, 16 chains at grt-2; the shift simulation flushes all of them on the grt-1 netlist | grt-2, grt-1 |
 | scan stitching wirelength | at most 4% of routed signal wiring | about 7.9%, estimated from pin distances against drt-2's wire; not measured on a routed database | grt-3, drt-2 |
-| global-route overflow | none | 0 | grt-3 |
-| detailed-route violations | none | 2,111 after the second iteration, still running | drt-2 |
+| global-route overflow | none | 0 | grt-2 |
+| detailed-route violations | none | 0 after 7 iterations (4 h 18 min on 8 threads); the database was lost to a fill error and is being routed again | drt-2 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | function-2 |
 | conflict throughput | 4,000 texels per kilocycle | 4,000 | function-2 |
 | fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-2 |
@@ -109,6 +110,6 @@ synthesis and timing-driven global placement.
 | `make ci` | the CI checks above |
 
 `make route`, `make views` and `make signoff` have not yet run to the end:
-detailed routing has not yet converged (see `runs/route_second.rst`).
+the first routed database was lost to a fill error (see `runs/route_second.rst`).
 
 `build/` holds every result and is rebuilt from the committed files.
