@@ -104,6 +104,9 @@ grid on the grt-2 placement                         VDD      VSS
 M5 straps every 5.4 um (grt-2)                      4.45%    4.65%
 M5 every 5.4 um, each rail on a 50 um bump grid     3.96%    4.06%
 M5 straps every 2.7 um                              2.40%    2.49%
+M5 every 5.4 um, and one strap pair 1.6 um left     2.93%    4.00%
+or 1.25 um right of each macro side that faces
+standard cells
 ==================================================  =======  =======
 
 A macro grid drawn over a 1.08 um halo at each macro's sides and tied to the
@@ -118,6 +121,19 @@ on VSS, with the worst nodes at clock tree buffers::
    worst node of VDD at clkbuf_0_clk VDD M1 109.9980 50.4900
    ir_drop_VDD 2.38% limit 3.00% PASS
    ir_drop_VSS 2.44% limit 3.00% PASS
+
+The 16 added pairs run the core's full height, so they add 40% to the grid's
+40 M5 pairs and their via stacks, against 100% for the 2.7 um pitch. They
+brought VDD within the limit. The worst VSS node then sat 1.65 um right of
+bank 2, where the added pair falls within 0.02 um of a regular strap pair, at
+a clock buffer::
+
+   worst node of VSS at clkbuf_3_0_0_u_pipeline.u_pass_queue.gen_entry\[19\].entry_clock VSS M1 73.3860 58.8600
+   ir_drop_VSS 4.00% limit 3.00% FAIL
+
+Straps that cover only the rows ending at a macro, that yield to a regular
+strap nearby, and a look at that VSS feed come next. That grid has not been
+through placement or routing.
 
 Third pass to global route (grt-3)
 ----------------------------------
