@@ -131,9 +131,13 @@ a clock buffer::
    worst node of VSS at clkbuf_3_0_0_u_pipeline.u_pass_queue.gen_entry\[19\].entry_clock VSS M1 73.3860 58.8600
    ir_drop_VSS 4.00% limit 3.00% FAIL
 
-Straps that cover only the rows ending at a macro, that yield to a regular
-strap nearby, and a look at that VSS feed come next. That grid has not been
-through placement or routing.
+In that trial's database the rows right of bank 2 start at x = 72.846 um. The
+regular VSS strap there ends at 72.72 um, short of the rail, and the added
+pair lost its VSS strap, which pdngen left out beside the regular VDD strap,
+so the first VSS feed of that 17 um rail segment is the next regular strap, 5
+um in. Straps that cover only the rows ending at a macro, placed on the rails
+and clear of the regular straps, come next. That grid has not been through
+placement or routing.
 
 Third pass to global route (grt-3)
 ----------------------------------
