@@ -242,10 +242,16 @@ for a reason (R12) and which needs the same review before it is built.
 Detailed route again (drt-3)
 ----------------------------
 
-The second pass's global route was routed again with the fill fix, on 14
-threads so that it could end within the session. A run on 14 threads need not
-give the same wires as ``make route`` on its 8. It was still running when this
-record was written.
+The second pass's global route was routed again with the fill fix (flow
+``909fd67``), on 14 threads so that it could end within the session. Its
+iteration 0 ended with the same count as drt-2's, in 37 minutes against 62,
+which suggests that the thread count does not change the wires, though only a
+finished run can show it::
+
+   [INFO DRT-0199]   Number of violations = 21830.
+   [INFO DRT-0267] cpu time = 08:07:23, elapsed time = 00:36:49, memory = 25652.30 (MB), peak = 28999.97 (MB)
+
+It was still running when this record was written.
 
 What did not run
 ----------------
