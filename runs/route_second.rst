@@ -77,6 +77,11 @@ hold miss of grt-3 below, the grid returned to 5.4 um straps in commit
 the row ends without more M2 to M5 stacks across the core, for example with
 straps only where rows end at a macro.
 
+``global_route.png`` beside this record shows the grt-2 database, the one that
+drt-2 routed, drawn by ``flow/picture.py`` from its DEF: cells in blue, the
+eight banks in four pairs across the middle and the four tag arrays below
+them. No routed picture exists yet.
+
 Power grid at row ends (ir-grid-3)
 ----------------------------------
 

@@ -9,7 +9,7 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![dobby_txd after global routing](runs/global_route.png)
+![dobby_txd after global routing, run grt-2](runs/global_route.png)
 
 The design is **not signed off**. It has been taken through the clock tree
 and global routing. Detailed routing converged once, but that routed
