@@ -7,6 +7,11 @@ include flow/settings.mk
 THREADS = 8
 FLOW_DIR ?= build/flow
 OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -no_splash -exit
+
+# The detailed router's wires depend on its thread count, so it always runs
+# on 14, in the routing stage and in the ECO, whatever THREADS is.
+ROUTE_THREADS = 14
+ROUTE_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -threads $(ROUTE_THREADS) -no_splash -exit
 PYTHON ?= python3
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -198,7 +203,7 @@ $(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb flow/detail_rout
 
 $(FLOW_DIR)/5_detail_route.odb: $(FLOW_DIR)/detail_route.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_global_route.odb STAGE_OUTPUT=$@ \
-	    $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log | sed "/^\[INFO DRT/d"
+	    $(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log | sed "/^\[INFO DRT/d"
 
 $(FLOW_DIR)/fill.inputs: $(FLOW_DIR)/5_detail_route.odb flow/route_fill.tcl flow/fill.tcl FORCE
 	$(inputs)
@@ -214,12 +219,12 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 # ECO on the routed database
 # It repairs what extraction shows and routes the changed nets again; on a
 # clean database it writes the database unchanged.
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
+	    $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
 
 # final database, DEF and netlist
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_eco.odb flow/final.tcl FORCE

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 
 read_db $::env(STAGE_INPUT)
+source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -22,8 +23,11 @@ report_stage "routed"
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "eco: $electrical slew, capacitance and fanout violations"
+# OpenSTA's fanout count crashes on the routed database (CheckFanouts).
+# Neither Liberty nor the SDC limits fanout, so only slew and capacitance
+# are counted.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
 if {$setup >= 0 && $hold >= 0 && !$electrical} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUTPUT)
@@ -31,12 +35,13 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
 }
 
 # pins of every net before the repair
+# A resized cell's pins change shape, so its master is part of each key.
 set block [ord::get_db_block]
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,]
     }
     lsort $pins
 }
@@ -54,7 +59,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-if {$electrical} { repair_design }
+if {$electrical} { source flow/eco_electrical.tcl }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 
