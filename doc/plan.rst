@@ -277,6 +277,13 @@ each rail has half of the sites. The grid is M1 and M2 rails, M5 and M6
 straps, M7, and wide M8 and M9 straps, with M5 straps over every macro tied to
 its M4 supply stripes.
 
+Rows that end at a macro are fed from one side only. Where a rail's last
+regular M5 strap stands more than half a pitch (2.7 um) from the end of such
+rows, a short M5 strap of that rail is added over their last sites, only as
+tall as the rows. The regular M6 strap that would pass just below a macro's
+bottom edge gets no via there and is trimmed away, so an M6 strap of that
+rail is put back below the other rail's strap, along the macro only.
+
 The static IR limit is 3% of the supply at 1.25 times the heaviest load,
 which is 2.4% at the heaviest load because static drop is linear in current.
 The heaviest load is parallel BIST, with every macro accessed each clock: 4 mW
