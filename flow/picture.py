@@ -6,7 +6,6 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Renders a placed DEF as a PNG: cell and macro outlines, M1 and M4.
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 lef_files = [
     platform + "/lef/asap7_tech_1x_201209.lef",
@@ -19,7 +18,10 @@ options.lefdef_config.lef_files = lef_files
 
 view = lay.LayoutView()
 view.load_layout(sys.argv[1], options, True)
-shown = {"OUTLINE", "M1", "M4"}
+
+# A placed database is shown with its rails and the pin layer, a routed one
+# with every signal layer, as PICTURE_LAYERS names them.
+shown = set(os.environ.get("PICTURE_LAYERS", "OUTLINE M1 M4").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()

@@ -193,6 +193,39 @@ the cause and fix of each run that decided something.
      - 
      - ``route_second.rst``
 
+   * - stitch-3
+     - grt-2 placement, stitcher outside the flow
+     - scan stitching on a placed database
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``scan_stitching.rst``
+
+   * - ir-grid-4
+     - grt-2 placement, grid of ``c54e760``
+     - power grid rebuilt on a placed database
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``grid_row_ends.rst``
+
+   * - drt-4
+     - RTL ``4a7d46a``, flow ``9666047``
+     - detailed route and fill
+     - -22.0 (func, capture, tap)
+     - -184.8
+     - +5.5 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - ``route_third.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -243,3 +276,13 @@ Verification runs of the sign-off command:
      - equiv, rtl, size, structure, crossings, placement, macros, grid on the grt-3 database
      - pass
      - ``route_second.rst``
+   * - function-4
+     - ``37442d9``
+     - lock, design, bench, coverage, mutants
+     - pass, bench 17 of 17, mutants 26 of 30 and 17 of 20, 38 minutes beside the ECO
+     - ``route_third.rst``
+   * - route-drt4
+     - ``37442d9``
+     - routing, antenna, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions on the drt-4 database
+     - routing, parasitics and corners pass, antenna N/A; slack fails (-22.0 ps setup), electrical fails (71 slew misses at SS)
+     - ``route_third.rst``

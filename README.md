@@ -9,44 +9,44 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![dobby_txd after global routing, run grt-2](runs/global_route.png)
+![dobby_txd after detailed routing and fill, run drt-4: signal layers M2 to M7 and the power grid](runs/routed.png)
 
-The design is **not signed off**. It has been taken through the clock tree
-and global routing. Detailed routing converged once, but that routed
-database was lost to a fill error before it was written, so there is no
-routed database, GDS or full sign-off run yet. The
-table below gives what has been measured and by which run.
+The design is **not signed off**. Run drt-4 routed it to no violation, and
+the sign-off command's routing, parasitics and corner checks pass on that
+database. Setup misses by 22.0 ps at SS and 71 pins exceed the slew limit,
+which the ECO stage repairs. The table below gives what has been measured
+and by which run.
 
 ## Targets
 
-Flow figures are from run grt-2 (RTL of commit 4a7d46a, flow of commit
-aeae4c4, whose stages up to global route the current flow keeps) at global
-route, timed in each mode at SS and FF with propagated clocks and global-route
-parasitics, not extracted, or from grt-1 (flow of commit 2e8968e). Bench
-figures are from runs function-2 and function-3. Run records are in `runs/`.
+Flow figures are from run drt-4 (RTL of commit 4a7d46a, flow of commit
+9666047 through detailed route), timed by the sign-off command in each mode
+at SS and FF with extracted parasitics, or from grt-2 at global route. Bench
+figures are from function-4. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -22.5 ps in func, capture, bist and tap at global route | grt-2 |
-| hold slack | no negative slack at SS and FF | +5.3 ps at FF in every mode at global route | grt-2 |
+| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -22.0 ps in func, capture and tap (17 endpoints), -16.6 ps in bist, before the ECO | drt-4 |
+| hold slack | no negative slack at SS and FF | +5.5 ps at FF | drt-4 |
 | placed cells | about 52,000 (bound 104,000) | 74,501 at global route, 70,609 of them logic; 61,822 synthesized | grt-2 |
 | utilization | 52% | 55.77% of a 211.572 x 139.590 um core at global route | grt-2 |
 | SLVT share of cells | at most 28% | 15.30% of logic cells | grt-2 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | 4.45% VDD, 4.65% VSS, estimated on the placed cells, worst at row ends beside macros | grt-2 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | 4.45% VDD, 4.65% VSS on the routed pass's grid, estimated on the placed cells; the grid with row-end straps reads 2.53% and 2.52% on the same placement but has not been routed | grt-2, ir-grid-4 |
 | scan chain lengths | within 1% | 751 to 752 flops, 16 chains at grt-2; the shift simulation flushes all of them on the grt-1 netlist | grt-2, grt-1 |
-| scan stitching wirelength | at most 4% of routed signal wiring | about 7.9%, estimated from pin distances against drt-2's wire; not measured on a routed database | grt-3, drt-2 |
+| scan stitching wirelength | at most 4% of routed signal wiring | about 7.8% with each gated branch whole, estimated from pin distances; 4.7% with 1,835 lockup latches in a trial that was not adopted | stitch-1, stitch-3 |
 | global-route overflow | none | 0 | grt-2 |
-| detailed-route violations | none | 0 after 7 iterations (4 h 18 min on 8 threads); the database was lost to a fill error and is being routed again | drt-2 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | function-2 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | function-2 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-2 |
-| hit latency | at most 7 cycles | 7 | function-2 |
-| BIST time | at most 10,000 core clocks | 2,670 | function-2 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-2 |
-| coverage | 90% of lines and branches | pass | function-3 |
+| detailed-route violations | none | 0 after 7 iterations (3 h 6 min on 14 threads) | drt-4 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | function-4 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | function-4 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-4 |
+| hit latency | at most 7 cycles | 7 | function-4 |
+| BIST time | at most 10,000 core clocks | 2,671 | function-4 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | function-4 |
 | gate-level bench | passes on the synthesized and final netlists | passes on the synthesized and clock-tree netlists | gatesim-cts3 |
 | logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass on grt-3 | logic-grt3 |
-| routing, DRC, LVS, power, extracted timing | SIGNOFF PASS | not run | |
+| routing, parasitics, corners | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | route-drt4 |
+| DRC, LVS, power, IR, gate-level simulation of the final netlist | SIGNOFF PASS | not run yet | |
 
 ## RTL freeze
 
