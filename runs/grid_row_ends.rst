@@ -97,3 +97,21 @@ its effect on the M3 and M4 spacing markers beside the stacks is not known.
 The script ran on the grt-2 copy only, not from the floorplan stage. The M6
 rule was seen at the bottom edges of the banks and tag arrays, and no top
 edge loses a strap in this floorplan.
+
+From the floorplan stage
+------------------------
+
+The committed script was then run on the flow's ``2_scan.odb``, before
+placement, as ``make`` runs it. It drew the same 14 row-end straps and nine
+M6 pieces with the same six ``PDN-0110`` warnings, and the global placement
+stage's own checks passed on the result::
+
+   checks: macros legal, every supply pin connected
+
+The grid-only estimate (``flow/ir.tcl``), which spreads an estimate of the
+logic's power evenly over the rows, read about what it read on the old grid
+(1.54% VDD and 1.44% VSS in ``placement_repair.rst``), since its hot spots
+are at the tag arrays and the die's corner rather than at row ends::
+
+   worst node VDD 10.80 mV, 1.54% of the supply, limit 2.4%, at u_pipeline.u_tag.gen_array\[1\].u_array (89.3440, 27.9840)
+   worst node VSS 10.81 mV, 1.54% of the supply, limit 2.4%, at TAP_TAPCELL_ROW_516_3805 (151.9020, 141.4800)
