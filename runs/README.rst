@@ -284,5 +284,5 @@ Verification runs of the sign-off command:
    * - route-drt4
      - ``37442d9``
      - routing, antenna, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions on the drt-4 database
-     - routing, parasitics and corners pass, antenna N/A; slack fails (-22.0 ps setup), electrical fails (71 slew misses at SS)
+     - routing, parasitics, corners, sdc, constrained and exceptions pass, antenna N/A; slack fails (-22.0 ps setup), electrical (71 slew misses at SS) and clocks (clock-pin slew 288 ps against 60 at TT)
      - ``route_third.rst``

@@ -51,12 +51,25 @@ antenna        N/A      the kit has no antenna rules
 slack          fail     setup -22.0 ps at SS in func, capture and tap, 17 endpoints,
                         -184.8 ps in all; bist -16.6 ps; hold +5.5 ps at FF
 electrical     fail     71 pins over the 320 ps slew limit at SS, 31 at FF
+sdc            pass     54 of 54 items
+constrained    pass     40 of 40 items
+exceptions     pass     3 of 3 items
+clocks         fail     clock-pin slew at TT up to 288 ps against 60 ps,
+                        858 of 12,179 clock pins over
 =============  =======  ==========================================================
 
 ::
 
    fail setup/func/SS: -0.022042 ns (at least 0), u_pipeline.u_pass_queue.head[9]$_SDFFE_PN0P_/QN to gen_bank[1].u_bank.u_ram/addr_in[1]; 17 of 25297 endpoints miss, by 0.1848 ns in all
    fail slew/func/SS: 71 pins over; worst u_fill.gen_row[2].held_texels[123]$_DFF_P_/D 0.3813 ns (at most 0.32), _064011_/A2 0.3813 ns (at most 0.32)
+
+   fail slew/func/TT: 288.49 ps (at most 60), u_pipeline.u_pass_queue.gen_entry[23].stored[76]$_DFF_P_/CLK; 858 of 12179 pins over
+
+The clock slew misses are the other face of the clock tree finding of the
+third pass: the 32 pass-queue entry branches of 81 flops each spread over
+the die, and their leaf nets run up to 60 um and more from the last buffer.
+The tree's leaf placement has to follow those branches before the next
+routing.
 
 The flow's own timing on the extracted database agreed with sign-off to
 0.1 ps in setup (-22.0 ps) and read hold 1.7 ps lower (+3.8 ps).
@@ -102,5 +115,4 @@ What did not run
 The final database, its GDS, the DRC and LVS decks, the sign-off power and IR
 checks, the gate-level simulation and the scan shift simulation of the final
 netlist, the routed stitching figure and the hand-off views have not run on
-this pass. The clocks, sdc, constrained and exceptions checks on the drt-4
-database had not finished.
+this pass.

@@ -13,8 +13,9 @@ BIST on every macro and an IEEE 1149.1 TAP.
 
 The design is **not signed off**. Run drt-4 routed it to no violation, and
 the sign-off command's routing, parasitics and corner checks pass on that
-database. Setup misses by 22.0 ps at SS and 71 pins exceed the slew limit,
-which the ECO stage repairs. The table below gives what has been measured
+database. Setup misses by 22.0 ps at SS, 71 pins exceed the slew limit,
+which the ECO stage repairs, and the clock-pin slew of the pass queue's gated
+trees is far over its limit, which needs the clock tree built again. The table below gives what has been measured
 and by which run.
 
 ## Targets
@@ -45,7 +46,9 @@ figures are from function-4. Run records are in `runs/`.
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | function-4 |
 | gate-level bench | passes on the synthesized and final netlists | passes on the synthesized and clock-tree netlists | gatesim-cts3 |
 | logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass on grt-3 | logic-grt3 |
-| routing, parasitics, corners | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | route-drt4 |
+| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | route-drt4 |
+| clock-pin slew | at most 60 ps at TT | up to 288 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees | route-drt4 |
+| slew, capacitance | Liberty's limits | 71 pins over 320 ps at SS before the ECO, worst 381 ps | route-drt4 |
 | DRC, LVS, power, IR, gate-level simulation of the final netlist | SIGNOFF PASS | not run yet | |
 
 ## RTL freeze
