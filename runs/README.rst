@@ -226,6 +226,17 @@ the cause and fix of each run that decided something.
      - 
      - ``route_third.rst``
 
+   * - eco-4
+     - RTL ``4a7d46a``, flow ``37442d9``
+     - ECO detailed route, stopped in iteration 1
+     - not measured
+     - 
+     - 
+     - 
+     - 1,000 open
+     - 
+     - ``route_third.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::

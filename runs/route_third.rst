@@ -95,9 +95,23 @@ net of a resized cell is routed again. A trial of the upsizing alone on a
 copy of the routed database took the misses from 78 to 46 (16 drivers, 7 of
 them upsizable; the rest are ``OAI21x1``, ``AOI21x1`` and scan flip-flops).
 
-The ECO stage with these changes was running when this record was written.
-Its first pass of routing touches the whole die, and after 40 minutes had
-582 violations open.
+The ECO stage with these changes (eco-4, flow ``37442d9``) upsized 7
+drivers, buffered 9, resized 22 cells and added 59 hold buffers, and sent
+198 nets back to the router::
+
+   eco: 78 slew and capacitance violations
+   eco: 16 drivers of slew or capacitance misses, 7 upsized, 9 buffered
+   [INFO RSZ-0051] Resized 22 instances: 9 up, 0 up match, 0 down, 13 VT
+   [INFO RSZ-0032] Inserted 59 hold buffers.
+   eco: 198 nets to route again
+
+Its detailed routing works over the whole die at about the pace of a full
+routing pass. Iteration 0 took 55 minutes and left 1,393 violations, where
+the new and moved cells meet the old wires, and iteration 1 had 1,000 left
+at 60% after 25 minutes, when the session's time ran out. eco-4 therefore
+gave no database, and its slack and slew are not measured. For the next
+round, the router should be limited to the changed nets' surroundings, or
+the new cells placed clear of routed wires.
 
 Bench and mutants (function-4)
 ------------------------------

@@ -14,8 +14,11 @@ BIST on every macro and an IEEE 1149.1 TAP.
 The design is **not signed off**. Run drt-4 routed it to no violation, and
 the sign-off command's routing, parasitics and corner checks pass on that
 database. Setup misses by 22.0 ps at SS, 71 pins exceed the slew limit,
-which the ECO stage repairs, and the clock-pin slew of the pass queue's gated
-trees is far over its limit, which needs the clock tree built again. The table below gives what has been measured
+and the clock-pin slew of the pass queue's gated trees is far over its
+limit, which needs the clock tree built again. The ECO stage that repairs
+setup, hold and slew has not finished a run, so there is no final database
+or GDS yet. The committed power grid (run ir-grid-4) differs from the one
+that drt-4 routed, so the next build starts at the power grid. The table below gives what has been measured
 and by which run.
 
 ## Targets
