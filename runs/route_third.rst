@@ -108,7 +108,7 @@ drivers, buffered 9, resized 22 cells and added 59 hold buffers, and sent
 Its detailed routing works over the whole die at about the pace of a full
 routing pass. Iteration 0 took 55 minutes and left 1,393 violations, where
 the new and moved cells meet the old wires, and iteration 1 had 1,000 left
-at 60% after 25 minutes, when the session's time ran out. eco-4 therefore
+at 60% after 25 minutes, when the run was stopped. eco-4 therefore
 gave no database, and its slack and slew are not measured. For the next
 round, the router should be limited to the changed nets' surroundings, or
 the new cells placed clear of routed wires.
