@@ -35,6 +35,89 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 report_cts
 
+set units [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# One buffer ahead of the given sinks of a clock net, which move to its output.
+proc buffer_ahead {sinks net name x y} {
+    set buffer [odb::dbInst_create $::block $::leaf_master clkbuf_$name]
+    set output [odb::dbNet_create $::block clknet_$name]
+    $output setSigType CLOCK
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# long leaf nets
+# The tree builder gives each gated branch an H-tree without leaf buffers,
+# whose leaf nets reach registers up to 120 um apart, and drt-4 read up to
+# 288 ps of slew at their clock pins at TT. Each leaf net whose registers spread over more than
+# 20 um (half perimeter) is split by halving its registers along the longer
+# side until every part fits, and each part but the first gets a buffer of
+# its own beside it, driven from the leaf buffer's input net.
+set leaf_span [expr {20 * $units}]
+
+proc span {points} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_sinks {points} {
+    lassign [span $points] width height
+    if {$width + $height <= $::leaf_span || [llength $points] < 2} { return [list $points] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+}
+
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}] \
+        [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / $count}]
+}
+
+set leaf_buffers 0
+set split_nets 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set points {}
+    set sinks_only 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+            set sinks_only 0
+            break
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm $x $y]
+    }
+    if {!$sinks_only || ![llength $points]} continue
+    set parts [split_sinks $points]
+    if {[llength $parts] < 2} continue
+    incr split_nets
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        lassign [centroid $part] x y
+        buffer_ahead [lmap point $part { lindex $point 0 }] $input [string map {clkbuf_ ""} [$inst getName]]_part_[incr index] $x $y
+        incr leaf_buffers
+    }
+    lassign [centroid [lindex $parts 0]] x y
+    $inst setLocation $x $y
+}
+puts "cts: $split_nets long leaf nets split, $leaf_buffers leaf buffers added"
+
 # macro clock pins onto the register tree
 # Each macro gets a leaf buffer of its own beside its clock pin. The buffer is
 # driven from the ungated tree net, among those driven within 40 um of the pin,
@@ -45,9 +128,7 @@ report_cts
 # more than a register does, about 15 ps more at SS.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set units [$block getDbUnitsPerMicron]
 set radius [expr {40 * $units}]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc center {object} {
     set box [$object getBBox]
@@ -125,21 +206,6 @@ foreach {iterm root} $macro_clock_pins {
             $time $leaf_delay($clock) $macro_load_delay $target($clock)]
     }
     $iterm connect [dict get $macro_buffers $inst]
-}
-
-# One buffer ahead of the given sinks of a clock net, which move to its output.
-proc buffer_ahead {sinks net name x y} {
-    set buffer [odb::dbInst_create $::block $::leaf_master clkbuf_$name]
-    set output [odb::dbNet_create $::block clknet_$name]
-    $output setSigType CLOCK
-    foreach sink $sinks {
-        $sink disconnect
-        $sink connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
 }
 
 # late macros

@@ -36,10 +36,12 @@ report_stage "routed, before repair"
 # repair on global-route parasitics
 # The slew and capacitance limits first, then setup at SS and hold at FF
 # together. Hold keeps the clock tree stage's margin, since extraction after
-# detailed routing moves short paths by a few picoseconds.
+# detailed routing moves short paths by a few picoseconds. Slew is repaired
+# to 10% inside its limit, because the extracted wires of drt-4 put 71 pins
+# up to 19% over a limit that these estimates had met.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
