@@ -219,11 +219,14 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 # ECO on the routed database
 # It repairs what extraction shows and routes the changed nets again; on a
 # clean database it writes the database unchanged.
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_swap.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
+# ECO_REROUTE = 0 repairs by threshold voltage swaps alone; 1 also adds and
+# resizes cells and routes the die again, which takes as long as routing.
+ECO_REROUTE ?= 0
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
-	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
+	ECO_REROUTE=$(ECO_REROUTE) STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
 	    $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
 
 # final database, DEF and netlist

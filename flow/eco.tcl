@@ -21,15 +21,58 @@ proc report_stage {title} {
 }
 report_stage "routed"
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
 # OpenSTA's fanout count crashes on the routed database (CheckFanouts).
 # Neither Liberty nor the SDC limits fanout, so only slew and capacitance
 # are counted.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# drivers of the nets that miss a limit, from a report of the misses
+proc electrical_drivers {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set stream [open $report]
+    set drivers {}
+    foreach line [split [read $stream] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin [lindex $line 0] in $report" }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [$driver getInst] 1 }
+    }
+    close $stream
+    dict keys $drivers
+}
+
+# threshold voltage swaps
+# The three threshold voltages of a cell share every pin and routing
+# obstruction shape and differ only in their implant layers. A swap
+# therefore moves no wire and keeps the extracted parasitics, so
+# the routed database is repaired by swaps first and rerouted only for what
+# they leave.
+source flow/eco_swap.tcl
+report_stage "after threshold voltage swaps"
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set electrical [electrical_misses]
 puts "eco: $electrical slew and capacitance violations"
 if {$setup >= 0 && $hold >= 0 && !$electrical} {
-    puts "eco: nothing to repair"
+    puts "eco: nothing left to repair by rerouting"
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
+
+# The detailed router takes up every net of the die again, however few have
+# changed, so a repair that needs new wires costs as long as the routing
+# stage. It runs only when ECO_REROUTE is 1, and otherwise what the swaps
+# left is reported.
+if {!$::env(ECO_REROUTE)} {
+    report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/eco_left.rpt
+    report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/reports/eco_left.rpt
+    puts "eco: left for rerouting, see $flow_dir/reports/eco_left.rpt"
     write_db $::env(STAGE_OUTPUT)
     exit
 }

@@ -2,22 +2,7 @@
 # driver within its family and threshold voltage. repair_design cannot serve
 # here, since it judges the nets from estimates that fall short of the routed
 # wires, and an upsized driver keeps every routed wire in place.
-set report $flow_dir/reports/eco_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators > $report
-set stream [open $report]
-set drivers {}
-foreach line [split [read $stream] \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [sta::find_pin [lindex $line 0]]
-    if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin [lindex $line 0] in $report" }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict set drivers [[$driver getInst] getName] 1
-}
-close $stream
+set drivers [electrical_drivers $flow_dir/reports/eco_electrical.rpt]
 
 set dont_use [lmap pattern $::env(DONT_USE_CELLS) { string map {* .*} $pattern }]
 proc usable {name} {
@@ -28,8 +13,8 @@ proc usable {name} {
 set db [ord::get_db]
 set resized 0
 set largest {}
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+foreach inst $drivers {
+    set name [$inst getName]
     set master [$inst getMaster]
     if {![regexp {^(.*)x[0-9]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
         puts "eco: driver $name ([$master getName]) has no drive sizes"
@@ -65,4 +50,4 @@ foreach inst $largest {
         -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
     incr buffered
 }
-puts "eco: [dict size $drivers] drivers of slew or capacitance misses, $resized upsized, $buffered buffered"
+puts "eco: [llength $drivers] drivers of slew or capacitance misses, $resized upsized, $buffered buffered"

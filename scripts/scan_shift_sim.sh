@@ -48,10 +48,17 @@ for cell in $(grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$netlist" | sor
   grep -q "^module $cell(" cells.v || echo "module $cell(); endmodule" >> physical.v
 done
 
+# Every clock gate of another size or threshold voltage, which the ECO's
+# swaps bring in, has the same function as the modelled one.
 models=$project/tb/models
+cp "$models/ICGx1_ASAP7_75t_R.v" clock_gates.v
+for cell in $(grep -oE "^ *ICGx[0-9a-z]+_ASAP7_75t_[A-Z]+" "$netlist" | sort -u); do
+  [ "$cell" = ICGx1_ASAP7_75t_R ] || sed "s/ICGx1_ASAP7_75t_R/$cell/" "$models/ICGx1_ASAP7_75t_R.v" >> clock_gates.v
+done
+
 timeout 1200 iverilog -g2012 -s scan_shift_bench -o scan_shift.vvp \
   "$project/tests/scan/scan_shift_bench.sv" "$netlist" cells.v physical.v \
-  "$models/ICGx1_ASAP7_75t_R.v" "$models/fakeram_256x64.v" "$models/fakeregfile_32x46.v" \
+  clock_gates.v "$models/fakeram_256x64.v" "$models/fakeregfile_32x46.v" \
   > compile.log 2>&1 || { tail -20 compile.log; echo "FAIL scan shift: compile"; exit 1; }
 
 timeout 3600 vvp -n scan_shift.vvp +lengths=chain_lengths.hex > simulation.log 2>&1 || true
