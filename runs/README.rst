@@ -237,6 +237,50 @@ the cause and fix of each run that decided something.
      - 
      - ``route_third.rst``
 
+   * - eco-5
+     - RTL ``4a7d46a``, flow ``9666047`` through fill, ECO of this record
+     - threshold voltage swaps on drt-4, final database and GDS
+     - +7.6 (every mode, sign-off)
+     - 0
+     - +2.9 (shift, FF, sign-off)
+     - 
+     - 0 (sign-off deck)
+     - 10,332 (cells)
+     - ``eco_swaps.rst``
+
+   * - leaves-1
+     - RTL ``4a7d46a``, flow ``9666047`` through detailed placement
+     - clock tree only, four ways of building the leaves
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``clock_leaves.rst``
+
+   * - cts-7
+     - RTL ``4a7d46a``, flow of ``clock_leaves.rst``, grid of ``grid_row_ends.rst``
+     - clock tree, 358 long leaf nets split
+     - -4.3 (all modes at once)
+     - -4.3
+     - +11.7 (FF, all modes at once)
+     - not run
+     - not run
+     - 
+     - ``clock_leaves.rst``
+
+   * - grt-4
+     - as cts-7, slew repaired 10% inside the limit
+     - global route
+     - -22.2 (all modes at once)
+     - -83.2
+     - -26.1 (FF, one scan input)
+     - 0
+     - not run
+     - 16,774 with macros
+     - ``eco_swaps.rst``
+
 Verification runs of the sign-off command:
 
 .. list-table::
@@ -297,3 +341,8 @@ Verification runs of the sign-off command:
      - routing, antenna, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions on the drt-4 database
      - routing, parasitics, corners, sdc, constrained and exceptions pass, antenna N/A; slack fails (-22.0 ps setup), electrical (71 slew misses at SS) and clocks (clock-pin slew 288 ps against 60 at TT)
      - ``route_third.rst``
+   * - signoff-drt4
+     - working tree of ``eco_swaps.rst``
+     - every check, on the drt-4 final database after eco-5
+     - 25 checks pass and 5 are N/A; clocks (288 ps clock-pin slew at TT), electrical (6 slew misses at SS, 24 at FF), rtl (2 outputs, 650 registers) and record fail
+     - ``eco_swaps.rst``

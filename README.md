@@ -11,35 +11,39 @@ BIST on every macro and an IEEE 1149.1 TAP.
 
 ![dobby_txd after detailed routing and fill, run drt-4: signal layers M2 to M7 and the power grid](runs/routed.png)
 
-The design is **not signed off**. Run drt-4 routed it to no violation, and
-the sign-off command's routing, parasitics and corner checks pass on that
-database. Setup misses by 22.0 ps at SS, 71 pins exceed the slew limit,
-and the clock-pin slew of the pass queue's gated trees is far over its
-limit, which needs the clock tree built again. The ECO stage that repairs
-setup, hold and slew has not finished a run, so there is no final database
-or GDS yet. The committed power grid (run ir-grid-4) differs from the one
-that drt-4 routed, so the next build starts at the power grid. The table below gives what has been measured
-and by which run.
+The design is **not signed off**. The first run of every sign-off check on
+one routed database (signoff-drt4) passed 25 checks, among them slack in
+every mode at SS and FF, DRC, LVS, IR drop, power and the gate-level bench.
+Four fail: the clock-pin slew of the pass queue's gated trees (288 ps
+against 60 ps at TT), 6 pins over the slew limit at SS and 24 at FF, the
+rtl comparison, and the run record. That database is drt-4 with the
+threshold voltage swaps of the ECO stage (eco-5) and the power grid of flow
+9666047. The committed flow builds a new grid and splits the gated trees'
+long leaf nets; its routed database has not yet been signed off. The
+table below gives what has been measured and by which run.
 
 ## Targets
 
-Flow figures are from run drt-4 (RTL of commit 4a7d46a, flow of commit
-9666047 through detailed route), timed by the sign-off command in each mode
-at SS and FF with extracted parasitics, or from grt-2 at global route. Bench
-figures are from function-4. Run records are in `runs/`.
+Flow figures are from the sign-off command's run signoff-drt4 on the final
+database of drt-4 and eco-5 (RTL of commit 4a7d46a, flow of commit 9666047
+through fill, the ECO stage of `runs/eco_swaps.rst`), timed in each mode at
+SS, TT and FF with extracted parasitics, or from grt-2 at global route.
+Bench figures are from function-4. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -22.0 ps in func, capture and tap (17 endpoints), -16.6 ps in bist, before the ECO | drt-4 |
-| hold slack | no negative slack at SS and FF | +5.5 ps at FF | drt-4 |
-| placed cells | about 52,000 (bound 104,000) | 74,501 at global route, 70,609 of them logic; 61,822 synthesized | grt-2 |
-| utilization | 52% | 55.77% of a 211.572 x 139.590 um core at global route | grt-2 |
-| SLVT share of cells | at most 28% | 15.30% of logic cells | grt-2 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | 4.45% VDD, 4.65% VSS on the routed pass's grid, estimated on the placed cells; the grid with row-end straps reads 2.53% and 2.52% on the same placement but has not been routed | grt-2, ir-grid-4 |
-| scan chain lengths | within 1% | 751 to 752 flops, 16 chains at grt-2; the shift simulation flushes all of them on the grt-1 netlist | grt-2, grt-1 |
-| scan stitching wirelength | at most 4% of routed signal wiring | about 7.8% with each gated branch whole, estimated from pin distances; 4.7% with 1,835 lockup latches in a trial that was not adopted | stitch-1, stitch-3 |
+| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | +7.6 ps (-22.0 ps before the ECO) | signoff-drt4 |
+| hold slack | no negative slack at SS and FF | +2.9 ps (shift, FF) | signoff-drt4 |
+| placed cells | about 52,000 (bound 104,000) | 70,609 logic cells; 61,822 synthesized | signoff-drt4 |
+| utilization | 52% | 55.77% of a 211.572 x 139.590 um core | signoff-drt4 |
+| SLVT share of cells | at most 28% | 15.40% of logic cells | eco-5 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | sign-off command 1.98% VDD, 1.71% VSS against 2.4% at the workload's power; the project's estimate at 1.25 times the heaviest load 4.45% and 4.65% on that grid, 2.53% and 2.52% on the committed grid (not yet routed) | signoff-drt4, grt-2, ir-grid-4 |
+| power | (reported) | 105.1 mW on the workload at TT, 84.0 mW of it in the macros | signoff-drt4 |
+| scan chain lengths | within 1% | 751 to 752 flops in 16 chains (0.13%); the shift simulation flushes all of them on the final netlist | eco-5 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 8.01% (44,928 um in 560,909 um) | eco-5 |
 | global-route overflow | none | 0 | grt-2 |
 | detailed-route violations | none | 0 after 7 iterations (3 h 6 min on 14 threads) | drt-4 |
+| DRC, LVS | SIGNOFF PASS | pass (0 violations, 0 shorts, 0 opens) | signoff-drt4 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | function-4 |
 | conflict throughput | 4,000 texels per kilocycle | 4,000 | function-4 |
 | fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-4 |
@@ -47,12 +51,11 @@ figures are from function-4. Run records are in `runs/`.
 | BIST time | at most 10,000 core clocks | 2,671 | function-4 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-4 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | function-4 |
-| gate-level bench | passes on the synthesized and final netlists | passes on the synthesized and clock-tree netlists | gatesim-cts3 |
-| logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass on grt-3 | logic-grt3 |
-| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | route-drt4 |
-| clock-pin slew | at most 60 ps at TT | up to 288 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees | route-drt4 |
-| slew, capacitance | Liberty's limits | 71 pins over 320 ps at SS before the ECO, worst 381 ps | route-drt4 |
-| DRC, LVS, power, IR, gate-level simulation of the final netlist | SIGNOFF PASS | not run yet | |
+| gate-level bench | passes on the synthesized and final netlists | passes on the final netlist, BIST included | signoff-drt4 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl fails on this database (2 outputs, 650 registers) after passing on grt-3 | signoff-drt4 |
+| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt4 |
+| clock-pin slew | at most 60 ps at TT | up to 288.5 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees | signoff-drt4 |
+| slew, capacitance | Liberty's limits | 6 pins over 320 ps at SS (worst 336.4 ps), 24 at FF; capacitance passes | signoff-drt4 |
 
 ## RTL freeze
 
@@ -108,14 +111,15 @@ synthesis and timing-driven global placement.
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
 | `make cts` | clock tree, its repair at SS and FF, and every mode's timing at SS and FF |
-| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage, the final database and GDS |
+| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps; with `ECO_REROUTE=1` also resizing and buffering, and a detailed route of the whole die), the final database and GDS |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC and timing models at SS and FF |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
 | `make signoff` | `signoff run signoff/dobby_txd.toml` on the final database, the own checks, the scan shift simulation of the final netlist and the four-state reset check |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
-`make route`, `make views` and `make signoff` have not yet run to the end:
-the first routed database was lost to a fill error (see `runs/route_second.rst`).
+`make route`, `make views` and `make signoff` have not yet run to the end on
+the committed flow. The drt-4 final database was written from its routed
+database by the same ECO, final and stream-out stages, run by hand.
 
 `build/` holds every result and is rebuilt from the committed files.
