@@ -162,12 +162,18 @@ register side::
                                            0.2626   data required time
                                            0.0029   slack (MET)
 
-The rtl check compares the final netlist with the RTL. It names
-``l1_req_id[6]`` and ``l1_req_id[7]``, every input of tag array 3 and the
-decoders' ``row_texels`` registers, where the same check passed on the grt-3
-database. The equiv check (synthesized against final netlist) and the bench
-on the final netlist pass on the same database, so the netlist does what the
-RTL does in every bench run. The cause is not yet found.
+The rtl check compares the final netlist with the RTL. It reports
+``l1_req_id[6]``, ``l1_req_id[7]``, every input of tag array 3 and the
+decoders' ``row_texels`` registers as unproved, and names the cause: 776
+registers of the RTL have no partner in the netlist, among them 512 of the
+pass queue's ``entry`` (the RTL's alias of each ``gen_entry[i].stored``,
+whose flops the netlist names ``stored``), the 64 bits of ``bist_data``, the
+46 of ``tag_bist_write_data`` and the crossbar's and tag stage's texel
+selects. None of them is in the synthesized netlist either, so synthesis
+merged or moved them, and the command asks for them to be proved or listed
+under ``[[retimed]]``. The same synthesized netlist passed this check on
+grt-3 by random cycles. The equiv check (synthesized against final netlist)
+and the bench on the final netlist pass on this database.
 
 The project's own layout checks on this database read an SLVT share of
 15.40%, utilization of 55.77%, chains of 751 to 752 flops (0.13%) and a
