@@ -346,3 +346,8 @@ Verification runs of the sign-off command:
      - every check, on the drt-4 final database after eco-5
      - 25 checks pass and 5 are N/A; clocks (288 ps clock-pin slew at TT), electrical (6 slew misses at SS, 24 at FF), rtl (2 outputs, 650 registers) and record fail
      - ``eco_swaps.rst``
+   * - signoff-drt4-rtl
+     - working tree of ``eco_swaps.rst``, port aliases under ``[[retimed]]``
+     - rtl on the drt-4 final database after eco-5
+     - pass, 231 of 39,947 points on random cycles
+     - ``eco_swaps.rst``

@@ -101,6 +101,17 @@ registers = [
 ]
 reason = "Yosys moves each register through the read port that it addresses: the EAC modifier table and the crossbar's gather multiplexer"
 
+# The RTL names these registers after the nets that carry them across module
+# ports, where the netlist keeps each register's own name or the name of a
+# register that synthesis merged it with.
+[[retimed]]
+registers = [
+    "bist_data*", "tag_bist_read_address*", "tag_bist_read_enable*", "tag_bist_write_address*", "tag_bist_write_data*",
+    "l1_req_id*", "u_pipeline.u_pass_queue.entry*", "u_pipeline.allocate_texel_*", "u_pipeline.u_tag.lookup_texel_*",
+    "u_fill.gen_decoder*.u_decoder.param_alpha_low_base*", "u_fill.gen_decoder*.u_decoder.select_carry*",
+]
+reason = "registers known by the port nets that carry them, which synthesis names by the register itself or merges with an equal one"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

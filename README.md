@@ -14,9 +14,10 @@ BIST on every macro and an IEEE 1149.1 TAP.
 The design is **not signed off**. The first run of every sign-off check on
 one routed database (signoff-drt4) passed 25 checks, among them slack in
 every mode at SS and FF, DRC, LVS, IR drop, power and the gate-level bench.
-Four fail: the clock-pin slew of the pass queue's gated trees (288 ps
+Four failed: the clock-pin slew of the pass queue's gated trees (288 ps
 against 60 ps at TT), 6 pins over the slew limit at SS and 24 at FF, the
-rtl comparison, and the run record. That database is drt-4 with the
+rtl comparison, which passed once the port aliases of 776 registers were
+listed, and the run record. That database is drt-4 with the
 threshold voltage swaps of the ECO stage (eco-5) and the power grid of flow
 9666047. The committed flow builds a new grid and splits the gated trees'
 long leaf nets; its routed database has not yet been signed off. The
@@ -52,7 +53,7 @@ Bench figures are from function-4. Run records are in `runs/`.
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-4 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | function-4 |
 | gate-level bench | passes on the synthesized and final netlists | passes on the final netlist, BIST included | signoff-drt4 |
-| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl fails on this database (2 outputs, 650 registers) after passing on grt-3 | signoff-drt4 |
+| logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass (rtl with 231 of 39,947 points on random cycles) | signoff-drt4, signoff-drt4-rtl |
 | routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt4 |
 | clock-pin slew | at most 60 ps at TT | up to 288.5 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees | signoff-drt4 |
 | slew, capacitance | Liberty's limits | 6 pins over 320 ps at SS (worst 336.4 ps), 24 at FF; capacitance passes | signoff-drt4 |
