@@ -279,7 +279,29 @@ the cause and fix of each run that decided something.
      - 0
      - not run
      - 16,774 with macros
-     - ``eco_swaps.rst``
+     - ``route_fourth.rst``
+
+   * - drt-5
+     - RTL ``4a7d46a``, flow ``da086b7``
+     - detailed route and fill
+     - -39.9 (func, capture, bist, tap)
+     - -320.3
+     - -31.6 (FF, every mode)
+     - 0
+     - 0 (router)
+     - 
+     - ``route_fourth.rst``
+
+   * - eco-6
+     - RTL ``4a7d46a``, flow ``da086b7``
+     - swap ECO, final database and GDS
+     - -40.2 (func, capture, bist, tap)
+     - -163.6
+     - -22.9 (FF, every mode)
+     - 
+     - not run
+     - 
+     - ``route_fourth.rst``
 
 Verification runs of the sign-off command:
 

@@ -19,9 +19,12 @@ against 60 ps at TT), 6 pins over the slew limit at SS and 24 at FF, the
 rtl comparison, which passed once the port aliases of 776 registers were
 listed, and the run record. That database is drt-4 with the
 threshold voltage swaps of the ECO stage (eco-5) and the power grid of flow
-9666047. The committed flow builds a new grid and splits the gated trees'
-long leaf nets; its routed database has not yet been signed off. The
-table below gives what has been measured and by which run.
+9666047. The committed flow, with a new grid and the gated trees' long leaf
+nets split, built drt-5: its own IR estimate passes (2.82% and 2.55%) and
+its clock-pin slew fell to 149.9 ps, but its ECO left setup 40.2 ps and hold
+22.9 ps short in the flow's reports, and the sign-off command has not run
+on it (see `runs/route_fourth.rst`). The table below gives what has been
+measured and by which run.
 
 ## Targets
 
@@ -38,7 +41,7 @@ Bench figures are from function-4. Run records are in `runs/`.
 | placed cells | about 52,000 (bound 104,000) | 70,609 logic cells; 61,822 synthesized | signoff-drt4 |
 | utilization | 52% | 55.77% of a 211.572 x 139.590 um core | signoff-drt4 |
 | SLVT share of cells | at most 28% | 15.40% of logic cells | eco-5 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | sign-off command 1.98% VDD, 1.71% VSS against 2.4% at the workload's power; the project's estimate at 1.25 times the heaviest load 4.45% and 4.65% on that grid, 2.53% and 2.52% on the committed grid (not yet routed) | signoff-drt4, grt-2, ir-grid-4 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's estimate at 1.25 times the heaviest load 2.82% VDD and 2.55% VSS on the committed grid (4.45% and 4.65% on drt-4's); the sign-off command 1.98% and 1.71% against 2.4% at the workload's power on drt-4 | drt-5, grt-2, signoff-drt4 |
 | power | (reported) | 105.1 mW on the workload at TT, 84.0 mW of it in the macros | signoff-drt4 |
 | scan chain lengths | within 1% | 751 to 752 flops in 16 chains (0.13%); the shift simulation flushes all of them on the final netlist | eco-5 |
 | scan stitching wirelength | at most 4% of routed signal wiring | 8.01% (44,928 um in 560,909 um) | eco-5 |
@@ -55,7 +58,7 @@ Bench figures are from function-4. Run records are in `runs/`.
 | gate-level bench | passes on the synthesized and final netlists | passes on the final netlist, BIST included | signoff-drt4 |
 | logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass (rtl with 231 of 39,947 points on random cycles) | signoff-drt4, signoff-drt4-rtl |
 | routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt4 |
-| clock-pin slew | at most 60 ps at TT | up to 288.5 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees | signoff-drt4 |
+| clock-pin slew | at most 60 ps at TT | up to 288.5 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees; 149.9 ps and 33 over with the leaf nets split, by the project's script | signoff-drt4, drt-5 |
 | slew, capacitance | Liberty's limits | 6 pins over 320 ps at SS (worst 336.4 ps), 24 at FF; capacitance passes | signoff-drt4 |
 
 ## RTL freeze
