@@ -76,12 +76,24 @@ the ECO did::
    func     6_final          FF setup WNS    110.9 TNS        0.0  hold WNS   -22.9
 
 The worst path is an address-unit input whose budget starts at the clock
-arrival of a reference register that ``at_mean_arrival`` picks. The ECO
-reads the constraints with both corners loaded and before the extraction,
-so it picks its reference register on other clock arrivals than a
-single-corner session on extracted wires does, and it saw this path as
-passing. The ECO should read the extraction before the constraints and
-judge setup at SS alone, as the reports do.
+arrival of a reference register that ``at_mean_arrival`` picks when the
+constraints are read. The sign-off command reads its extraction first and
+then the constraints, one corner a session. The ECO reads the constraints
+with both corners loaded and before the extraction, and the flow's reports
+read them before the extraction too, so each picks its reference register
+on other clock arrivals, and the three views of the same database differ.
+A trial that read the routed database (before the ECO) as the sign-off
+command does, at SS alone with ``func.sdc``, found setup at -52.1 ps, and
+the swap rounds took it only to -20.3 ps in the eight rounds allowed (208
+swaps)::
+
+   SS before: setup -52.121640337077224
+   eco: setup round 0, 166 swapped, worst slack -47.5 ps
+   eco: setup round 7, 3 swapped, worst slack -20.3 ps
+
+The ECO and the reports must read the extraction before the constraints,
+and the ECO must judge setup at SS alone and hold at FF alone. Swaps alone
+will not close drt-5.
 
 Figures
 -------
