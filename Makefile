@@ -74,11 +74,20 @@ else
 GRID_INPUT = $(FLOW_DIR)/2_floorplan.odb
 endif
 
-$(FLOW_DIR)/pdn.inputs: $(GRID_INPUT) flow/pdn.tcl $(BUMP_FILE) $(STAGE_TCL) FORCE
+# The grid takes only the power sources from the sign-off configuration. They
+# are copied out of it and the copy is rewritten only when they change, so
+# that another edit of the configuration does not rebuild the layout.
+POWER_SOURCES = $(FLOW_DIR)/power_sources.toml
+$(POWER_SOURCES): $(BUMP_FILE) FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import sys, tomllib; sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; print("[power.sources]"); print("\n".join(f"{net} = {points}" for net, points in sources.items()))' $(BUMP_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/pdn.inputs: $(GRID_INPUT) flow/pdn.tcl $(POWER_SOURCES) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.inputs
-	STAGE_INPUT=$(GRID_INPUT) STAGE_OUTPUT=$@ \
+	BUMP_FILE=$(POWER_SOURCES) STAGE_INPUT=$(GRID_INPUT) STAGE_OUTPUT=$@ \
 	    $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log | sed "/PPL-0070/d; /PDN-0001/d"
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
