@@ -36,12 +36,15 @@ $(VIEWS_DIR)/dobby_txd_%_FF.lib: $(VIEWS_DIR)/dobby_txd_%.sdc
 	$(call views_session,model,$*,FF)
 
 $(VIEWS_DIR)/dobby_txd.spef: $(VIEWS_SPEF)
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/dobby_txd.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/dobby_txd.v: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.v $@
 
 .PHONY: views

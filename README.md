@@ -122,8 +122,10 @@ synthesis and timing-driven global placement.
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
-`make route`, `make views` and `make signoff` have not yet run to the end on
-the committed flow. The drt-4 final database was written from its routed
-database by the same ECO, final and stream-out stages, run by hand.
+`make route` ran to the end on the committed flow from the power grid stage
+on (drt-5, 4 h 40 min), and `make views` wrote every view of its final
+database in 5 minutes. `make signoff` has not yet run to the end. The drt-4
+final database was written from its routed database by the same ECO, final
+and stream-out stages, run by hand.
 
 `build/` holds every result and is rebuilt from the committed files.
