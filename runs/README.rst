@@ -368,6 +368,11 @@ Verification runs of the sign-off command:
      - every check, on the drt-4 final database after eco-5
      - 25 checks pass and 5 are N/A; clocks (288 ps clock-pin slew at TT), electrical (6 slew misses at SS, 24 at FF), rtl (2 outputs, 650 registers) and record fail
      - ``eco_swaps.rst``
+   * - signoff-drt5-timing
+     - ``ec1b4e1``
+     - slack, clocks, electrical on the drt-5 final database after eco-6
+     - setup -37.4 ps at SS (17 endpoints), hold -22.9 ps at FF (1 endpoint), 54 slew misses at SS and 85 at FF on split clock leaves
+     - ``route_fourth.rst``
    * - signoff-drt4-rtl
      - working tree of ``eco_swaps.rst``, port aliases under ``[[retimed]]``
      - rtl on the drt-4 final database after eco-5

@@ -7,7 +7,8 @@ power grid stage on, with the row-end and macro-edge straps of
 slew repaired 10% inside its limit at global route, and the swap ECO of
 ``eco_swaps.rst``. The run went from the grid to the GDS in 4 h 40 min
 (``make route``, 8 threads, 14 for detailed routing). The sign-off command
-has not been run on it.
+ran its slack, clocks and electrical checks on the final database (run
+signoff-drt5-timing, 12 jobs).
 
 Global and detailed route
 -------------------------
@@ -134,8 +135,20 @@ keeps the scan stitching at 8%. Keeping each entry's registers together, or
 building each split part as its own small tree, is the next change to
 judge at global route.
 
+Sign-off timing
+---------------
+
+The sign-off command confirmed the flow's reports::
+
+   fail setup/func/SS: -0.037399 ns (at least 0), req_q0_y1[6] to u_pipeline.u_request.head_flags[6]$_DFF_P_/D; 17 of 25297 endpoints miss, by 0.1139 ns in all
+   fail hold/func/FF: -0.022917 ns (at least 0), u_pipeline.u_pass_queue.gen_entry[24].stored[80]$_DFF_P_/QN to u_pipeline.u_pass_queue.gen_entry[24].stored[81]$_DFF_P_/SI; 1 of 25254 endpoints miss
+   fail slew/func/SS: 54 pins over; worst clkbuf_3_0_0_u_pipeline.u_pass_queue.gen_entry[23].entry_clock/A 0.4665 ns (at most 0.32)
+   fail slew/func/FF: 85 pins over; worst clkbuf_3_0_0_u_pipeline.u_pass_queue.gen_entry[23].entry_clock/A 0.481 ns (at most 0.32)
+
+The same misses stand in capture, bist and tap, and the hold miss in shift.
+
 Not run
 -------
 
-The sign-off command, ``make views`` and the gate-level bench were not run
-on this database.
+The other sign-off checks and the gate-level bench were not run on this
+database. ``make views`` wrote every view of it in 5 minutes.

@@ -21,9 +21,9 @@ listed, and the run record. That database is drt-4 with the
 threshold voltage swaps of the ECO stage (eco-5) and the power grid of flow
 9666047. The committed flow, with a new grid and the gated trees' long leaf
 nets split, built drt-5: its own IR estimate passes (2.82% and 2.55%) and
-its clock-pin slew fell to 149.9 ps, but its ECO left setup 40.2 ps and hold
-22.9 ps short in the flow's reports, and the sign-off command has not run
-on it (see `runs/route_fourth.rst`). The table below gives what has been
+its clock-pin slew fell to 149.9 ps, but the sign-off command reads its
+setup 37.4 ps and hold 22.9 ps short after the ECO, with 54 slew misses at
+SS on the split clock leaves (see `runs/route_fourth.rst`). The table below gives what has been
 measured and by which run.
 
 ## Targets
