@@ -371,7 +371,7 @@ Verification runs of the sign-off command:
    * - signoff-drt5-timing
      - ``ec1b4e1``
      - slack, clocks, electrical on the drt-5 final database after eco-6
-     - setup -37.4 ps at SS (17 endpoints), hold -22.9 ps at FF (1 endpoint), 54 slew misses at SS and 85 at FF on split clock leaves
+     - setup -37.4 ps at SS (17 endpoints), hold -22.9 ps at FF (1 endpoint), 54 slew misses at SS and 85 at FF on split clock leaves; clocks had not finished after 28 minutes and was stopped
      - ``route_fourth.rst``
    * - signoff-drt4-rtl
      - working tree of ``eco_swaps.rst``, port aliases under ``[[retimed]]``

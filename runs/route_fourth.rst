@@ -146,6 +146,8 @@ The sign-off command confirmed the flow's reports::
    fail slew/func/FF: 85 pins over; worst clkbuf_3_0_0_u_pipeline.u_pass_queue.gen_entry[23].entry_clock/A 0.481 ns (at most 0.32)
 
 The same misses stand in capture, bist and tap, and the hold miss in shift.
+The clocks check had not finished after 28 minutes and was stopped, so the
+clock-pin slew of drt-5 rests on the project's script (149.9 ps).
 
 Not run
 -------
