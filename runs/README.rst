@@ -248,6 +248,17 @@ the cause and fix of each run that decided something.
      - 10,332 (cells)
      - ``eco_swaps.rst``
 
+   * - eco-5b
+     - RTL ``4a7d46a``, flow ``9666047`` through fill, ECO of ``a88c4ad``
+     - committed swap ECO on drt-4, flow's extraction only
+     - +5.3 (ECO's view)
+     - 0
+     - +3.8 (ECO's view)
+     - 
+     - not run
+     - 
+     - ``eco_swaps.rst``
+
    * - leaves-1
      - RTL ``4a7d46a``, flow ``9666047`` through detailed placement
      - clock tree only, four ways of building the leaves
@@ -289,6 +300,17 @@ the cause and fix of each run that decided something.
      - -31.6 (FF, every mode)
      - 0
      - 0 (router)
+     - 
+     - ``route_fourth.rst``
+
+   * - eco-ss-1
+     - RTL ``4a7d46a``, flow ``fbc6919``
+     - swap rounds on drt-5 read as the sign-off command reads it (SS alone, extraction first)
+     - -52.1 before, -20.3 after eight rounds
+     - 
+     - 
+     - 
+     - not run
      - 
      - ``route_fourth.rst``
 

@@ -10,6 +10,9 @@ slew repaired 10% inside its limit at global route, and the swap ECO of
 ran its slack, clocks and electrical checks on the final database (run
 signoff-drt5-timing, 12 jobs).
 
+The final layout is in ``final_drt5.png`` (signal layers M2 to M7 and the
+grid, drawn by ``flow/picture.py`` from the final DEF).
+
 Global and detailed route
 -------------------------
 
@@ -83,7 +86,7 @@ then the constraints, one corner a session. The ECO reads the constraints
 with both corners loaded and before the extraction, and the flow's reports
 read them before the extraction too, so each picks its reference register
 on other clock arrivals, and the three views of the same database differ.
-A trial that read the routed database (before the ECO) as the sign-off
+A trial (eco-ss-1) that read the routed database (before the ECO) as the sign-off
 command does, at SS alone with ``func.sdc``, found setup at -52.1 ps, and
 the swap rounds took it only to -20.3 ps in the eight rounds allowed (208
 swaps)::
