@@ -2,15 +2,18 @@ source flow/corners.tcl
 
 read_db $::env(STAGE_INPUT)
 source $platform/setRC.tcl
+
+# The extracted parasitics are read before the constraints, as sign-off reads
+# them, because the port budgets take the clock arrival that the tree has when
+# the constraints are read. Read the other way round, drt-5's worst setup
+# slack read -8.3 ps here against sign-off's -37.4 ps.
+read_spef -corner slow $::env(STAGE_SPEF)
+read_spef -corner fast $::env(STAGE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/case_points.tcl
 set_propagated_clock [all_clocks]
-
-# parasitics extracted from the routed wires
-read_spef -corner slow $::env(STAGE_SPEF)
-read_spef -corner fast $::env(STAGE_SPEF)
 
 proc report_stage {title} {
     puts "eco: $title"

@@ -43,17 +43,20 @@ for {set round 0} {$round < 2 && [electrical_misses]} {incr round} {
 }
 
 # setup
-# Every cell on each path with less than 5 ps of setup slack goes one
-# threshold voltage faster, a round at a time, until no such path is left or
-# none of its cells can go faster. The margin covers the sign-off command's
+# Every cell on each path with less than 5 ps of setup slack, the capturing
+# register included for its shorter setup time, goes one threshold voltage
+# faster, a round at a time, until no such path is left or none of its cells
+# can go faster. The margin covers the sign-off command's
 # extraction, which read drt-4 up to 5 ps apart from the flow's. A round's
 # cells are all chosen before it swaps any, since a swap rebuilds the timing
 # graph's edges under the paths found. Clock buffers and gates are left
 # alone, since a swap there moves the clock of every register behind them.
 set setup_margin 5
-for {set round 0} {$round < 8 && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {incr round} {
+for {set round 0} {$round < 12 && 1e12 * [sta::worst_slack_cmd max] < $setup_margin} {incr round} {
     set chosen {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set endpoint [sta::sta_to_db_pin [$path_end pin]]
+        if {$endpoint ne "NULL" && $endpoint ne ""} { dict set chosen [$endpoint getInst] 1 }
         foreach pin [[$path_end path] pins] {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} continue

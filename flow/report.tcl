@@ -29,6 +29,14 @@ switch -glob -- $parasitics {
     default { error "unknown parasitics $parasitics" }
 }
 
+# The port budgets take the clock arrival that the tree has when the
+# constraints are read, so with a built tree they are read again over the
+# parasitics, as sign-off reads them.
+if {[info exists ::clock_tree_built]} {
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set unconstrained [sta::redirect_string_end]
