@@ -28,32 +28,95 @@ With ``DECODERS`` = 3 (commit ``4a7d46a``, run function-2) the same draw gave
 26 of 30 and 17 of 20 again, with one control mutant set aside by the
 command. The survivors of that run were the LRU bit, the BIST tag read
 enable, slot 232 made valid when pending and the extra bank read enable, and
-in control logic ``assembling`` (twice) and ``any_pending``. The LRU bit
-(``txd_tag.sv`` line 334, one set's replacement order inverted) was caught
-with four decoders and survived with three. The replacement check in the
-``hazards`` run therefore does not reach every set's LRU bit in every
-configuration, which is a weakness of the test.
+in control logic ``assembling`` (twice) and ``any_pending``. The LRU bit was
+caught with four decoders and survived with three.
+
+Replacement order at three decoders
+-----------------------------------
+
+The run ``before-head`` repeated the check on the unchanged bench and gave the
+same figures and survivors::
+
+   survivor 3 (all): rtl/txd_tag.sv:334: bit 22 of the value after
+   'lru[c][compare_set[c]] <= !compare_way[c];' inverted, in the logic of
+   u_pipeline.u_tag.lru (Yosys's $mux, pin Y, bit 22 of 32)
+
+The inverted bit is the output of the multiplexer that the class's LRU
+register loads in every cycle, so set 22's bit toggles every clock and takes
+the wrong value when that set allocates. The way a miss takes there depends
+on the parity of the cycle, and the single pass of the first replacement
+check happened to meet the right parity with three decoders.
+
+The ``hazards`` run now ends with a second check of the replacement order. In
+each step one request per class misses or hits in one set, and the bench waits
+until the block is idle, so both ways are free. The fetch's id names the slot
+``{class, set, way}`` that will hold the block, so the bench follows the ways
+of every set from the ids and requires each miss to take the way used less
+recently, as the interface document states under requests that meet. Hits
+must cause no fetch. The sequence covers all 32 sets of the four classes
+twice, the second time one cycle later, so every choice is made at both
+parities. In the run ``after`` it caught the mutant::
+
+   BENCH FAIL at 35222.680 ns, cycle 37551: class 0 set 22 round 1 step 1:
+   miss took way 0, the way used more recently
+
+=============  ===========  ===========
+draw           before-head  after
+=============  ===========  ===========
+all modules    26/30        27/30
+control logic  17/20        17/20
+=============  ===========  ===========
+
+Both runs were ``signoff run --only bench,coverage,mutants`` with
+``DECODERS`` = 3, and coverage passed in both with 100% of lines and 99.1% of
+branches. The bench passed in both. The twelve runs took 3.26 s before and
+3.94 s after, and the ``hazards`` run grew from 24 us to 37 us of simulated
+time.
 
 Survivors
 ---------
 
-The remaining survivors change nothing that the interface lets a test see at
-the pins:
+The other survivors change nothing that the interface specifies at the pins.
+All but the BIST read enable were also tried on a copy of the RTL outside the
+design, and every run gave the same beats, fetches, figures and cycle counts
+as the unchanged design, except where noted.
 
-- the BIST's tag read enable stuck at 1 only adds tag reads during BIST,
-  whose compare looks at read operations alone, and every slot is invalid
-  afterwards,
-- a slot made valid when it becomes pending only lets a younger pass that hit
-  the pending slot become ready early, and the queue issues in order behind
-  the pass that waits for the fill,
-- a pending slot counted as free always still holds the reference of the pass
-  that allocated it, so the ``!pending`` term never decides (this one was
-  caught in function-2 through a watchdog, so the argument is not complete),
-- an extra bank read enable only costs lost row writes, and no rate bounds
-  that from below,
-- the output's ``assembling`` flag stuck at 0 feeds only the idle flag, and a
-  request's later passes always keep another stage busy,
-- ``any_pending`` stuck at 0 changes nothing because a pending slot always has
-  a queued pass, so the drain waits anyway.
+- The BIST's tag read enable stuck at 1 adds tag reads in BIST cycles that
+  compare nothing. The read that a compare uses is made at the same edge as
+  before, so the fail flags do not change.
+- A slot made valid when it becomes pending lets a younger pass that hits it
+  enter the queue ready. The pass that made the slot pending is ahead of it in
+  the queue and waits for the fill, so the younger pass still reads after the
+  fill.
+- A pending slot counted as free never decides, because the pass that makes a
+  slot pending takes its reference in the same cycle and gives it back only
+  after its bank read, which waits for the fill that ends the pending state.
+  With every slot changed this way all twelve runs matched the unchanged
+  design exactly. The watchdog catch noted for function-2 could not be
+  reproduced.
+- The extra bank read enable reads one bank in every pass, which only makes
+  row writes of that bank lose to reads more often. It moved the end of
+  the mixed traffic in the ``workload`` run from 6526 ns to 7182 ns and the
+  all-miss stream from 615 to 613 blocks per kilocycle, but the interface gives a fill
+  rate only while no pass reads the banks, so no figure bounds it.
+- ``assembling`` stuck at 0 feeds only the idle flag of the drain. While a
+  request is half assembled its later passes are still in the request stage,
+  the lookup, the queue or the crossbar, whose own busy flags hold the drain.
+- ``any_pending`` stuck at 0 also feeds only the drain, and a pending slot
+  always has its pass in the queue.
 
-These are listed as weaknesses of the test, not of the design.
+BIST multiplexers and compares
+------------------------------
+
+A BIST multiplexer select held at its functional value leaves its macro idle
+or at one address during BIST, so that macro's fail flag rises. The ``bist``
+run requires every flag clear through the TAP and in STATUS, and on a copy of
+the RTL it failed with the select of bank 3 held (flags ``008``) and with the
+read address select of tag array 2 held (flags ``400``).
+
+A compare that never flags is seen only on a faulty macro. The ``bist_fail``
+run faults bank 5 alone, with read bit 0 stuck at 1, so it checks bank 5's
+compare of zeros and nothing else. With the compare removed for bank 3, for
+tag array 1, or for bank 5's reads of ones, every run passed. This stays
+open. It needs fault runs that name the other macros and a bit stuck at 0,
+and the command's limit of twelve runs is already used.

@@ -1211,6 +1211,62 @@
     end
   endtask
 
+  // Replacement order in every set of every class, read from the way bit of each fetch's id, which names the slot
+  // that will hold the block. Each step sends one request per class into one set and waits until idle, so both
+  // ways are free and a miss must take the way used less recently. The first miss into a set whose order is not
+  // known yet may take either way. The second round repeats the first one cycle later, so that a choice that
+  // depends on the cycle is seen at both parities.
+  task automatic check_replacement_order();
+    int order [8] = '{0, 1, 0, 2, 0, 2, 3, 2};
+    int unsigned resident [4][32][2];
+    int least_recent [4][32];
+    int bx;
+    int by;
+    for (int c = 0; c < 4; c++)
+      for (int set = 0; set < 32; set++) begin
+        resident[c][set][0] = 0;
+        resident[c][set][1] = 0;
+        least_recent[c][set] = -1;
+      end
+    set_traffic(100, 100, 100, 100, 6, 6);
+
+    for (int round = 0; round < 2; round++)
+      for (int set = 0; set < 32; set++)
+        for (int step = 0; step < 8; step++) begin
+          int variant = 4 * round + order[step];
+          int unsigned keys [4];
+          int earlier [4];
+          for (int c = 0; c < 4; c++) begin
+            keys[c] = class_set_block(12, c, set, variant, bx, by);
+            earlier[c] = fetches_of(keys[c]);
+          end
+          wait_cycles(round);
+          for (int i = 0; i < 4; i++)
+            send(make_request(2'b01, set_quad(12, (i + step) % 4, set, variant), '0));
+          wait_idle("replacement order step");
+
+          for (int c = 0; c < 4; c++) begin
+            int way = resident[c][set][0] == keys[c] ? 0 : resident[c][set][1] == keys[c] ? 1 : -1;
+            int fetched = fetches_of(keys[c]) - earlier[c];
+            if (way >= 0) begin
+              if (fetched != 0)
+                fail($sformatf("class %0d set %0d: block %07h in way %0d fetched again", c, set, keys[c], way));
+            end
+            else if (fetched != 1)
+              fail($sformatf("class %0d set %0d: missing block %07h fetched %0d times, once expected", c, set,
+                             keys[c], fetched));
+            else begin
+              way = int'(last_fetch_id[keys[c]][0]);
+              if (least_recent[c][set] >= 0 && way != least_recent[c][set])
+                fail($sformatf("class %0d set %0d round %0d step %0d: miss took way %0d, the way used more recently",
+                               c, set, round, step, way));
+              resident[c][set][way] = keys[c];
+            end
+            least_recent[c][set] = way >= 0 ? 1 - way : -1;
+          end
+        end
+  endtask
+
   // Four blocks for every class and set, in windows of four sets, with beats and returns held at random so that
   // passes wait in the queue while other blocks of their set miss. A slot replaced while a pass still needs it, or read
   // before its fill, gives wrong texels. Every slot must be filled at least twice.
@@ -1415,6 +1471,8 @@
       l1_return_hold = 1'b0;
       wait_idle("pass queue");
     end
+
+    check_replacement_order();
   endtask
 
   task automatic run_test(string name);
