@@ -9,57 +9,56 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![dobby_txd after detailed routing and fill, run drt-4: signal layers M2 to M7 and the power grid](runs/routed.png)
+![dobby_txd after detailed routing, fill and the swap ECO, run drt-5: signal layers M2 to M7 and the power grid](runs/final_drt5.png)
 
-The design is **not signed off**. The first run of every sign-off check on
-one routed database (signoff-drt4) passed 25 checks, among them slack in
-every mode at SS and FF, DRC, LVS, IR drop, power and the gate-level bench.
-Four failed: the clock-pin slew of the pass queue's gated trees (288 ps
-against 60 ps at TT), 6 pins over the slew limit at SS and 24 at FF, the
-rtl comparison, which passed once the port aliases of 776 registers were
-listed, and the run record. That database is drt-4 with the
-threshold voltage swaps of the ECO stage (eco-5) and the power grid of flow
-9666047. The committed flow, with a new grid and the gated trees' long leaf
-nets split, built drt-5: its own IR estimate passes (2.82% and 2.55%) and
-its clock-pin slew fell to 149.9 ps, but the sign-off command reads its
-setup 37.4 ps and hold 22.9 ps short after the ECO, with 54 slew misses at
-SS on the split clock leaves (see `runs/route_fourth.rst`). The table below gives what has been
-measured and by which run.
+The design is **not signed off**. The full sign-off run on the final
+database that the committed flow builds (signoff-drt5, drt-5 after the swap
+ECO eco-7) passed 25 checks, among them DRC, LVS, IR drop, power,
+equivalence, crossings and the gate-level bench with its BIST and TAP runs.
+Three stay open, all caused by the pass queue, whose entries placement
+spreads over the die: setup misses by 17.7 ps at one input of the request
+stage and hold by 22.9 ps at one scan input of the queue, 54 pins miss the
+slew limit at SS on the queue's split clock leaves, and the clock-pin slew
+reaches 149.94 ps against 60 ps at TT. An earlier database, drt-4 after
+eco-5, met setup and hold in every mode (signoff-drt4) but not the clock
+slew. The project's own checks pass except the scan stitching wirelength,
+8.02% against 4%. The table below gives what has been measured and by which
+run.
 
 ## Targets
 
-Flow figures are from the sign-off command's run signoff-drt4 on the final
-database of drt-4 and eco-5 (RTL of commit 4a7d46a, flow of commit 9666047
-through fill, the ECO stage of `runs/eco_swaps.rst`), timed in each mode at
-SS, TT and FF with extracted parasitics, or from grt-2 at global route.
-Bench figures are from function-4. Run records are in `runs/`.
+Flow figures are from the sign-off command's run signoff-drt5 (commit
+a5c551c: RTL of commit 4a7d46a, the drt-5 layout and the ECO of
+`runs/timing_view.rst`), timed in each mode at SS, TT and FF with extracted
+parasitics, and from the project's own checks on the same database. Bench
+figures are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | +7.6 ps (-22.0 ps before the ECO) | signoff-drt4 |
-| hold slack | no negative slack at SS and FF | +2.9 ps (shift, FF) | signoff-drt4 |
-| placed cells | about 52,000 (bound 104,000) | 70,609 logic cells; 61,822 synthesized | signoff-drt4 |
-| utilization | 52% | 55.77% of a 211.572 x 139.590 um core | signoff-drt4 |
-| SLVT share of cells | at most 28% | 15.40% of logic cells | eco-5 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's estimate at 1.25 times the heaviest load 2.82% VDD and 2.55% VSS on the committed grid (4.45% and 4.65% on drt-4's); the sign-off command 1.98% and 1.71% against 2.4% at the workload's power on drt-4 | drt-5, grt-2, signoff-drt4 |
-| power | (reported) | 105.1 mW on the workload at TT, 84.0 mW of it in the macros | signoff-drt4 |
-| scan chain lengths | within 1% | 751 to 752 flops in 16 chains (0.13%); the shift simulation flushes all of them on the final netlist | eco-5 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 8.01% (44,928 um in 560,909 um) | eco-5 |
-| global-route overflow | none | 0 | grt-2 |
-| detailed-route violations | none | 0 after 7 iterations (3 h 6 min on 14 threads) | drt-4 |
-| DRC, LVS | SIGNOFF PASS | pass (0 violations, 0 shorts, 0 opens) | signoff-drt4 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | function-4 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | function-4 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | function-4 |
-| hit latency | at most 7 cycles | 7 | function-4 |
-| BIST time | at most 10,000 core clocks | 2,671 | function-4 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | function-4 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | function-4 |
-| gate-level bench | passes on the synthesized and final netlists | passes on the final netlist, BIST included | signoff-drt4 |
-| logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass (rtl with 231 of 39,947 points on random cycles) | signoff-drt4, signoff-drt4-rtl |
-| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt4 |
-| clock-pin slew | at most 60 ps at TT | up to 288.5 ps, 858 of 12,179 clock pins over, in the pass queue's gated trees; 149.9 ps and 33 over with the leaf nets split, by the project's script | signoff-drt4, drt-5 |
-| slew, capacitance | Liberty's limits | 6 pins over 320 ps at SS (worst 336.4 ps), 24 at FF; capacitance passes | signoff-drt4 |
+| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | -17.7 ps at one endpoint (func, capture, bist, tap); +7.6 ps on drt-4 | signoff-drt5, signoff-drt4 |
+| hold slack | no negative slack at SS and FF | -22.9 ps at one scan input (FF, every mode); +2.9 ps on drt-4 | signoff-drt5, signoff-drt4 |
+| placed cells | about 52,000 (bound 104,000) | 72,646 logic cells; 61,822 synthesized | signoff-drt5 |
+| utilization | 52% | 56.80% of a 211.572 x 139.590 um core | signoff-drt5 |
+| SLVT share of cells | at most 28% | 14.98% of logic cells | signoff-drt5 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's estimate at 1.25 times the heaviest load 2.82% VDD and 2.55% VSS; the sign-off command 1.99% VDD and 1.72% VSS against 2.4% at the workload's power | signoff-drt5 |
+| power | (reported) | 105.9 mW on the workload at TT | signoff-drt5 |
+| scan chain lengths | within 1% | 751 to 752 flops in 16 chains (0.13%); the shift simulation flushes all of them on the final netlist | signoff-drt5, drt-5 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 8.02% (44,982 um in 561,022 um) | signoff-drt5 |
+| global-route overflow | none | 0 | grt-4 |
+| detailed-route violations | none | 0 (2 h 49 min on 14 threads) | drt-5 |
+| DRC, LVS | SIGNOFF PASS | pass (0 violations in 258 rules, 0 shorts, 0 opens) | signoff-drt5 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | signoff-drt5 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | signoff-drt5 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | signoff-drt5 |
+| hit latency | at most 7 cycles | 7 | signoff-drt5 |
+| BIST time | at most 10,000 core clocks | 2,671 | signoff-drt5 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; 27 of 30 with the replacement-order check of `runs/mutants.rst` | signoff-drt5, after |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | signoff-drt5 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | signoff-drt5 |
+| logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass (rtl with 231 of 39,947 points on random cycles) | signoff-drt5 |
+| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt5 |
+| clock-pin slew | at most 60 ps at TT | 149.94 ps, 33 of 12,179 clock pins over, in the pass queue's gated trees | signoff-drt5 |
+| slew, capacitance | Liberty's limits | 54 pins over 320 ps at SS, 48 at TT, 85 at FF (worst 481 ps), at the inputs of the pass queue's split clock leaf buffers; capacitance passes | signoff-drt5 |
 
 ## RTL freeze
 
@@ -124,8 +123,9 @@ synthesis and timing-driven global placement.
 
 `make route` ran to the end on the committed flow from the power grid stage
 on (drt-5, 4 h 40 min), and `make views` wrote every view of its final
-database in 5 minutes. `make signoff` has not yet run to the end. The drt-4
-final database was written from its routed database by the same ECO, final
-and stream-out stages, run by hand.
+database in 5 minutes. The sign-off command's full run on that database
+after the ECO took 2 h 1 min on 4 jobs (signoff-drt5), and `make own-checks`
+and the scan shift simulation ran on it too, but `make signoff` has not yet
+run from a clean checkout to the end.
 
 `build/` holds every result and is rebuilt from the committed files.
