@@ -82,7 +82,7 @@
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fail +macro_fault=gen_bank[5].",
+      "+test=bist_fail +macro_fault=bank[0]:0:1,bank[1]:9:0,bank[2]:18:1,bank[3]:27:0,bank[4]:36:1,bank[5]:45:0,bank[6]:54:1,bank[7]:63:0,array[0]:0:1,array[1]:15:0,array[2]:30:1,array[3]:45:0",
       "+test=hazards"
     ]
   },

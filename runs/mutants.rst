@@ -115,8 +115,91 @@ the RTL it failed with the select of bank 3 held (flags ``008``) and with the
 read address select of tag array 2 held (flags ``400``).
 
 A compare that never flags is seen only on a faulty macro. The ``bist_fail``
-run faults bank 5 alone, with read bit 0 stuck at 1, so it checks bank 5's
-compare of zeros and nothing else. With the compare removed for bank 3, for
-tag array 1, or for bank 5's reads of ones, every run passed. This stays
-open. It needs fault runs that name the other macros and a bit stuck at 0,
-and the command's limit of twelve runs is already used.
+run used to fault bank 5 alone, with read bit 0 stuck at 1, so it checked
+bank 5's compare of zeros and nothing else. With the compare removed for bank
+3, for tag array 1, or for bank 5's reads of ones, every run passed, and the
+command's limit of twelve runs left no room for more fault runs.
+
+The ``bist_fail`` run now faults all twelve macros at once. ``+macro_fault``
+takes a list of entries separated by commas, each a part of an instance path,
+a read bit and the value it is stuck at (``bank[3]:27:0``), and each macro
+model applies every entry that matches its own path. An entry of a path part
+alone still sticks bit 0 at 1. The run sticks one bit in each macro.
+
+=================  ========  ==========
+macro              read bit  stuck at
+=================  ========  ==========
+bank 0             0         1
+bank 1             9         0
+bank 2             18        1
+bank 3             27        0
+bank 4             36        1
+bank 5             45        0
+bank 6             54        1
+bank 7             63        0
+tag array 0        0         1
+tag array 1        15        0
+tag array 2        30        1
+tag array 3        45        0
+=================  ========  ==========
+
+The bench reads the same list and fails unless it faults every macro, with
+bits stuck at 1 and at 0 among the banks and among the tag arrays. It then
+requires done and all twelve fail flags (``fff``) through the TAP and in
+STATUS. The TAP checks ahead of the BIST, the bound of 10,000 core clocks and
+the check that no request is taken while BIST runs are as before. The run
+sends no traffic, and no other run names a fault.
+
+On copies of the RTL outside the project, each with one compare of
+``txd_bist`` tied to 0, the run gave these results. The ``bist`` run passed
+on the last copy as well.
+
+=====================================  ======================
+compare removed                        ``bist_fail``
+=====================================  ======================
+bank 3                                 fails, flags ``ff7``
+tag array 1                            fails, flags ``dff``
+bank 5, reads of ones                  fails, flags ``fdf``
+bank 5, reads of zeros                 passes
+=====================================  ======================
+
+::
+
+   BENCH FAIL at 4523.141 ns, cycle 4822: BIST fail flags ff7, expected fff
+   BENCH FAIL at 4559.777 ns, cycle 4861: STATUS after BIST: register 2 reads
+   0ff70004, expected 0fff0004 under mask 0fff0006
+
+   BENCH FAIL at 4523.141 ns, cycle 4822: BIST fail flags dff, expected fff
+   BENCH FAIL at 4559.777 ns, cycle 4861: STATUS after BIST: register 2 reads
+   0dff0004, expected 0fff0004 under mask 0fff0006
+
+   BENCH FAIL at 4523.141 ns, cycle 4822: BIST fail flags fdf, expected fff
+   BENCH FAIL at 4559.777 ns, cycle 4861: STATUS after BIST: register 2 reads
+   0fdf0004, expected 0fff0004 under mask 0fff0006
+
+The run ``bist-all`` (``signoff run --only bench,coverage,mutants``, with
+``DECODERS`` = 3) passed the bench and coverage, with 100% of lines and 99.1%
+of branches. The mutant draw holds no BIST compare, so its figures and
+survivors are those of the run ``after``, mutant for mutant. The twelve runs
+took 3.51 s together, against 3.94 s in ``after``. The ``bist_fail`` run takes
+0.16 s, and its BIST 2671 core clocks.
+
+=============  =======  ========
+draw           after    bist-all
+=============  =======  ========
+all modules    27/30    27/30
+control logic  17/20    17/20
+=============  =======  ========
+
+Each fail flag collects every mismatch of one BIST, so a macro shows only the
+compare that its own fault trips. The compares of zeros of banks 1, 3, 5 and
+7 and tag arrays 1 and 3, and the compares of ones of the other six macros,
+are still seen by no run, as the last row above shows. With every flag set,
+the run also no longer shows two flags exchanged, which the single fault on
+bank 5 did. Both need a second fault run with the values reversed, and the
+limit of twelve runs is still used.
+
+The gatesim check (``signoff run --only gatesim``, run ``gatesim-bist-all``)
+passed all 24 runs with the new list on the synthesized netlist and on the
+final netlist of signoff-drt5, so the escaped instance names of the flat
+netlist match the list's path parts.

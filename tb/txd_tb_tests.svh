@@ -919,19 +919,64 @@
     tap_data(14, run_value, ignored);
   endtask
 
-  function automatic logic [11:0] fault_mask();
+  // macro paths below the bench, as the fault hook of each model sees them in RTL
+  function automatic string macro_path(int m);
+    if (m < 8)
+      return $sformatf("dobby_txd_tb.dut.gen_bank[%0d].u_bank.u_ram", m);
+    return $sformatf("dobby_txd_tb.dut.u_pipeline.u_tag.gen_array[%0d].u_array", m - 8);
+  endfunction
+
+  function automatic bit path_contains(string text, string pattern);
+    for (int start = 0; start + pattern.len() <= text.len(); start++)
+      if (text.substr(start, start + pattern.len() - 1) == pattern)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The +macro_fault list is read as the macro models read it, into the macros faulted and the values they are
+  // stuck at.
+  function automatic logic [11:0] fault_mask(output logic [11:0] stuck_one, output logic [11:0] stuck_zero);
     string text;
+    string fields [$];
+    string field;
     logic [11:0] mask = '0;
+    stuck_one = '0;
+    stuck_zero = '0;
     if (!$value$plusargs("macro_fault=%s", text))
       return mask;
-    for (int b = 0; b < 8; b++)
-      for (int start = 0; start + 11 < text.len(); start++)
-        if (text.substr(start, start + 11) == $sformatf("gen_bank[%0d].", b))
-          mask[b] = 1'b1;
-    for (int c = 0; c < 4; c++)
-      for (int start = 0; start + 12 < text.len(); start++)
-        if (text.substr(start, start + 12) == $sformatf("gen_array[%0d].", c))
-          mask[8 + c] = 1'b1;
+
+    for (int start = 0; start <= text.len(); start++) begin
+      if (start == text.len() || text[start] == ",") begin
+        int bit_index = 0;
+        int value = 1;
+        fields.push_back(field);
+        if (fields.size() > 1)
+          bit_index = fields[1].atoi();
+        if (fields.size() > 2)
+          value = fields[2].atoi();
+        if (value > 1)
+          fail($sformatf("macro fault %s sticks a bit at %0d", text, value));
+        for (int m = 0; m < 12; m++) begin
+          if (fields[0].len() > 0 && path_contains(macro_path(m), fields[0])) begin
+            if (bit_index >= (m < 8 ? 64 : 46))
+              fail($sformatf("macro fault %s names read bit %0d of %s", fields[0], bit_index, macro_path(m)));
+            mask[m] = 1'b1;
+            if (value == 1)
+              stuck_one[m] = 1'b1;
+            else
+              stuck_zero[m] = 1'b1;
+          end
+        end
+        fields.delete();
+        field = "";
+      end
+      else if (text[start] == ":") begin
+        fields.push_back(field);
+        field = "";
+      end
+      else
+        field = {field, text.substr(start, start)};
+    end
     return mask;
   endfunction
 
@@ -999,11 +1044,18 @@
 
   task automatic run_bist(bit faulty);
     logic [31:0] data;
-    logic [11:0] expected = fault_mask();
+    logic [11:0] stuck_one;
+    logic [11:0] stuck_zero;
+    logic [11:0] expected = fault_mask(stuck_one, stuck_zero);
     longint cycles;
     watchdog_ns = 60000.0;
-    if (faulty && expected == '0)
-      fail("bist_fail needs +macro_fault naming a bank or tag array");
+
+    // A compare that never flags is seen only on a macro that fails it, so the faulty run needs every macro
+    // faulted, with reads stuck at 1 for the compares of zeros and at 0 for the compares of ones.
+    if (faulty && (expected != '1 || stuck_one[7:0] == '0 || stuck_zero[7:0] == '0 || stuck_one[11:8] == '0 ||
+                   stuck_zero[11:8] == '0))
+      fail($sformatf("bist_fail needs all 12 macros faulted, banks and tag arrays each with bits stuck at 1 and at 0, not %03h with %03h at 1 and %03h at 0",
+                     expected, stuck_one, stuck_zero));
     power_up();
     set_traffic(95, 85, 85, 80, 2, 30);
     tap_reset();
@@ -1021,10 +1073,10 @@
 
     check_idcode_paused("pause states");
 
-    // a faulty macro allows no traffic, since every read of it is wrong
+    // faulty macros allow no traffic, since their reads are wrong
     if (faulty) begin
       bist_once(1'b0, expected, cycles);
-      $display("BIST with a faulty macro took %0d core clocks", cycles);
+      $display("BIST with faulty macros %03h took %0d core clocks", expected, cycles);
     end
     else begin
 

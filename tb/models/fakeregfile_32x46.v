@@ -21,15 +21,16 @@ module fakeregfile_32x46 (
   input             wclk;
 
   reg [45:0]   memory [0:31];
-  reg          fault;
-  reg [2047:0] fault_text;
-  reg [2047:0] path;
+  reg [45:0]   stuck_ones;
+  reg [45:0]   stuck_zeros;
+  reg [4095:0] fault_text;
+  reg [4095:0] path;
   integer      i;
 
   // the fault hook also has to match escaped instance names of a flat netlist
   function contains;
-    input [2047:0] text;
-    input [2047:0] pattern;
+    input [4095:0] text;
+    input [4095:0] pattern;
     integer text_length;
     integer pattern_length;
     integer start;
@@ -38,7 +39,7 @@ module fakeregfile_32x46 (
     begin
       text_length = 0;
       pattern_length = 0;
-      for (k = 0; k < 256; k = k + 1) begin
+      for (k = 0; k < 512; k = k + 1) begin
         if (text[8*k +: 8] != 8'd0)
           text_length = k + 1;
         if (pattern[8*k +: 8] != 8'd0)
@@ -56,14 +57,64 @@ module fakeregfile_32x46 (
     end
   endfunction
 
+  // The list is split at commas, and each entry at colons into a part of an instance path, a read bit and the
+  // value it is stuck at (bank[3]:27:0). An entry of a path part alone sticks bit 0 at 1.
+  task add_faults;
+    input [4095:0] text;
+    reg   [4095:0] name;
+    reg   [7:0]    character;
+    integer        field;
+    integer        bit_index;
+    integer        value;
+    integer        k;
+    begin
+      name = 0;
+      field = 0;
+      bit_index = 0;
+      value = 1;
+      for (k = 512; k >= 0; k = k - 1) begin
+        if (k == 0)
+          character = ",";
+        else
+          character = text[8*(k-1) +: 8];
+
+        if (character == ",") begin
+          if (name != 0 && contains(path, name)) begin
+            if (value != 0)
+              stuck_ones = stuck_ones | ({45'd0, 1'b1} << bit_index);
+            else
+              stuck_zeros = stuck_zeros | ({45'd0, 1'b1} << bit_index);
+            $display("fakeregfile_32x46 %0s: read bit %0d stuck at %0d", path, bit_index, value != 0);
+          end
+          name = 0;
+          field = 0;
+          bit_index = 0;
+          value = 1;
+        end
+        else if (character == ":") begin
+          field = field + 1;
+          if (field == 2)
+            value = 0;
+        end
+        else if (character != 8'd0) begin
+          if (field == 0)
+            name = {name[4087:0], character};
+          else if (field == 1)
+            bit_index = bit_index * 10 + character - "0";
+          else
+            value = value * 10 + character - "0";
+        end
+      end
+    end
+  endtask
+
   initial begin
-    fault = 1'b0;
+    stuck_ones = 0;
+    stuck_zeros = 0;
     fault_text = 0;
     $sformat(path, "%m");
     if ($value$plusargs("macro_fault=%s", fault_text))
-      fault = contains(path, fault_text);
-    if (fault)
-      $display("fakeregfile_32x46 %m: read bit 0 stuck at 1");
+      add_faults(fault_text);
   end
 
   // unknown controls corrupt the array; written without x constants for two-state simulators
@@ -86,7 +137,7 @@ module fakeregfile_32x46 (
     if (ren_in !== 1'b0 && read_unknown)
       rdata_out <= {46{1'bx}};
     else if (ren_in)
-      rdata_out <= memory[raddr_in] | {45'd0, fault};
+      rdata_out <= (memory[raddr_in] | stuck_ones) & ~stuck_zeros;
   end
 
 endmodule
