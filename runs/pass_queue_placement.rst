@@ -76,11 +76,20 @@ pass it was still removing overflow after 33 of its 100 extra iterations and
 iterations and 14 min for cts-8. It was stopped there, so no global-route timing or routed figure exists, and the
 fences are not in the flow.
 
+A third layout was placed but not routed (place-fence-2): the same 32 fences
+as a block of four rows of eight, centred just north of the bank row. After
+global placement and legalization the wire read 441,442 um, against
+354,137 um for the free placement of drt-5 and 487,739 um for the band of
+place-fence-1. Any layout that keeps each entry together therefore costs a
+quarter to a third more wire, because the queue's buses then gather from 32
+boxes instead of 32 neighbouring bits.
+
 Next
 ----
 
 Keeping each entry together settles the clock slew, the hold miss and most
 of the stitching, but the band is too long and too narrow for the queue's
-buses. A compact block of entries nearer the banks' address registers, with
-wider gaps for the read multiplexer, is the next layout to judge at global
-route.
+buses. The compact block of place-fence-2, with wider gaps for the read
+multiplexer, is the next layout to judge at global route, against the
+alternative of leaving placement free and building each split part of a
+gated branch as a small tree of its own.
