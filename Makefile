@@ -303,10 +303,26 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-CI_CHECKS = function model-test reset-xcheck ci-flow early
+# The bench, coverage and mutants take as long as the flow through global
+# placement, so they run beside the other checks, on 7 jobs against the
+# flow's 8 threads.
+CI_CHECKS = model-test reset-xcheck ci-flow early
 
 ci:
-	$(call run_checks,$(CI_CHECKS))
+	@mkdir -p build
+	@($(MAKE) --no-print-directory function THREADS=7 > build/ci_function.log 2>&1) & function_job=$$!; \
+	passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "$@: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
+	done; \
+	echo "$@: function"; \
+	if wait $$function_job; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "$@: function failed"; fi; \
+	cat build/ci_function.log; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # sign-off: the command in every mode and corner, then the project's own
 # scripts on the final database

@@ -103,9 +103,10 @@ make ci
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`,
 the reference model's tests, the four-state reset check, the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. It took 48.5 minutes on 8 threads in a fresh clone
-with an empty HOME (commit f60413a), most of it in the bench, the mutants,
-synthesis and timing-driven global placement.
+floorplan and scan check. The sign-off command's part runs on 7 jobs beside
+the others, which use 8 threads, since each takes about 20 minutes. The
+whole took 21.2 minutes in a fresh clone with an empty HOME (commit fa4e086
+with this arrangement), against 41 minutes with every check in turn.
 
 | target | what it does |
 |---|---|
