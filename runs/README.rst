@@ -444,6 +444,31 @@ signoff-drt5, against which its record check compares later runs.
      - rtl on the drt-4 final database after eco-5
      - pass, 231 of 39,947 points on random cycles
      - ``eco_swaps.rst``
+   * - after
+     - ``e2ebfe6``
+     - bench, coverage, mutants with the replacement-order check
+     - pass, mutants 27 of 30 and 17 of 20, 100% of lines and 99.1% of branches
+     - ``mutants.rst``
+   * - bist-all
+     - ``ff525c4``
+     - bench, coverage, mutants with every macro faulted in the BIST fail run
+     - pass, mutants 27 of 30 and 17 of 20, 34 minutes on 4 jobs
+     - ``mutants.rst``
+   * - gatesim-bist-all
+     - ``ff525c4``
+     - gatesim on the synthesized netlist and the signoff-drt5 final netlist
+     - pass, 24 of 24 runs, 21 minutes on 4 jobs
+     - ``mutants.rst``
+   * - ci-serial
+     - ``4da5610``
+     - ``make ci`` in a fresh clone with an empty HOME, checks in turn
+     - pass, 5 of 5, 41.0 minutes
+     - ``ci_time.rst``
+   * - ci-parallel
+     - ``fa4e086`` with the Makefile of ``132a33e``
+     - ``make ci`` in a fresh clone with an empty HOME, function checks beside the rest
+     - pass, 5 of 5, 21.2 minutes
+     - ``ci_time.rst``
    * - signoff-drt5
      - ``a5c551c``
      - every check with ``--record``, on the drt-5 final database after eco-7

@@ -1,0 +1,47 @@
+CI time (ci-serial, ci-parallel)
+================================
+
+Cause
+-----
+
+``make ci`` ran its five checks in turn. In a fresh clone with an empty HOME
+(run ci-serial, commit ``4da5610``) it passed in 2,460 s, 41 minutes. The
+sign-off command's bench, coverage and mutants took 1,226 s of it, and the
+reference model tests, the reset check, the flow through global placement
+and the early check took the other 1,234 s::
+
+   PASS  mutants      2 of 2 items passed, 1226 s
+   5 passed, 0 failed
+   exit 0 seconds 2460
+
+Fix
+---
+
+The two halves share no file, so the Makefile now starts the function checks
+in the background on 7 jobs and runs the others in turn on 8 threads beside
+them. Every check still runs when another fails, and the count at the end
+includes the background one. A stand-in Makefile with a failing check and
+with a failing background check ended non-zero both times (``2 passed, 1
+failed`` and ``1 passed, 1 failed``).
+
+=============  =========  ==============  ==========
+run            commit     arrangement     time
+=============  =========  ==============  ==========
+ci-serial      4da5610    in turn         41.0 min
+ci-parallel    fa4e086    side by side    21.2 min
+=============  =========  ==============  ==========
+
+ci-parallel ran the committed Makefile of ``132a33e`` on the tree of
+``fa4e086``, which differ only in that Makefile::
+
+   PASS  mutants      2 of 2 items passed, 1192 s
+   5 passed, 0 failed
+   exit 0 seconds 1274
+
+What remains
+------------
+
+Both halves take about 20 minutes, so CI stays 1.2 minutes over its aim.
+The flow's half is mostly synthesis and timing-driven global placement. The
+figures come from this machine with 15 cores; a CI host with fewer cores
+gains less.
