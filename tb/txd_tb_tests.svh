@@ -1319,15 +1319,16 @@
         end
   endtask
 
-  // Four blocks for every class and set, in windows of four sets, with beats and returns held at random so that
-  // passes wait in the queue while other blocks of their set miss. A slot replaced while a pass still needs it, or read
-  // before its fill, gives wrong texels. Every slot must be filled at least twice.
+  // Four blocks for every class and set, in windows of four sets, then two more, with beats and returns held at random
+  // so that passes wait in the queue while other blocks of their set miss. A slot replaced while a pass still needs
+  // it, or read before its fill, gives wrong texels. Every slot must be filled at least twice.
   task automatic stress_slots();
     set_traffic(100, 70, 100, 100, 8, 60);
     for (int id = 0; id < 256; id++)
       id_fetches[id] = 0;
     for (int window = 0; window < 8; window++) begin
       quad_t quads [$];
+      quad_t last_blocks [$];
 
       // each block of the window three times, in random order
       for (int round = 0; round < 3; round++)
@@ -1335,6 +1336,17 @@
           for (int set = 4 * window; set < 4 * window + 4; set++)
             for (int variant = 0; variant < 4; variant++)
               quads.insert(random_below(quads.size() + 1), set_quad(3, c, set, variant));
+
+      // The way a miss takes depends on the order of the set's other blocks, so the shuffled blocks can leave one way
+      // filled only once. Two new blocks behind every other block of their set always take both ways, so each way is
+      // filled again.
+      for (int c = 0; c < 4; c++)
+        for (int set = 4 * window; set < 4 * window + 4; set++)
+          for (int variant = 4; variant < 6; variant++)
+            last_blocks.insert(random_below(last_blocks.size() + 1), set_quad(3, c, set, variant));
+      foreach (last_blocks[i])
+        quads.push_back(last_blocks[i]);
+
       while (quads.size() > 1) begin
         int pick = random_below(100);
         quad_t quad0 = quads.pop_front();
