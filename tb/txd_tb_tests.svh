@@ -846,10 +846,16 @@
     for (int i = 0; i < 300; i++)
       send(mixed_request(10));
     wait_idle("traffic before reg_rst_n");
-    l1_return_hold = 1'b1;
+
+    // Returns are held only once the eight requests are taken, because a lookup whose set has both ways pending or
+    // referenced waits for an older pass to read, and that pass may wait on a held return. The long latency keeps
+    // their fetches in flight until the hold.
+    set_traffic(95, 85, 85, 80, 200, 300);
     for (int i = 0; i < 8; i++)
       send(mixed_request(50));
     wait_accepted(accepted_total + 8, "requests before the held drain");
+    l1_return_hold = 1'b1;
+    set_traffic(95, 85, 85, 80, 2, 30);
     wait_cycles(60);
     request_pause = 1'b1;
     if (inflight_count == 0)
