@@ -56,10 +56,18 @@ proc buffer_ahead {sinks net name x y} {
 # long leaf nets
 # The tree builder gives each gated branch an H-tree without leaf buffers,
 # whose leaf nets reach registers up to 120 um apart, and drt-4 read up to
-# 288 ps of slew at their clock pins at TT. Each leaf net whose registers spread over more than
-# 20 um (half perimeter) is split by halving its registers along the longer
-# side until every part fits, and each part but the first gets a buffer of
-# its own beside it, driven from the leaf buffer's input net.
+# 288 ps of slew at their clock pins at TT. Each leaf net whose registers
+# spread over more than 20 um (half perimeter) is split by halving its
+# registers along the longer side until every part fits, and every part gets
+# a buffer of its own beside it, driven by the leaf buffer. A leaf net whose
+# registers fit gets one such buffer too when the net with its leaf buffer
+# spans more than twice that, since the tree builder leaves some leaf
+# buffers 60 um from their registers. A leaf buffer with more than four parts
+# drives up to four group buffers instead, each at the centre of its parts,
+# so that all parts of a net stay one level apart from the leaf buffer and no
+# wire runs to every part. drt-5 hung the parts on the leaf buffer's input
+# net and read 481 ps of slew there, with one net feeding 18 buffers across
+# an entry of the pass queue.
 set leaf_span [expr {20 * $units}]
 
 proc span {points} {
@@ -84,7 +92,16 @@ proc centroid {points} {
         [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / $count}]
 }
 
+proc halves {points} {
+    lassign [span $points] width height
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
 set leaf_buffers 0
+set group_buffers 0
 set split_nets 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -104,19 +121,42 @@ foreach inst [$block getInsts] {
     }
     if {!$sinks_only || ![llength $points]} continue
     set parts [split_sinks $points]
-    if {[llength $parts] < 2} continue
+    lassign [[$inst findITerm Y] getAvgXY] ok driver_x driver_y
+    lassign [span [concat $points [list [list {} $driver_x $driver_y]]]] width height
+    if {[llength $parts] < 2 && $width + $height <= 2 * $leaf_span} continue
     incr split_nets
-    set input [[$inst findITerm A] getNet]
-    set index 0
-    foreach part [lrange $parts 1 end] {
-        lassign [centroid $part] x y
-        buffer_ahead [lmap point $part { lindex $point 0 }] $input [string map {clkbuf_ ""} [$inst getName]]_part_[incr index] $x $y
-        incr leaf_buffers
+    set name [string map {clkbuf_ ""} [$inst getName]]
+
+    # parts as points at their centres, grouped by halving twice
+    set part_points {}
+    foreach part $parts { lappend part_points [list $part {*}[centroid $part]] }
+    if {[llength $part_points] <= 4} {
+        set groups [list $part_points]
+    } else {
+        set groups {}
+        foreach half [halves $part_points] { lappend groups {*}[halves $half] }
     }
-    lassign [centroid [lindex $parts 0]] x y
-    $inst setLocation $x $y
+
+    set index 0
+    set group_index 0
+    foreach group $groups {
+        set driver $output
+        if {[llength $groups] > 1} {
+            set group_net clknet_${name}_group_[incr group_index]
+            lassign [centroid $group] x y
+            buffer_ahead {} $output [string range $group_net 7 end] $x $y
+            set driver [$block findNet $group_net]
+            incr group_buffers
+        }
+        foreach part_point $group {
+            set part [lindex $part_point 0]
+            lassign [centroid $part] x y
+            buffer_ahead [lmap point $part { lindex $point 0 }] $driver ${name}_part_[incr index] $x $y
+            incr leaf_buffers
+        }
+    }
 }
-puts "cts: $split_nets long leaf nets split, $leaf_buffers leaf buffers added"
+puts "cts: $split_nets long leaf nets split, $leaf_buffers part buffers and $group_buffers group buffers added"
 
 # macro clock pins onto the register tree
 # Each macro gets a leaf buffer of its own beside its clock pin. The buffer is

@@ -30,7 +30,12 @@ proc report_stage {title} {
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
 }
+
+# The port budgets follow the clock arrival at the time the constraints are
+# read, so they are read again over the routes' parasitics.
 estimate_parasitics -global_routing
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 report_stage "routed, before repair"
 
 # repair on global-route parasitics
@@ -44,11 +49,23 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
-puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "after the first repair"
 
+# second repair
+# The hold repair and the legalization of the first repair's cells took cts-10
+# from +0.2 ps at the end of the setup repair to -49.1 ps, on the enables of
+# the pass queue's clock gates. A second repair on the new routes takes back
+# what that moved.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 10
