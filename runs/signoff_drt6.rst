@@ -50,8 +50,11 @@ figures of signoff-drt5::
    fail setup_slack_ns: 0.008201, recorded as -0.017699 (within 0.0188)
    fail wire_length_um: 5.8387e+05, recorded as 5.6013e+05 (within 1.12e+04)
 
-A second full run with ``--record`` is to write the figures of drt-6.
-Electrical stays open.
+A second full run with ``--record`` (signoff-drt6-record, 32 minutes on 8
+jobs) wrote the figures of drt-6 and left electrical as the only open
+check::
+
+   SIGNOFF OPEN dobby_txd (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ==========  =======  ====================================================
 check       verdict  figure or note

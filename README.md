@@ -121,7 +121,9 @@ with this arrangement), against 41 minutes with every check in turn.
 `make route` and then `make signoff` ran to the end from an empty build
 folder on a new machine (drt-6 and signoff-drt6): the flow took 1 h 59 min
 and the sign-off command 28 minutes on 8 jobs. Slack and clocks failed in
-that run only on their pending rows, which are now removed. `make views`
+that run only on their pending rows, which are now removed, and the run
+that recorded the figures (signoff-drt6-record) ended SIGNOFF OPEN with
+electrical alone open. `make views`
 wrote every view of that database in 5 minutes.
 
 `build/` holds every result and is rebuilt from the committed files.
