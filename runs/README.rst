@@ -524,6 +524,11 @@ signoff-drt6-record, against which its record check compares later runs.
      - lock, design, bench
      - pass, 9 minutes on 6 jobs
      - ``bench_seeds.rst``
+   * - seeds-3
+     - ``60df898``
+     - lock, design, bench, coverage and mutants, the checks of CI's function half
+     - pass, 5 of 5; 100% of lines, 99.1% of branches, 27 of 30 and 17 of 20 mutants; 20 minutes on 4 jobs beside global route and detailed route
+     - ``bench_seeds.rst``
    * - ci-serial
      - ``4da5610``
      - ``make ci`` in a fresh clone with an empty HOME, checks in turn

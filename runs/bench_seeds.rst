@@ -61,4 +61,6 @@ Unchecked
 The seed sweeps ran on Verilator only, not on Icarus or a netlist. The fill
 measurement, the BIST run in traffic and the hazards run also hold returns
 for a while, and were not examined for the same kind of loop beyond these
-seeds. Coverage and mutants were not run again for the two changes.
+seeds. Coverage and mutants ran again with both changes at commit
+``60df898`` (run seeds-3) and passed: 100% of lines, 99.1% of branches, 27
+of 30 mutants and 17 of 20 control mutants caught.
