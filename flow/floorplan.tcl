@@ -30,14 +30,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Die size. The die is W by H with W = 1.5 H, and the core is inset by a margin
-# m on every side, so (1.5 H - 2 m)(H - 2 m) = A, where A is the cell and macro
-# area over the target utilization. Solved for H, this is
-# H = (5 m + sqrt(m^2 + 6 A)) / 3.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# outline
+# The die is the outline of the sign-off limits, a 3:2 rectangle sized at RTL
+# freeze for 52% utilization of the frozen design's cells and macros. The core
+# is inset by the margin on every side.
 set margin $::env(CORE_MARGIN)
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_needed)) / 3}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+# Rows are 0.27 um and sites 0.054 um, so the core must hold a whole number
+# of both.
+set row_height 0.27
+set site_width 0.054
+foreach {size step} [list $core_height $row_height $core_width $site_width] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size um is not a multiple of $step um"
+    }
+}
 
 # The bank row spans the core: eight banks and four channels of at least the
 # width that still takes a tap cell in every row.
@@ -45,18 +56,13 @@ set bank_width 16.72
 set bank_height 42.0
 set channel_minimum $::env(CHANNEL_MIN_WIDTH)
 set halo $::env(MACRO_HALO)
-set row_minimum [expr {8 * $bank_width + 4 * ($channel_minimum + 2 * $halo) + 2 * $margin}]
-set die_height [expr {max($die_height, $row_minimum / 1.5)}]
-
-# Rows are 0.27 um and sites 0.054 um, so the core is snapped to both.
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round((1.5 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+set row_minimum [expr {8 * $bank_width + 4 * ($channel_minimum + 2 * $halo)}]
+if {$core_width < $row_minimum} {
+    error "core width $core_width um is below the bank row's $row_minimum um"
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height $utilization]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

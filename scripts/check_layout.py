@@ -8,6 +8,7 @@ from check_chains import BALANCE, CHAINS, LIMIT_SHARE, odb, stitching_length, tr
 from check_floorplan import settings
 
 SLVT_SHARE = 0.28
+UTILIZATION_BAND = 2.0
 SUPPLY = ("POWER", "GROUND")
 
 # Logic cells are the standard cells with a function: gates, flops, latches,
@@ -68,7 +69,7 @@ def main():
     # limits
     limits = {
         "slvt_share": 100 * SLVT_SHARE,
-        "utilization": float(settings(arguments.settings)["CORE_UTILIZATION"]),
+        "utilization": UTILIZATION_BAND,
         "scan_chain_balance": 100 * BALANCE,
         "scan_stitching_wirelength": 100 * LIMIT_SHARE,
     }
@@ -76,7 +77,7 @@ def main():
         key, _, value = item.partition("=")
         if key not in limits:
             parser.error(f"no check {key}")
-        looser = float(value) < limits[key] if key == "utilization" else float(value) > limits[key]
+        looser = float(value) > limits[key]
         if looser:
             parser.error(f"{item} would loosen the limit of {limits[key]:g}%")
         limits[key] = float(value)
@@ -97,15 +98,16 @@ def main():
     # utilization
     # Cells and macros over the core, as the plan sizes the die. Well taps and
     # end caps count, since they hold row space. Fillers and decaps only fill
-    # what is left, so they do not. The die is sized at the plan's figure from
-    # the first placement and every later stage adds cells, so the figure is
-    # judged as a floor: below it, the die is larger than the plan.
+    # what is left, so they do not. Utilization is a target, so the figure
+    # fails when it strays from it either way.
+    target = float(settings(arguments.settings)["CORE_UTILIZATION"])
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
                if inst.getMaster().getType() != "CORE_SPACER")
     core = block.getCoreArea()
     utilization = 100 * area / core.area()
     print(f"{area / micron ** 2:.0f} um2 of cells and macros in a core of {core.area() / micron ** 2:.0f} um2")
-    report("utilization", f"{utilization:.2f}%", f">={limits['utilization']:g}%", utilization >= limits["utilization"])
+    report("utilization", f"{utilization:.2f}%", f"{target:g} +/- {limits['utilization']:g} points",
+           abs(utilization - target) <= limits["utilization"])
 
     # scan chain balance
     chains = [trace_chain(block, number) for number in range(CHAINS)]

@@ -141,22 +141,25 @@ reason = "lockup latches where a scan chain passes from one clock or gated branc
 # in both directions. Each source point lies on an M9 strap of its rail under
 # the bump's 16 um pad: the straps are 1.5 um wide, VDD centred on x = 4k and
 # VSS on x = 2 + 4k, with points 2 um and 6 um either side of the pad's centre.
-# flow/bumps.py prints the lists from the die size, 215.892 by 143.910 um.
+# flow/bumps.py prints the lists from the die size, 223.560 by 149.040 um.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 28, 15.955], ["M9", 28, 19.955], ["M9", 28, 23.955], ["M9", 28, 27.955], ["M9", 32, 15.955], ["M9", 32, 19.955], ["M9", 32, 23.955], ["M9", 32, 27.955], ["M9", 36, 15.955], ["M9", 36, 19.955], ["M9", 36, 23.955], ["M9", 36, 27.955], ["M9", 40, 15.955], ["M9", 40, 19.955], ["M9", 40, 23.955], ["M9", 40, 27.955],
-    ["M9", 128, 15.955], ["M9", 128, 19.955], ["M9", 128, 23.955], ["M9", 128, 27.955], ["M9", 132, 15.955], ["M9", 132, 19.955], ["M9", 132, 23.955], ["M9", 132, 27.955], ["M9", 136, 15.955], ["M9", 136, 19.955], ["M9", 136, 23.955], ["M9", 136, 27.955], ["M9", 140, 15.955], ["M9", 140, 19.955], ["M9", 140, 23.955], ["M9", 140, 27.955],
-    ["M9", 76, 65.955], ["M9", 76, 69.955], ["M9", 76, 73.955], ["M9", 76, 77.955], ["M9", 80, 65.955], ["M9", 80, 69.955], ["M9", 80, 73.955], ["M9", 80, 77.955], ["M9", 84, 65.955], ["M9", 84, 69.955], ["M9", 84, 73.955], ["M9", 84, 77.955], ["M9", 88, 65.955], ["M9", 88, 69.955], ["M9", 88, 73.955], ["M9", 88, 77.955],
-    ["M9", 176, 65.955], ["M9", 176, 69.955], ["M9", 176, 73.955], ["M9", 176, 77.955], ["M9", 180, 65.955], ["M9", 180, 69.955], ["M9", 180, 73.955], ["M9", 180, 77.955], ["M9", 184, 65.955], ["M9", 184, 69.955], ["M9", 184, 73.955], ["M9", 184, 77.955], ["M9", 188, 65.955], ["M9", 188, 69.955], ["M9", 188, 73.955], ["M9", 188, 77.955],
-    ["M9", 28, 115.955], ["M9", 28, 119.955], ["M9", 28, 123.955], ["M9", 28, 127.955], ["M9", 32, 115.955], ["M9", 32, 119.955], ["M9", 32, 123.955], ["M9", 32, 127.955], ["M9", 36, 115.955], ["M9", 36, 119.955], ["M9", 36, 123.955], ["M9", 36, 127.955], ["M9", 40, 115.955], ["M9", 40, 119.955], ["M9", 40, 123.955], ["M9", 40, 127.955],
-    ["M9", 128, 115.955], ["M9", 128, 119.955], ["M9", 128, 123.955], ["M9", 128, 127.955], ["M9", 132, 115.955], ["M9", 132, 119.955], ["M9", 132, 123.955], ["M9", 132, 127.955], ["M9", 136, 115.955], ["M9", 136, 119.955], ["M9", 136, 123.955], ["M9", 136, 127.955], ["M9", 140, 115.955], ["M9", 140, 119.955], ["M9", 140, 123.955], ["M9", 140, 127.955],
+    ["M9", 8, 18.52], ["M9", 8, 22.52], ["M9", 8, 26.52], ["M9", 8, 30.52], ["M9", 12, 18.52], ["M9", 12, 22.52], ["M9", 12, 26.52], ["M9", 12, 30.52], ["M9", 16, 18.52], ["M9", 16, 22.52], ["M9", 16, 26.52], ["M9", 16, 30.52],
+    ["M9", 108, 18.52], ["M9", 108, 22.52], ["M9", 108, 26.52], ["M9", 108, 30.52], ["M9", 112, 18.52], ["M9", 112, 22.52], ["M9", 112, 26.52], ["M9", 112, 30.52], ["M9", 116, 18.52], ["M9", 116, 22.52], ["M9", 116, 26.52], ["M9", 116, 30.52],
+    ["M9", 208, 18.52], ["M9", 208, 22.52], ["M9", 208, 26.52], ["M9", 208, 30.52], ["M9", 212, 18.52], ["M9", 212, 22.52], ["M9", 212, 26.52], ["M9", 212, 30.52], ["M9", 216, 18.52], ["M9", 216, 22.52], ["M9", 216, 26.52], ["M9", 216, 30.52],
+    ["M9", 56, 68.52], ["M9", 56, 72.52], ["M9", 56, 76.52], ["M9", 56, 80.52], ["M9", 60, 68.52], ["M9", 60, 72.52], ["M9", 60, 76.52], ["M9", 60, 80.52], ["M9", 64, 68.52], ["M9", 64, 72.52], ["M9", 64, 76.52], ["M9", 64, 80.52], ["M9", 68, 68.52], ["M9", 68, 72.52], ["M9", 68, 76.52], ["M9", 68, 80.52],
+    ["M9", 156, 68.52], ["M9", 156, 72.52], ["M9", 156, 76.52], ["M9", 156, 80.52], ["M9", 160, 68.52], ["M9", 160, 72.52], ["M9", 160, 76.52], ["M9", 160, 80.52], ["M9", 164, 68.52], ["M9", 164, 72.52], ["M9", 164, 76.52], ["M9", 164, 80.52], ["M9", 168, 68.52], ["M9", 168, 72.52], ["M9", 168, 76.52], ["M9", 168, 80.52],
+    ["M9", 8, 118.52], ["M9", 8, 122.52], ["M9", 8, 126.52], ["M9", 8, 130.52], ["M9", 12, 118.52], ["M9", 12, 122.52], ["M9", 12, 126.52], ["M9", 12, 130.52], ["M9", 16, 118.52], ["M9", 16, 122.52], ["M9", 16, 126.52], ["M9", 16, 130.52],
+    ["M9", 108, 118.52], ["M9", 108, 122.52], ["M9", 108, 126.52], ["M9", 108, 130.52], ["M9", 112, 118.52], ["M9", 112, 122.52], ["M9", 112, 126.52], ["M9", 112, 130.52], ["M9", 116, 118.52], ["M9", 116, 122.52], ["M9", 116, 126.52], ["M9", 116, 130.52],
+    ["M9", 208, 118.52], ["M9", 208, 122.52], ["M9", 208, 126.52], ["M9", 208, 130.52], ["M9", 212, 118.52], ["M9", 212, 122.52], ["M9", 212, 126.52], ["M9", 212, 130.52], ["M9", 216, 118.52], ["M9", 216, 122.52], ["M9", 216, 126.52], ["M9", 216, 130.52],
 ]
 sources.VSS = [
-    ["M9", 78, 15.955], ["M9", 78, 19.955], ["M9", 78, 23.955], ["M9", 78, 27.955], ["M9", 82, 15.955], ["M9", 82, 19.955], ["M9", 82, 23.955], ["M9", 82, 27.955], ["M9", 86, 15.955], ["M9", 86, 19.955], ["M9", 86, 23.955], ["M9", 86, 27.955], ["M9", 90, 15.955], ["M9", 90, 19.955], ["M9", 90, 23.955], ["M9", 90, 27.955],
-    ["M9", 178, 15.955], ["M9", 178, 19.955], ["M9", 178, 23.955], ["M9", 178, 27.955], ["M9", 182, 15.955], ["M9", 182, 19.955], ["M9", 182, 23.955], ["M9", 182, 27.955], ["M9", 186, 15.955], ["M9", 186, 19.955], ["M9", 186, 23.955], ["M9", 186, 27.955], ["M9", 190, 15.955], ["M9", 190, 19.955], ["M9", 190, 23.955], ["M9", 190, 27.955],
-    ["M9", 26, 65.955], ["M9", 26, 69.955], ["M9", 26, 73.955], ["M9", 26, 77.955], ["M9", 30, 65.955], ["M9", 30, 69.955], ["M9", 30, 73.955], ["M9", 30, 77.955], ["M9", 34, 65.955], ["M9", 34, 69.955], ["M9", 34, 73.955], ["M9", 34, 77.955], ["M9", 38, 65.955], ["M9", 38, 69.955], ["M9", 38, 73.955], ["M9", 38, 77.955],
-    ["M9", 126, 65.955], ["M9", 126, 69.955], ["M9", 126, 73.955], ["M9", 126, 77.955], ["M9", 130, 65.955], ["M9", 130, 69.955], ["M9", 130, 73.955], ["M9", 130, 77.955], ["M9", 134, 65.955], ["M9", 134, 69.955], ["M9", 134, 73.955], ["M9", 134, 77.955], ["M9", 138, 65.955], ["M9", 138, 69.955], ["M9", 138, 73.955], ["M9", 138, 77.955],
-    ["M9", 78, 115.955], ["M9", 78, 119.955], ["M9", 78, 123.955], ["M9", 78, 127.955], ["M9", 82, 115.955], ["M9", 82, 119.955], ["M9", 82, 123.955], ["M9", 82, 127.955], ["M9", 86, 115.955], ["M9", 86, 119.955], ["M9", 86, 123.955], ["M9", 86, 127.955], ["M9", 90, 115.955], ["M9", 90, 119.955], ["M9", 90, 123.955], ["M9", 90, 127.955],
-    ["M9", 178, 115.955], ["M9", 178, 119.955], ["M9", 178, 123.955], ["M9", 178, 127.955], ["M9", 182, 115.955], ["M9", 182, 119.955], ["M9", 182, 123.955], ["M9", 182, 127.955], ["M9", 186, 115.955], ["M9", 186, 119.955], ["M9", 186, 123.955], ["M9", 186, 127.955], ["M9", 190, 115.955], ["M9", 190, 119.955], ["M9", 190, 123.955], ["M9", 190, 127.955],
+    ["M9", 58, 18.52], ["M9", 58, 22.52], ["M9", 58, 26.52], ["M9", 58, 30.52], ["M9", 62, 18.52], ["M9", 62, 22.52], ["M9", 62, 26.52], ["M9", 62, 30.52], ["M9", 66, 18.52], ["M9", 66, 22.52], ["M9", 66, 26.52], ["M9", 66, 30.52],
+    ["M9", 158, 18.52], ["M9", 158, 22.52], ["M9", 158, 26.52], ["M9", 158, 30.52], ["M9", 162, 18.52], ["M9", 162, 22.52], ["M9", 162, 26.52], ["M9", 162, 30.52], ["M9", 166, 18.52], ["M9", 166, 22.52], ["M9", 166, 26.52], ["M9", 166, 30.52],
+    ["M9", 6, 68.52], ["M9", 6, 72.52], ["M9", 6, 76.52], ["M9", 6, 80.52], ["M9", 10, 68.52], ["M9", 10, 72.52], ["M9", 10, 76.52], ["M9", 10, 80.52], ["M9", 14, 68.52], ["M9", 14, 72.52], ["M9", 14, 76.52], ["M9", 14, 80.52], ["M9", 18, 68.52], ["M9", 18, 72.52], ["M9", 18, 76.52], ["M9", 18, 80.52],
+    ["M9", 106, 68.52], ["M9", 106, 72.52], ["M9", 106, 76.52], ["M9", 106, 80.52], ["M9", 110, 68.52], ["M9", 110, 72.52], ["M9", 110, 76.52], ["M9", 110, 80.52], ["M9", 114, 68.52], ["M9", 114, 72.52], ["M9", 114, 76.52], ["M9", 114, 80.52], ["M9", 118, 68.52], ["M9", 118, 72.52], ["M9", 118, 76.52], ["M9", 118, 80.52],
+    ["M9", 206, 68.52], ["M9", 206, 72.52], ["M9", 206, 76.52], ["M9", 206, 80.52], ["M9", 210, 68.52], ["M9", 210, 72.52], ["M9", 210, 76.52], ["M9", 210, 80.52], ["M9", 214, 68.52], ["M9", 214, 72.52], ["M9", 214, 76.52], ["M9", 214, 80.52], ["M9", 218, 68.52], ["M9", 218, 72.52], ["M9", 218, 76.52], ["M9", 218, 80.52],
+    ["M9", 58, 118.52], ["M9", 58, 122.52], ["M9", 58, 126.52], ["M9", 58, 130.52], ["M9", 62, 118.52], ["M9", 62, 122.52], ["M9", 62, 126.52], ["M9", 62, 130.52], ["M9", 66, 118.52], ["M9", 66, 122.52], ["M9", 66, 126.52], ["M9", 66, 130.52],
+    ["M9", 158, 118.52], ["M9", 158, 122.52], ["M9", 158, 126.52], ["M9", 158, 130.52], ["M9", 162, 118.52], ["M9", 162, 122.52], ["M9", 162, 126.52], ["M9", 162, 130.52], ["M9", 166, 118.52], ["M9", 166, 122.52], ["M9", 166, 126.52], ["M9", 166, 130.52],
 ]
