@@ -231,9 +231,10 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_swap.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
-# ECO_REROUTE = 0 repairs by threshold voltage swaps alone; 1 also adds and
-# resizes cells and routes the die again, which takes as long as routing.
-ECO_REROUTE ?= 0
+# The ECO repairs by threshold voltage swaps first. What they leave is
+# repaired by resizing and buffering, and the changed nets are routed again.
+# ECO_REROUTE = 0 stops after the swaps and reports what is left.
+ECO_REROUTE ?= 1
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
 	ECO_REROUTE=$(ECO_REROUTE) STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
 	    $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"

@@ -19,6 +19,15 @@ source constraints/interfaces.tcl
 # the shift clock's 0.3 ns uncertainty leave, not by the core clock.
 set_max_delay 5200 -from [get_ports scan_en]
 
+# slew limit for repair
+# The slow and typical Liberty of the kit's SIMPLE group give input pins a
+# default limit of 4,000 ps, and only its fast Liberty gives them 320 ps, as
+# every other group does at every corner. Repair reads SS, so without this
+# limit it can leave slow edges on those inputs that sign-off holds to 320 ps
+# at FF, where drt-6 had 45 misses against 14 at SS. The flow holds every pin
+# to 320 ps.
+set_max_transition 320 [current_design]
+
 set tester_clock 0
 set shift_crossing_hold 1
 source constraints/crossings.tcl

@@ -8,7 +8,9 @@ source flow/case_points.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-repair_design
+# Slew and capacitance are repaired 20% inside their limits, which the clock
+# tree, routing detours and extraction take back.
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup is repaired to a 20 ps margin, which the clock tree and routing take
 # back and which ideal clocks and placement parasitics do not show.

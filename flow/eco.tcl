@@ -68,10 +68,8 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
     exit
 }
 
-# The detailed router takes up every net of the die again, however few have
-# changed, so a repair that needs new wires costs as long as the routing
-# stage. It runs only when ECO_REROUTE is 1, and otherwise what the swaps
-# left is reported.
+# A repair that needs new wires runs only when ECO_REROUTE is 1, and
+# otherwise what the swaps left is reported.
 if {!$::env(ECO_REROUTE)} {
     report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/eco_left.rpt
     report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/reports/eco_left.rpt

@@ -41,12 +41,13 @@ report_stage "routed, before repair"
 # repair on global-route parasitics
 # The slew and capacitance limits first, then setup at SS and hold at FF
 # together. Hold keeps the clock tree stage's margin, since extraction after
-# detailed routing moves short paths by a few picoseconds. Slew is repaired
-# to 10% inside its limit, because the extracted wires of drt-4 put 71 pins
-# up to 19% over a limit that these estimates had met.
+# detailed routing moves short paths by a few picoseconds. Slew and
+# capacitance are repaired 20% inside their limits, because the extracted
+# wires of drt-6 put pins up to 11% over a limit that these estimates had met
+# at a 10% margin.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
@@ -62,6 +63,7 @@ report_stage "after the first repair"
 # what that moved.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
