@@ -256,11 +256,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS) do-gds 2>&1 | tee $(FLOW_DIR)/gds.log | tail -5
 	cp $(RESULTS)/6_final.gds $@
 
-# picture of the final layout
-$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.py
-	PICTURE_LAYERS="OUTLINE M2 M3 M4 M5 M6 M7" $(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/6_final.def $@
+# pictures of the final layout, the small one for the README
+$(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_small.png &: $(FLOW_DIR)/6_final.odb flow/picture.py
+	PICTURE_LAYERS="OUTLINE M2 M3 M4 M5 M6 M7" $(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/6_final.def \
+	    $(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_small.png
 
-route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/reports/5_global_route.timing $(FLOW_DIR)/reports/5_route.timing \
+route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_small.png \
+       $(FLOW_DIR)/reports/5_global_route.timing $(FLOW_DIR)/reports/5_route.timing \
        $(FLOW_DIR)/reports/6_final.timing
 
 # checks

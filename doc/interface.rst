@@ -312,22 +312,33 @@ Pin order
 Every data interface is on the south edge in the neighbours' order. The
 register port, TAP and scan are on the north edge.
 
-============  ======================================================================
-edge          pins, left to right
-============  ======================================================================
-south         ``l1_req_valid``, ``l1_req_ready``, ``l1_req_id``, ``l1_req_level``,
-              ``l1_req_bx``, ``l1_req_by``, ``l1_rsp_valid``, ``l1_rsp_ready``,
-              ``l1_rsp_id``, ``l1_rsp_data[0]`` to ``[127]``; ``req_quad_en[0]`` and
-              the quad 0 fields, ``req_quad_en[1]`` and the quad 1 fields,
-              ``req_valid``, ``req_ready``;
-              ``tex_valid``, ``tex_ready``, ``tex_quad_en``, ``tex_data[0]`` to
-              ``[255]``
-north         ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
-              ``reg_wdata``, ``reg_ack``, ``reg_rdata``; ``clk``, ``rst_n`` at the
-              centre; ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,
-              ``scan_in``, ``scan_out``
-============  ======================================================================
+The table lists each edge's pin groups from west to east. The order column
+counts the pins of an edge from its west end, starting at 1. A bus is written
+as ``name[msb:0]``, and its pins run from bit 0 upwards, left to right.
 
-Buses run from bit 0 upwards, left to right. ``clk`` and ``rst_n`` sit at the
-centre of the north edge, so that the clock trunk reaches the north band and,
-over the bank row, the south band in the same distance.
+=====  ==========  =================================================================
+edge   order       pins
+=====  ==========  =================================================================
+south  1 to 38     ``l1_req_valid``, ``l1_req_ready``, ``l1_req_id[7:0]``,
+                   ``l1_req_level[3:0]``, ``l1_req_bx[11:0]``, ``l1_req_by[11:0]``
+south  39 to 176   ``l1_rsp_valid``, ``l1_rsp_ready``, ``l1_rsp_id[7:0]``,
+                   ``l1_rsp_data[127:0]``
+south  177 to 237  ``req_quad_en[0]``, ``req_q0_level[3:0]``, ``req_q0_x0[13:0]``,
+                   ``req_q0_x1[13:0]``, ``req_q0_y0[13:0]``, ``req_q0_y1[13:0]``
+south  238 to 298  ``req_quad_en[1]``, ``req_q1_level[3:0]``, ``req_q1_x0[13:0]``,
+                   ``req_q1_x1[13:0]``, ``req_q1_y0[13:0]``, ``req_q1_y1[13:0]``
+south  299 to 300  ``req_valid``, ``req_ready``
+south  301 to 304  ``tex_valid``, ``tex_ready``, ``tex_quad_en[1:0]``
+south  305 to 560  ``tex_data[255:0]``
+north  1 to 73     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+                   ``reg_addr[3:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+north  74 to 75    ``clk``, ``rst_n``
+north  76 to 80    ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+north  81 to 113   ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+=====  ==========  =================================================================
+
+``clk`` and ``rst_n`` sit at the centre of the north edge, so that the clock
+trunk reaches the north band and, over the bank row, the south band in the
+same distance. ``make views`` writes the placed order of every pin, with its
+layer and centre, to ``dobby_txd.pins`` and fails where it differs from this
+table.

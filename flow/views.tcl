@@ -54,6 +54,51 @@ if {$step eq "layout"} {
     write_abstract_lef -bloat_occupied_layers $views/dobby_txd.lef
 }
 
+# pin order
+# Pins are counted along each edge from its west end, or on the east and
+# west edges from its south end.
+if {$step eq "layout"} {
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set places {south {} north {} east {} west {}}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set pin [lindex [$port getBPins] 0]
+        if {$pin eq ""} { error "views: port [$port getName] has no pin" }
+        set box [lindex [$pin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        if {[$box yMin] == [$die yMin]} {
+            set edge south
+            set along $x
+        } elseif {[$box yMax] == [$die yMax]} {
+            set edge north
+            set along $x
+        } elseif {[$box xMin] == [$die xMin]} {
+            set edge west
+            set along $y
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+            set along $y
+        } else {
+            error "views: pin [$port getName] is not on an edge"
+        }
+        dict lappend places $edge [list $along [$port getName] [[$box getTechLayer] getName] $x $y]
+    }
+
+    set stream [open $views/dobby_txd.pins.new w]
+    puts $stream "# pin edge order layer x y (um)"
+    dict for {edge pins} $places {
+        set order 0
+        foreach place [lsort -real -index 0 $pins] {
+            lassign $place along name layer x y
+            puts $stream [format "%s %s %d %s %.3f %.3f" $name $edge [incr order] $layer $x $y]
+        }
+    }
+    close $stream
+    file rename -force $views/dobby_txd.pins.new $views/dobby_txd.pins
+}
+
 # constraints of one mode as the tool writes them
 # Parasitics come first, since the port budgets count from the mean clock
 # arrival at the registers of the built tree.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import os
 import re
 import subprocess
@@ -141,39 +142,143 @@ def dump(odb):
     return [line.split() for line in result.stdout.splitlines() if line and line.split()[0].isupper()]
 
 
-def bits(name, width):
-    return [f"{name}[{bit}]" for bit in range(width)]
+INTERFACE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "interface.rst")
+EDGES = ("south", "north", "east", "west")
 
 
-def south_order():
-    order = [["l1_req_valid", "l1_req_ready", *bits("l1_req_id", 8), *bits("l1_req_level", 4),
-              *bits("l1_req_bx", 12), *bits("l1_req_by", 12)],
-             ["l1_rsp_valid", "l1_rsp_ready", *bits("l1_rsp_id", 8), *bits("l1_rsp_data", 128)]]
-    for quad in (0, 1):
-        order.append([f"req_quad_en[{quad}]", *bits(f"req_q{quad}_level", 4),
-                      *(pin for field in ("x0", "x1", "y0", "y1") for pin in bits(f"req_q{quad}_{field}", 14))])
-    order.append(["req_valid", "req_ready"])
-    # texel data is channel-major: bit 64 c + 8 t + k is bit k of channel c of texel t
-    order.append(["tex_valid", "tex_ready", "tex_quad_en[0]", "tex_quad_en[1]", *bits("tex_data", 256)])
-    return [pin for group in order for pin in group]
+def pin_table(path):
+    def fail(reason):
+        sys.exit(f"FAIL: pin order table of {path}: {reason}")
+
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(error.strerror)
+    section = re.search(r"^Pin order\n-+\n(.*?)(?=^\S[^\n]*\n[-=~^]{3,}\n|\Z)", text, re.M | re.S)
+    if not section:
+        fail("no Pin order section")
+    lines = section.group(1).splitlines()
+    borders = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    if len(borders) != 3:
+        fail(f"{len(borders)} table borders, 3 wanted")
+    starts = [match.start() for match in re.finditer("=+", lines[borders[0]])]
+
+    def cells(line):
+        return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+
+    if cells(lines[borders[0] + 1]) != ["edge", "order", "pins"]:
+        fail(f"columns {cells(lines[borders[0] + 1])}, edge, order and pins wanted")
+
+    # a row with its first two cells empty continues the row above
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        edge, order, pins = cells(line)
+        if edge:
+            rows.append([edge, order, pins])
+        elif rows and not order and pins:
+            rows[-1][2] += " " + pins
+        elif line.strip():
+            fail(f"row without an edge: {line.strip()}")
+
+    table = {}
+    for edge, order, pins in rows:
+        if edge not in EDGES:
+            fail(f"edge {edge} is none of {', '.join(EDGES)}")
+        span = re.fullmatch(r"(\d+)(?: to (\d+))?", order)
+        if not span:
+            fail(f"order {order!r} of {edge} is not a number or 'first to last'")
+        group = []
+        for entry in pins.split(","):
+            pin = re.fullmatch(r"``(\w+)(?:\[(\d+)(?::(\d+))?\])?``", entry.strip())
+            if not pin:
+                fail(f"{entry.strip()!r} is not a pin or a bus name[msb:lsb]")
+            name, high, low = pin.groups()
+            if high is None:
+                group.append(name)
+            elif low is None:
+                group.append(f"{name}[{high}]")
+            elif int(low) > int(high):
+                fail(f"{entry.strip()} is not written msb first")
+            else:
+                group.extend(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+        listed = table.setdefault(edge, [])
+        first, last = int(span.group(1)), int(span.group(2) or span.group(1))
+        if (first, last) != (len(listed) + 1, len(listed) + len(group)):
+            fail(f"{edge} {order} holds {len(group)} pins, which are {len(listed) + 1} to {len(listed) + len(group)}")
+        listed.extend(group)
+    seen = set()
+    for pin in (pin for listed in table.values() for pin in listed):
+        if pin in seen:
+            fail(f"{pin} is listed twice")
+        seen.add(pin)
+    if not seen:
+        fail("no pins")
+    return table
 
 
-NORTH_GROUPS = {
-    "register port": ["reg_clk", "reg_rst_n", "reg_req", "reg_write", *bits("reg_addr", 4), *bits("reg_wdata", 32),
-                      "reg_ack", *bits("reg_rdata", 32)],
-    "core clock and reset": ["clk", "rst_n"],
-    "TAP": ["tck", "trst_n", "tms", "tdi", "tdo"],
-    "scan": ["scan_en", *bits("scan_in", 16), *bits("scan_out", 16)],
-}
+def first_difference(edge, placed, expected, source):
+    for index in range(max(len(placed), len(expected))):
+        have = placed[index] if index < len(placed) else None
+        want = expected[index] if index < len(expected) else None
+        if have != want:
+            if have is None:
+                return f"{want} is missing, since the {edge} edge in {source} ends at pin {len(placed)}"
+            if want is None:
+                return f"{have} is pin {index + 1} of the {edge} edge in {source}, where the table has {len(expected)} pins"
+            return f"{have} is pin {index + 1} of the {edge} edge in {source}, where the table has {want}"
+    return None
+
+
+def check_pin_file(path, interface):
+    table = pin_table(interface)
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL: pin file {path}: {error.strerror}")
+
+    placed = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6 or fields[1] not in EDGES or not fields[2].isdigit():
+            sys.exit(f"FAIL: {path} line {number} is not 'pin edge order layer x y': {line}")
+        order = placed.setdefault(fields[1], {})
+        if int(fields[2]) in order:
+            sys.exit(f"FAIL: {path} line {number} repeats {fields[1]} pin {fields[2]}")
+        order[int(fields[2])] = fields[0]
+    if not placed:
+        sys.exit(f"FAIL: {path} lists no pins")
+
+    for edge in EDGES:
+        order = placed.get(edge, {})
+        listed = [order.get(index) for index in range(1, max(order, default=0) + 1)]
+        difference = first_difference(edge, listed, table.get(edge, []), path)
+        if difference:
+            sys.exit(f"FAIL: {difference}")
+    counts = ", ".join(f"{edge} {len(placed[edge])}" for edge in EDGES if edge in placed)
+    print(f"PASS: the {sum(map(len, placed.values()))} pins of {path} ({counts}) are in the order of {os.path.relpath(interface)}")
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.odb flow/settings.mk")
-    odb, settings_file = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed database, or the written pin order")
+    parser.add_argument("database", nargs="?", help="placed database")
+    parser.add_argument("settings", nargs="?", help="flow/settings.mk")
+    parser.add_argument("--pin-order", metavar="FILE", help="compare this pin file with the table instead")
+    parser.add_argument("--interface", metavar="FILE", default=INTERFACE, help="document that holds the pin order table")
+    arguments = parser.parse_args()
+    if arguments.pin_order:
+        check_pin_file(arguments.pin_order, arguments.interface)
+        return
+    if not arguments.settings:
+        parser.error("a database and the settings are needed")
+    odb = arguments.database
     if not os.path.isfile(odb):
         sys.exit(f"FAIL: no database {odb}")
-    flow = settings(settings_file)
+    table = pin_table(arguments.interface)
+    flow = settings(arguments.settings)
     rows = dump(odb)
     failures = []
 
@@ -191,8 +296,14 @@ def main():
     cell_area, macro_area = next(map(float, row[1:]) for row in rows if row[0] == "AREA")
     target = float(flow["CORE_UTILIZATION"])
     utilization = 100 * (cell_area + macro_area) / core_area
-    check(abs(utilization - target) <= 3, f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, "
-          f"macros {macro_area:.0f} um2, core {core_area:.0f} um2) within {target:g} +/- 3 points")
+    # The clock tree and repair add about four points after placement, so a
+    # placed design is held only to the top of the final band, 2 points above
+    # the target, which the layout check judges on the final database.
+    check(utilization <= target + 2, f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, "
+          f"macros {macro_area:.0f} um2, core {core_area:.0f} um2) at most {target:g} + 2 points")
+    outline = float(flow["DIE_WIDTH"]), float(flow["DIE_HEIGHT"])
+    check(abs(width - outline[0]) < 1e-3 and abs(height - outline[1]) < 1e-3,
+          f"die {width:.3f} x {height:.3f} um is the outline {outline[0]:.3f} x {outline[1]:.3f} um")
     ratio = width / height
     check(abs(ratio / 1.5 - 1) <= 0.01 and width > height,
           f"die {width:.3f} x {height:.3f} um, long edges south and north, ratio {ratio:.4f} within 1% of 3:2")
@@ -238,16 +349,11 @@ def main():
     for name, (layer, left, low, right, high) in pins.items():
         side[name] = ("south" if abs(low - die[1]) < 1e-3 else "north" if abs(high - die[3]) < 1e-3 else
                       "west" if abs(left - die[0]) < 1e-3 else "east" if abs(right - die[2]) < 1e-3 else "inside")
-    expected = south_order()
-    south = sorted((name for name in pins if side[name] == "south"), key=lambda name: pins[name][1])
-    check(south == expected, f"south edge holds the {len(expected)} data interface pins in the neighbours' order"
-          + ("" if south == expected else f" (first difference at {next((i for i, (a, b) in enumerate(zip(south, expected)) if a != b), min(len(south), len(expected)))})"))
-    north = sorted((name for name in pins if side[name] == "north"), key=lambda name: pins[name][1])
-    wanted = [name for group in NORTH_GROUPS.values() for name in group]
-    check(sorted(north) == sorted(wanted), f"north edge holds register port, TAP, scan, clocks and resets ({len(north)} pins)")
-    for group, names in NORTH_GROUPS.items():
-        places = sorted(north.index(name) for name in names if name in north)
-        check(len(places) == len(names) and places[-1] - places[0] == len(names) - 1, f"{group} pins are together on the north edge")
+    for edge in ("south", "north"):
+        placed = sorted((name for name in pins if side[name] == edge), key=lambda name: pins[name][1])
+        difference = first_difference(edge, placed, table.get(edge, []), "the database")
+        check(not difference, f"{edge} edge holds its {len(table.get(edge, []))} pins in the order of the interface table"
+              + (f" ({difference})" if difference else ""))
     check(all(side[name] in ("south", "north") for name in pins), "no pin on the east or west edge or inside the die")
 
     # routing layers
