@@ -4,7 +4,7 @@ DOBBY-TXD plan
 ``dobby_txd`` decodes ETC2 RGB8 and ETC2 RGBA8 EAC blocks and caches the
 decoded 4x4 blocks for the texture filter of one shader core. The GPU has
 twelve shader cores, each with one instance. The block is one flat level in
-ASAP7 at 1.066 GHz, with about 52,000 placed cells, eight 256x64 data banks
+ASAP7 at 1.066 GHz, with about 73,000 placed cells, eight 256x64 data banks
 (``fakeram_256x64``) and four 32x46 tag arrays (``fakeregfile_32x46``). The
 ports and everything seen at them are given in the interface document, and the
 unit boundaries in the microarchitecture document.
@@ -241,9 +241,10 @@ Floorplan
 
 The die is a 3:2 rectangle with the long edges south and north, sized for
 52% utilization of cells and macros over the core. The twelve macros take
-8 x 16.72 x 42 + 4 x 6.08 x 16.8 = 6,026 um2. The estimate of 52,000 cells at
-about 0.13 um2 each adds about 6,800 um2, so 12,800 um2 at 52% needs a core of
-24,600 um2, about 192 x 128 um. The first synthesis replaces the estimate.
+8 x 16.72 x 42 + 4 x 6.08 x 16.8 = 6,026 um2. The first estimate of 52,000
+cells at about 0.13 um2 each added about 6,800 um2, so 12,800 um2 at 52%
+needed a core of 24,600 um2, about 192 x 128 um. The measured size under
+Sizing replaced the estimate.
 
 The first full pass held 16,441.9 um2 of cells and macros at global route.
 At 52% and 3:2, with the 2.16 um core margin and the core snapped to rows and
@@ -301,8 +302,58 @@ Sizing
 
 The decoder count ``DECODERS`` is 3 or 4. Five is not used, because one block
 a clock is both the L1 return rate and the banks' full write bandwidth. The
-first placed count chooses between 3 and 4, whichever comes nearer 52,000
-cells.
+first placed count chose between 3 and 4, whichever came nearer the estimate
+of 52,000 cells. With four decoders 64,554 cells were placed (place-1), so
+``DECODERS`` is 3.
+
+With three decoders the design synthesizes to 61,822 cells and 12,078 flops,
+macros excluded (synth-flat-1, the flow's flat synthesis, which repeats the
+count of drt-6). The final database of drt-6 holds 72,674 logic cells. The
+placed total is the synthesized netlist after scan replacement, which swaps
+each flop for its scan twin, with the lockup latches, the clock tree, hold
+buffers and repair buffers added. The repair at global route alone added 1,979
+cells in drt-6.
+
+The cells and flops of each unit below, macros excluded, come from a synthesis
+with the hierarchy kept (synth-hier-1, ``make synth SYNTH_HIERARCHICAL=1
+SYNTH_MINIMUM_KEEP_SIZE=0`` at commit ``b88f2fc``, RTL of ``4a7d46a``), beside
+the first estimate of each unit. Kept apart, the units cannot be optimized
+across their boundaries, so that run has 6,989 cells and 713 flops more than
+the flat synthesis. Clock gates are counted as cells.
+
+===============================  ========  ======  ======
+unit                             estimate  cells   flops
+===============================  ========  ======  ======
+request                          1,500     1,487   270
+tag lookup                       3,000     5,200   606
+slot state                       8,500     15,047  2,048
+miss-merge queue                 5,000     8,191   3,347
+miss request                     1,000     1,638   497
+decoders (3)                     15,000    13,415  1,605
+fill control                     1,500     7,010   1,932
+banks (8)                        2,500     1,472   0
+crossbar and output              5,000     13,833  2,237
+register port and control        500       426     138
+BIST                             2,500     780     44
+TAP                              600       282     63
+reset synchronizers, top level             30      4
+total, synth-hier-1              46,600    68,811  12,791
+total, synth-flat-1                        61,822  12,078
+placed, drt-6                    52,000    72,674
+===============================  ========  ======  ======
+
+The estimate assumed about 7,000 flops and budgeted 6,000 to 9,000 physical
+cells from that count. Four units hold more flops than that between them, 9,564
+in synth-hier-1. The slot state has a 2-bit state and a 6-bit reference count
+for each of its 256 slots, 2,048 flops, and each slot compares three slot
+numbers a cycle and counts up and down, which nearly doubles that unit. The
+miss-merge queue holds 32 entries of up to 96 bits. The crossbar and output
+hold two crossbar register stages, the output register and a four-beat skid
+buffer of 256-bit beats. The fill control holds the return buffer, the L1
+return's registers at the pins and in the north band, and each row's write and
+skid registers. Each of these flops brings its enable multiplexer, and at
+placement its scan twin, clock tree load and hold buffers, so the physical
+cells came to 10,852 in drt-6.
 
 Targets
 -------
