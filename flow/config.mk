@@ -14,9 +14,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 # clock far short after placement, so adders are left to ABC and LVT comes first.
 # State machines keep their written encoding: recoded to one hot, the register
 # port's core_state kept its conditional reset in the state table, and its
-# all-zero code, which a flop can power up in, had no way out.
+# all-zero code, which a flop can power up in, had no way out. Registers stay
+# ahead of the tables and arrays that they address (-nordff), so that the
+# sign-off command's equivalence proof finds them by name.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # macros

@@ -90,27 +90,13 @@ scheme = "static"
 from = ["u_tap.test_mode_flop*"]
 reason = "the test-mode bit is written only while rst_n holds the core in reset"
 
-# Synthesis folds these address registers into the read port of the table or
-# register array that they index, and registers the read data instead.
+# Synthesis keeps every register where the RTL puts it (Yosys's -nordff)
+# except bit 0 of texel 0's bank number, which it folds into the gather
+# multiplexer that the bit selects. The 32 crossbar register bits that it
+# feeds rest on random runs.
 [[retimed]]
-registers = [
-    "u_fill.gen_decoder*.u_decoder.alpha_word[48]", "u_fill.gen_decoder*.u_decoder.alpha_word[49]",
-    "u_fill.gen_decoder*.u_decoder.alpha_word[50]", "u_fill.gen_decoder*.u_decoder.alpha_word[51]",
-    "u_pipeline.read_texel_bank*", "u_pipeline.read_texel_column*",
-    "u_pipeline.u_crossbar.gen_channel*.gather_texel_bank*", "u_pipeline.u_crossbar.gen_channel*.gather_texel_column*",
-]
-reason = "Yosys moves each register through the read port that it addresses: the EAC modifier table and the crossbar's gather multiplexer"
-
-# The RTL names these registers after the nets that carry them across module
-# ports, where the netlist keeps each register's own name or the name of a
-# register that synthesis merged it with.
-[[retimed]]
-registers = [
-    "bist_data*", "tag_bist_read_address*", "tag_bist_read_enable*", "tag_bist_write_address*", "tag_bist_write_data*",
-    "l1_req_id*", "u_pipeline.u_pass_queue.entry*", "u_pipeline.allocate_texel_*", "u_pipeline.u_tag.lookup_texel_*",
-    "u_fill.gen_decoder*.u_decoder.param_alpha_low_base*", "u_fill.gen_decoder*.u_decoder.select_carry*",
-]
-reason = "registers known by the port nets that carry them, which synthesis names by the register itself or merges with an equal one"
+registers = ["u_pipeline.read_texel_bank[0]", "u_pipeline.u_crossbar.gen_channel*.gather_texel_bank[0]"]
+reason = "Yosys moves bit 0 of texel 0's bank number through the crossbar's gather multiplexer, which that bit addresses"
 
 # scan is stitched after placement
 [[inserted]]
