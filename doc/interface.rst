@@ -172,6 +172,11 @@ takes eight bank writes and at least one read, so a stream of new blocks is
 limited by the banks to 8/(8+k) blocks a clock, where k is the number of bank
 reads of each block.
 
+A decoded block takes one word in each of the eight banks. Texel (x, y) of a
+block is held in bank {y[1:0], x[1]}, so each word holds two texels of one
+row. A pass reads exactly the bank words that its texels need, once each, and
+hits write no bank.
+
 Registers
 ---------
 
@@ -292,7 +297,10 @@ BYPASS       ``1111``    1       bypass; every other code selects it too
 Writing run as 1 makes the core drain as for an invalidate and then run March
 C- ({w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0} {r0}) on all twelve
 macros in parallel at the core clock. Done is then set with one fail flag for
-each macro. Writing run as 0 ends the BIST, or aborts it. No request is taken
+each macro. A bank holds 256 words and a tag array 32, and March C- reads and
+writes each word five times, so a BIST started from an idle core makes 1,280
+reads and 1,280 writes in each bank and 160 of each in each tag array, and no
+other macro access until done. Writing run as 0 ends the BIST, or aborts it. No request is taken
 from the start of the drain until run is written as 0, and every slot is
 invalid afterwards. Run is a TAP register, so it survives ``rst_n``. If run is
 still 1 when ``rst_n`` ends, the BIST runs again.

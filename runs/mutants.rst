@@ -203,3 +203,92 @@ The gatesim check (``signoff run --only gatesim``, run ``gatesim-bist-all``)
 passed all 24 runs with the new list on the synthesized netlist and on the
 final netlist of signoff-drt5, so the escaped instance names of the flat
 netlist match the list's path parts.
+
+Access counts at the macro pins
+-------------------------------
+
+Two survivors of ``bist-all`` changed only how often a macro is accessed. The
+macro models now count the reads and writes at their own pins, and the bench
+compares the counts with what the operation needs. Each model finds its
+macro number from its instance path, as the fault hook does, so the counts
+also work on a flat netlist.
+
+BIST from idle must give every word of every macro five reads and five
+writes, which is 1,280 of each for a bank and 160 for a tag array. The
+``bist`` run checks this for its BIST from idle, and ``bist_fail`` for its
+only BIST. The BIST started during traffic is not checked, because its drain
+still reads. In the ``workload`` run both hit windows check every bank against
+the words that the requests need. Each texel (x, y) is in bank
+``{y[1:0], x[1]}`` and each block has one word in every bank, as the plan
+states, and the passes of a quad read each of its words once. Every block is
+resident in these windows, so a bank write there is an error as well.
+
+The run ``macro-counts`` caught both mutants::
+
+   BENCH FAIL at 4523.141 ns, cycle 4822: BIST from idle: tag array 0 took
+   2565 reads and 160 writes, expected 160 and 160
+
+   BENCH FAIL at 7621.092 ns, cycle 8125: hit window: bank 3 took 400 reads
+   and 0 writes, expected 204 and 0
+
+=============  ========  ============
+draw           bist-all  macro-counts
+=============  ========  ============
+all modules    27/30     29/30
+control logic  17/20     17/20
+=============  ========  ============
+
+Both runs were ``signoff run --only bench,coverage,mutants`` with
+``DECODERS`` = 3, ``macro-counts`` adding ``design``. In ``macro-counts`` the
+bench passed all twelve runs, coverage passed with 100% of lines (876 of
+876) and 99.1% of branches (425 of 429), and the twelve runs took 1.94 s
+together. The control draw of ``macro-counts`` set aside mutant 99, a
+crossbar valid held at 1, without proof, and drew another in its place. The
+figures of the workload run did not change.
+
+The other four survivors of ``bist-all`` still survive. They are equivalent
+at every port and at every macro pin, since each changes a flag that another
+flag always covers.
+
+- Slot 232 made valid when it becomes pending. A slot's valid bit is read
+  only by the lookup, to set the ready bit of the queue entry of a pass that
+  hits the slot. The pass that made the slot pending sits in the queue ahead
+  of every such pass until its fill, and the queue issues only its head, so
+  every read happens in the same cycle as before.
+- ``assembling`` stuck at 0, in both places. While a request is half
+  assembled, its later passes are in the request stage, the lookup, the
+  queue, the read register or the crossbar, whose busy flags join the same
+  idle flag of the drain.
+- ``any_pending`` stuck at 0. A pending slot always has the pass that made
+  it pending waiting in the queue, which keeps the queue busy.
+
+Single-fault BIST run
+---------------------
+
+The ``bist_fault`` run runs BIST once from idle through the TAP with the
+``+macro_fault`` list given, in the syntax of ``bist_fail``, and requires the
+fail flags read back through the TAP and in STATUS to be exactly the set of
+macros that the list names. It needs at least one macro, and an entry that
+names no macro fails the run. It prints one line ahead of ``BENCH PASS``::
+
+   BIST fail flags 008 expected 008 in 2671 core clocks
+
+It shares the code of ``bist`` and ``bist_fail``, including the access counts,
+and is meant for a netlist with each macro faulted in turn. It is not in the
+list of runs of ``design.json``, which already holds twelve. On the RTL
+(bench of ``macro-counts``) each of the twelve single faults of the
+``bist_fail`` list passed with its own flag, and so did bank 2 and tag array
+3 faulted together (flags ``804``). With no fault it failed, and with the
+expected flags changed to include bank 0, in a copy of the bench outside the
+project, it failed as well::
+
+   BENCH FAIL at 4523.141 ns, cycle 4822: BIST fail flags 008, expected 009
+   BENCH FAIL at 4559.777 ns, cycle 4861: STATUS after BIST: register 2 reads
+   00080004, expected 00090004 under mask 0fff0006
+   BIST fail flags 008 expected 009 in 2671 core clocks
+   BENCH FAIL 2 errors
+
+The run with no fault ends with::
+
+   BENCH FAIL at 0.000 ns, cycle 0: a faulty BIST run needs at least one macro
+   named in +macro_fault

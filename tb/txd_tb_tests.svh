@@ -282,10 +282,65 @@
       @(negedge clk);
   endtask
 
+  // macro accesses, as the macro models count them at their pins
+  localparam int BANK_WORDS = 256;
+  localparam int TAG_WORDS = 32;
+  localparam int MARCH_READS = 5;
+  localparam int MARCH_WRITES = 5;
+
+  int unsigned reads_mark [12];
+  int unsigned writes_mark [12];
+
+  function automatic string macro_name(int m);
+    return m < 8 ? $sformatf("bank %0d", m) : $sformatf("tag array %0d", m - 8);
+  endfunction
+
+  function automatic void mark_macro_activity();
+    for (int m = 0; m < 12; m++) begin
+      reads_mark[m] = txd_macro_activity::macro_reads[m];
+      writes_mark[m] = txd_macro_activity::macro_writes[m];
+    end
+  endfunction
+
+  function automatic void check_macro_activity(string what, logic [11:0] checked, int unsigned reads_wanted [12],
+                                               int unsigned writes_wanted [12]);
+    for (int m = 0; m < 12; m++) begin
+      int unsigned reads = txd_macro_activity::macro_reads[m] - reads_mark[m];
+      int unsigned writes = txd_macro_activity::macro_writes[m] - writes_mark[m];
+      if (!txd_macro_activity::macro_known[m])
+        fail($sformatf("%s: no macro model counts the accesses of %s", what, macro_name(m)));
+      else if (checked[m] && (reads != reads_wanted[m] || writes != writes_wanted[m]))
+        fail($sformatf("%s: %s took %0d reads and %0d writes, expected %0d and %0d", what, macro_name(m), reads,
+                       writes, reads_wanted[m], writes_wanted[m]));
+    end
+  endfunction
+
+  // The words that a request's passes read, by the plan's mapping of texel (x, y) to bank {y[1:0], x[1]} and of
+  // each block to its own word. A quad's passes read every word that its texels need exactly once, and quads
+  // that share a bank are served in passes of their own.
+  function automatic void add_bank_words(request_t request, ref int unsigned words [12]);
+    for (int q = 0; q < 2; q++)
+      if (request.quad_en[q]) begin
+        bit needed [longint];
+        for (int i = 0; i < 4; i++) begin
+          logic [13:0] x = i[0] ? request.quad[q].x1 : request.quad[q].x0;
+          logic [13:0] y = i[1] ? request.quad[q].y1 : request.quad[q].y0;
+          int bank = int'({y[1:0], x[1]});
+          longint word = {longint'(bank), 32'(quad_block(request.quad[q], i))};
+          if (!needed.exists(word)) begin
+            needed[word] = 1'b1;
+            words[bank]++;
+          end
+        end
+      end
+  endfunction
+
   // throughput windows
   task automatic measure_hits(bit conflict, int label, output int rate);
     request_t pairs [$];
     int count = 400;
+    int unsigned reads_wanted [12];
+    int unsigned writes_wanted [12];
     for (int k = 0; k < 8; k++) begin
       quad_t quad0;
       quad_t quad1;
@@ -304,9 +359,18 @@
       send(pairs[i]);
     wait_idle("hit warm-up");
     window_beats[label] = 0;
-    for (int i = 0; i < count; i++)
-      send(pairs[random_below(8)]);
+
+    // every block is resident, so the banks see exactly the reads of the passes and no write
+    reads_wanted = '{default: 0};
+    writes_wanted = '{default: 0};
+    mark_macro_activity();
+    for (int i = 0; i < count; i++) begin
+      request_t request = pairs[random_below(8)];
+      send(request);
+      add_bank_words(request, reads_wanted);
+    end
     wait_idle("hit window");
+    check_macro_activity(conflict ? "conflicting hit window" : "hit window", 12'h0FF, reads_wanted, writes_wanted);
     rate = int'(1000.0 * 8.0 * real'(window_beats[label] - 1) / real'(window_last[label] - window_first[label]));
   endtask
 
@@ -955,6 +1019,7 @@
       if (start == text.len() || text[start] == ",") begin
         int bit_index = 0;
         int value = 1;
+        bit named = 1'b0;
         fields.push_back(field);
         if (fields.size() > 1)
           bit_index = fields[1].atoi();
@@ -964,6 +1029,7 @@
           fail($sformatf("macro fault %s sticks a bit at %0d", text, value));
         for (int m = 0; m < 12; m++) begin
           if (fields[0].len() > 0 && path_contains(macro_path(m), fields[0])) begin
+            named = 1'b1;
             if (bit_index >= (m < 8 ? 64 : 46))
               fail($sformatf("macro fault %s names read bit %0d of %s", fields[0], bit_index, macro_path(m)));
             mask[m] = 1'b1;
@@ -973,6 +1039,8 @@
               stuck_zero[m] = 1'b1;
           end
         end
+        if (!named)
+          fail($sformatf("macro fault entry %s names no macro", fields[0]));
         fields.delete();
         field = "";
       end
@@ -987,12 +1055,15 @@
   endfunction
 
   // one BIST run through the TAP, from the update of run = 1 to the update of run = 0
-  task automatic bist_once(input bit in_traffic, input logic [11:0] expected, output longint cycles);
+  task automatic bist_once(input bit in_traffic, input logic [11:0] expected, output longint cycles,
+                           output logic [11:0] flags);
     logic [31:0] data;
     logic [31:0] status;
     longint start;
     int polls = 0;
     bit status_done = 1'b0;
+    int unsigned reads_wanted [12];
+    int unsigned writes_wanted [12];
 
     // during traffic the drain waits on held returns
     if (in_traffic) begin
@@ -1002,6 +1073,7 @@
       l1_return_hold = 1'b1;
       wait_cycles(30);
     end
+    mark_macro_activity();
     bist_start(32'd1);
     start = tap_update_cycle;
     if (in_traffic) begin
@@ -1029,6 +1101,7 @@
       polls++;
     end while (data[1] !== 1'b1 && polls < 200);
     cycles = tap_capture_cycle - start;
+    flags = data[13:2];
     if (data[1] !== 1'b1)
       fail("BIST not done after 200 polls");
     if (cycles > 10000)
@@ -1037,6 +1110,15 @@
       fail("BIST capture does not show run");
     if (data[13:2] !== expected)
       fail($sformatf("BIST fail flags %03h, expected %03h", data[13:2], expected));
+
+    // From idle, the macros see March C- alone, every word of every macro in five read and five write elements.
+    for (int m = 0; m < 12; m++) begin
+      reads_wanted[m] = MARCH_READS * (m < 8 ? BANK_WORDS : TAG_WORDS);
+      writes_wanted[m] = MARCH_WRITES * (m < 8 ? BANK_WORDS : TAG_WORDS);
+    end
+    if (!in_traffic)
+      check_macro_activity("BIST from idle", 12'hFFF, reads_wanted, writes_wanted);
+
     while (!status_done)
       @(negedge clk);
     expect_register(STATUS_ADDRESS, 32'h0FFF_0006, {4'd0, expected, 16'h0004}, "STATUS after BIST");
@@ -1048,18 +1130,24 @@
       switch_epoch();
   endtask
 
-  task automatic run_bist(bit faulty);
+  // Without faults BIST runs during traffic and from idle. With faults it runs once from idle, and every_macro asks
+  // for all twelve macros to be faulted.
+  task automatic run_bist(bit faulty, bit every_macro);
     logic [31:0] data;
     logic [11:0] stuck_one;
     logic [11:0] stuck_zero;
     logic [11:0] expected = fault_mask(stuck_one, stuck_zero);
+    logic [11:0] flags;
     longint cycles;
     watchdog_ns = 60000.0;
 
-    // A compare that never flags is seen only on a macro that fails it, so the faulty run needs every macro
+    if (faulty && expected == '0)
+      fail("a faulty BIST run needs at least one macro named in +macro_fault");
+
+    // A compare that never flags is seen only on a macro that fails it, so the run of every macro needs them all
     // faulted, with reads stuck at 1 for the compares of zeros and at 0 for the compares of ones.
-    if (faulty && (expected != '1 || stuck_one[7:0] == '0 || stuck_zero[7:0] == '0 || stuck_one[11:8] == '0 ||
-                   stuck_zero[11:8] == '0))
+    if (faulty && every_macro && (expected != '1 || stuck_one[7:0] == '0 || stuck_zero[7:0] == '0 ||
+                                  stuck_one[11:8] == '0 || stuck_zero[11:8] == '0))
       fail($sformatf("bist_fail needs all 12 macros faulted, banks and tag arrays each with bits stuck at 1 and at 0, not %03h with %03h at 1 and %03h at 0",
                      expected, stuck_one, stuck_zero));
     power_up();
@@ -1081,19 +1169,19 @@
 
     // faulty macros allow no traffic, since their reads are wrong
     if (faulty) begin
-      bist_once(1'b0, expected, cycles);
-      $display("BIST with faulty macros %03h took %0d core clocks", expected, cycles);
+      bist_once(1'b0, expected, cycles, flags);
+      $display("BIST fail flags %03h expected %03h in %0d core clocks", flags, expected, cycles);
     end
     else begin
 
       // started during traffic, then from idle for the figure
-      bist_once(1'b1, expected, cycles);
+      bist_once(1'b1, expected, cycles, flags);
       $display("BIST started during traffic took %0d core clocks", cycles);
       request_pause = 1'b0;
       for (int i = 0; i < 300; i++)
         send(mixed_request(10));
       wait_idle("traffic after BIST");
-      bist_once(1'b0, expected, cycles);
+      bist_once(1'b0, expected, cycles, flags);
       $display("FIGURE bist_cycles %0d", cycles);
       request_pause = 1'b0;
       for (int i = 0; i < 300; i++)
@@ -1556,8 +1644,9 @@
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_tap": run_reset_tap();
-      "bist": run_bist(1'b0);
-      "bist_fail": run_bist(1'b1);
+      "bist": run_bist(1'b0, 1'b0);
+      "bist_fail": run_bist(1'b1, 1'b1);
+      "bist_fault": run_bist(1'b1, 1'b0);
       "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", name));
     endcase

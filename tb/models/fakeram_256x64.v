@@ -1,3 +1,15 @@
+// Every model adds its accesses to these counts, by macro number (banks 0 to 7, then tag arrays 0 to 3), so
+// that the bench can compare them with what BIST and each pass need. Both models carry the package, since
+// either may be compiled first.
+`ifndef TXD_MACRO_ACTIVITY
+`define TXD_MACRO_ACTIVITY
+package txd_macro_activity;
+  int unsigned macro_reads [12];
+  int unsigned macro_writes [12];
+  bit          macro_known [12];
+endpackage
+`endif
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -6,6 +18,8 @@ module fakeram_256x64 (
   clk,
   ce_in
 );
+
+  import txd_macro_activity::*;
 
   output reg [63:0] rd_out;
   input      [7:0]  addr_in;
@@ -20,6 +34,8 @@ module fakeram_256x64 (
   reg [4095:0] fault_text;
   reg [4095:0] path;
   integer      i;
+  integer      macro_number;
+  reg [4095:0] macro_name;
 
   // the fault hook also has to match escaped instance names of a flat netlist
   function contains;
@@ -107,6 +123,17 @@ module fakeram_256x64 (
     stuck_zeros = 0;
     fault_text = 0;
     $sformat(path, "%m");
+
+    // macro number from the instance path, as the fault hook matches it
+    macro_number = -1;
+    for (i = 0; i < 8; i = i + 1) begin
+      $sformat(macro_name, "bank[%0d]", i);
+      if (contains(path, macro_name))
+        macro_number = i;
+    end
+    if (macro_number >= 0)
+      macro_known[macro_number] = 1'b1;
+
     if ($value$plusargs("macro_fault=%s", fault_text))
       add_faults(fault_text);
   end
@@ -126,6 +153,14 @@ module fakeram_256x64 (
       if (we_in)
         memory[addr_in] <= wd_in;
     end
+  end
+
+  // access counts
+  always @(posedge clk) begin
+    if (macro_number >= 0 && ce_in === 1'b1 && we_in === 1'b1)
+      macro_writes[macro_number] = macro_writes[macro_number] + 1;
+    if (macro_number >= 0 && ce_in === 1'b1 && we_in === 1'b0)
+      macro_reads[macro_number] = macro_reads[macro_number] + 1;
   end
 
 endmodule

@@ -1,3 +1,15 @@
+// Every model adds its accesses to these counts, by macro number (banks 0 to 7, then tag arrays 0 to 3), so
+// that the bench can compare them with what BIST and each pass need. Both models carry the package, since
+// either may be compiled first.
+`ifndef TXD_MACRO_ACTIVITY
+`define TXD_MACRO_ACTIVITY
+package txd_macro_activity;
+  int unsigned macro_reads [12];
+  int unsigned macro_writes [12];
+  bit          macro_known [12];
+endpackage
+`endif
+
 module fakeregfile_32x46 (
   rdata_out,
   raddr_in,
@@ -9,6 +21,8 @@ module fakeregfile_32x46 (
   rclk,
   wclk
 );
+
+  import txd_macro_activity::*;
 
   output reg [45:0] rdata_out;
   input      [4:0]  raddr_in;
@@ -26,6 +40,8 @@ module fakeregfile_32x46 (
   reg [4095:0] fault_text;
   reg [4095:0] path;
   integer      i;
+  integer      macro_number;
+  reg [4095:0] macro_name;
 
   // the fault hook also has to match escaped instance names of a flat netlist
   function contains;
@@ -113,6 +129,17 @@ module fakeregfile_32x46 (
     stuck_zeros = 0;
     fault_text = 0;
     $sformat(path, "%m");
+
+    // macro number from the instance path, as the fault hook matches it
+    macro_number = -1;
+    for (i = 0; i < 4; i = i + 1) begin
+      $sformat(macro_name, "array[%0d]", i);
+      if (contains(path, macro_name))
+        macro_number = 8 + i;
+    end
+    if (macro_number >= 0)
+      macro_known[macro_number] = 1'b1;
+
     if ($value$plusargs("macro_fault=%s", fault_text))
       add_faults(fault_text);
   end
@@ -139,5 +166,14 @@ module fakeregfile_32x46 (
     else if (ren_in)
       rdata_out <= (memory[raddr_in] | stuck_ones) & ~stuck_zeros;
   end
+
+  // access counts
+  always @(posedge wclk)
+    if (macro_number >= 0 && wen_in === 1'b1)
+      macro_writes[macro_number] = macro_writes[macro_number] + 1;
+
+  always @(posedge rclk)
+    if (macro_number >= 0 && ren_in === 1'b1)
+      macro_reads[macro_number] = macro_reads[macro_number] + 1;
 
 endmodule
