@@ -336,7 +336,7 @@ signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final.timing
 scan-shift: $(FLOW_DIR)/6_final.odb
 	bash scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan/final
 
-SIGNOFF_CHECKS = signoff-run own-checks scan-shift reset-xcheck
+SIGNOFF_CHECKS = signoff-run own-checks scan-shift gatesim-quote bist-faults reset-xcheck
 
 signoff:
 	$(call run_checks,$(SIGNOFF_CHECKS))

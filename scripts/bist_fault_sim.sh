@@ -1,0 +1,135 @@
+#!/bin/bash
+set -uo pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+design=$(realpath -m "${1:-$project/build/flow/6_final.odb}")
+work=$(realpath -m "${2:-$project/build/gate_sim/bist_faults}")
+tests=${FAULT_SIM_TESTS:-bist_fault}
+
+fail() {
+  echo "FAIL bist faults: $*"
+  exit 1
+}
+
+[ -f "$design" ] || fail "no netlist or database $design"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's Liberty cannot be found"
+for tool in openroad yosys verilator make; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+mkdir -p "$work" || fail "cannot create $work"
+cd "$work" || fail "cannot enter $work"
+
+# one read bit and stuck value per macro, alternating so that the compares of ones and of zeros both flag
+faults=(
+  "bank[0]:0:1" "bank[1]:9:0" "bank[2]:18:1" "bank[3]:27:0"
+  "bank[4]:36:1" "bank[5]:45:0" "bank[6]:54:1" "bank[7]:63:0"
+  "array[0]:0:1" "array[1]:15:0" "array[2]:30:1" "array[3]:45:0"
+)
+
+# netlist from a database
+start=$SECONDS
+netlist=$design
+if [[ $design == *.odb ]]; then
+  netlist=$work/$(basename "${design%.odb}").v
+  echo "read_db $design" > write_netlist.tcl
+  echo "write_verilog $netlist" >> write_netlist.tcl
+  timeout 600 openroad -no_init -no_splash -threads 4 -exit write_netlist.tcl > write_netlist.log 2>&1 \
+    || { tail -5 write_netlist.log; fail "netlist not written from $design"; }
+fi
+
+# Cell models come from the kit's Liberty, as in the scan shift simulation.
+# The clock gate is left out there, and the project's own model stands in.
+libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
+if [ ! -s cells.v ]; then
+  commands=""
+  for vt in LVT RVT SLVT; do
+    for group in AO INVBUF OA SEQ SIMPLE; do
+      for library in "$libraries"/asap7sc7p5t_${group}_${vt}_SS_*.lib*; do
+        commands+="read_liberty -ignore_miss_func $library; "
+      done
+    done
+  done
+  timeout 600 yosys -q -p "${commands} delete ICG*; write_verilog -noattr cells.v" > cells.log 2>&1 \
+    || { rm -f cells.v; tail -5 cells.log; fail "cell models"; }
+fi
+
+# physical-only cells carry no function
+: > physical.v
+for cell in $(grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$netlist" | sort -u); do
+  grep -q "^module $cell(" cells.v || echo "module $cell(); endmodule" >> physical.v
+done
+
+# every clock gate size and threshold voltage has the modelled function
+models=$project/tb/models
+cp "$models/ICGx1_ASAP7_75t_R.v" clock_gates.v
+for cell in $(grep -oE "^ *ICGx[0-9a-z]+_ASAP7_75t_[A-Z]+" "$netlist" | sort -u); do
+  [ "$cell" = ICGx1_ASAP7_75t_R ] || sed "s/ICGx1_ASAP7_75t_R/$cell/" "$models/ICGx1_ASAP7_75t_R.v" >> clock_gates.v
+done
+echo "netlist and models: $((SECONDS - start)) s"
+
+# bench build
+# The bench reads the package for its decoder count, and nothing else of the
+# RTL is compiled, so every module of the design comes from the netlist.
+start=$SECONDS
+bench_files=$(cd "$project" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  || fail "cannot read the bench files of design.json"
+rm -rf obj
+timeout 3600 verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module dobby_txd_tb -o bench \
+  --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --Mdir obj -I"$project/tb" "$project/rtl/txd_pkg.sv" "$netlist" cells.v physical.v clock_gates.v \
+  "$models/fakeram_256x64.v" "$models/fakeregfile_32x46.v" $(printf "$project/%s " $bench_files) \
+  > build.log 2>&1 || { grep -m 5 "^%Error" build.log; fail "bench does not build, see $work/build.log"; }
+
+# The model is compiled without optimisation. On a netlist of this size -O1
+# costs minutes of compiling and saves under a second per run.
+timeout 3600 make -s -C obj -f Vdobby_txd_tb.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 > compile.log 2>&1 \
+  || { tail -5 compile.log; fail "bench does not compile, see $work/compile.log"; }
+echo "bench build: $((SECONDS - start)) s"
+
+# runs
+# Each run starts from random register and memory contents, and passes on
+# BENCH PASS as its last line with no failure before it.
+period=$(cd "$project" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+runs=()
+for test in $tests; do
+  case $test in
+    bist) runs+=("+test=bist") ;;
+    bist_fail) runs+=("+test=bist_fail +macro_fault=$(IFS=,; echo "${faults[*]}")") ;;
+    *) for fault in "${faults[@]}"; do runs+=("+test=$test +macro_fault=$fault"); done ;;
+  esac
+done
+[ ${#runs[@]} -gt 0 ] || fail "no runs in FAULT_SIM_TESTS"
+
+# the fault lists hold brackets, which must not be read as patterns
+set -f
+failed=0
+number=0
+for run in "${runs[@]}"; do
+  number=$((number + 1))
+  log=$work/run$number.log
+  start=$SECONDS
+  (cd "$project" && timeout 1200 "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+$number $run \
+    +period_ns=$period > "$log" 2>&1)
+  status=$?
+  seconds=$((SECONDS - start))
+  result=$(grep -E "^BIST |^FIGURE bist_cycles" "$log" | paste -sd ';' | sed 's/;/; /g')
+
+  # every fault entry must reach exactly one macro model
+  entries=0
+  [[ $run == *macro_fault=* ]] && entries=$(($(tr -cd , <<< "${run#*macro_fault=}" | wc -c) + 1))
+  hooked=$(grep -c "read bit [0-9]* stuck at" "$log")
+
+  if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log" \
+      && [ "$hooked" -eq "$entries" ]; then
+    echo "PASS ${run//+/}: $result ($seconds s)"
+  else
+    failed=$((failed + 1))
+    trouble=$(grep -m 1 "BENCH FAIL\|%Error" "$log")
+    [ -n "$trouble" ] || [ "$hooked" -eq "$entries" ] || trouble="$hooked macros faulted for $entries fault entries"
+    echo "FAIL ${run//+/}: ${trouble:-exit status $status, no verdict} ($seconds s, see $log)"
+  fi
+done
+
+echo "$((${#runs[@]} - failed)) of ${#runs[@]} runs passed"
+[ $failed -eq 0 ]
