@@ -26,45 +26,11 @@ faults=(
   "array[0]:0:1" "array[1]:15:0" "array[2]:30:1" "array[3]:45:0"
 )
 
-# netlist from a database
 start=$SECONDS
-netlist=$design
-if [[ $design == *.odb ]]; then
-  netlist=$work/$(basename "${design%.odb}").v
-  echo "read_db $design" > write_netlist.tcl
-  echo "write_verilog $netlist" >> write_netlist.tcl
-  timeout 600 openroad -no_init -no_splash -threads 4 -exit write_netlist.tcl > write_netlist.log 2>&1 \
-    || { tail -5 write_netlist.log; fail "netlist not written from $design"; }
-fi
-
-# Cell models come from the kit's Liberty, as in the scan shift simulation.
-# The clock gate is left out there, and the project's own model stands in.
-libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
-if [ ! -s cells.v ]; then
-  commands=""
-  for vt in LVT RVT SLVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-      for library in "$libraries"/asap7sc7p5t_${group}_${vt}_SS_*.lib*; do
-        commands+="read_liberty -ignore_miss_func $library; "
-      done
-    done
-  done
-  timeout 600 yosys -q -p "${commands} delete ICG*; write_verilog -noattr cells.v" > cells.log 2>&1 \
-    || { rm -f cells.v; tail -5 cells.log; fail "cell models"; }
-fi
-
-# physical-only cells carry no function
-: > physical.v
-for cell in $(grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$netlist" | sort -u); do
-  grep -q "^module $cell(" cells.v || echo "module $cell(); endmodule" >> physical.v
-done
-
-# every clock gate size and threshold voltage has the modelled function
+source "$project/scripts/netlist_models.sh"
+write_netlist "$design" || fail "netlist not written from $design"
 models=$project/tb/models
-cp "$models/ICGx1_ASAP7_75t_R.v" clock_gates.v
-for cell in $(grep -oE "^ *ICGx[0-9a-z]+_ASAP7_75t_[A-Z]+" "$netlist" | sort -u); do
-  [ "$cell" = ICGx1_ASAP7_75t_R ] || sed "s/ICGx1_ASAP7_75t_R/$cell/" "$models/ICGx1_ASAP7_75t_R.v" >> clock_gates.v
-done
+cell_models "$netlist" "$models" || fail "cell models"
 echo "netlist and models: $((SECONDS - start)) s"
 
 # bench build
