@@ -150,3 +150,47 @@ Second review
      - FORMAT is core state, reset to RGB8 by ``rst_n``. ``reg_rst_n`` alone
        leaves it unchanged except for a FORMAT write already under way.
      - ``reset_core``, ``reset_reg``
+
+Pass queue clock gating
+-----------------------
+
+A change after RTL freeze was reviewed in the same way, by a reader who had
+only the requirements and the change: the 32 entries of the pass queue would
+share one clock gate enabled by ``allocate``, with a load enable on each
+entry, so that scan chains could take the queue as one gated branch. The
+reader worked the queue's limits (empty, full, allocate and issue together,
+wrap, back-to-back allocates), reset in traffic, scan shift and capture, BIST
+and test mode through the change, and compared the old and new queue in a
+random simulation of 400,000 cycles with 137 resets, in which every output
+matched. No functional fault was found. The power finding below decided
+against the change, together with its stitching estimate (scan stitching
+record, fourth attempt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - In a full-rate hit stream ``allocate`` is high almost every cycle, so
+       all 2,560 entry flops and their tree take a clock edge every cycle
+       instead of the 80 of one entry. The queue's clock power rises from
+       about 0.57 mW to 5 or 6 mW, and the project's IR estimate, which sets
+       an activity of 0.2 on the gate enables, would not count it.
+     - serious
+     - The change is not adopted. A gate for each group of eight entries
+       would clock 640 flops for each allocate but leaves four spread
+       branches.
+     - not needed, the change is not in the design
+   * - P2
+     - Each of the 32 load enables ``allocate && tail[i]`` drives the hold
+       multiplexers of 80 flops spread across the queue's area, and the
+       shared gate's subtree reaches 2,560 sinks, which moves the gate's
+       clock earlier against its enable.
+     - minor
+     - None needed, the change is not adopted.
+     - not needed

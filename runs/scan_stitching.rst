@@ -88,6 +88,56 @@ the architecture and of the frozen RTL, and needs the same review as the
 plan. The flow keeps stitch-1, and the miss stands in the pending list with
 its figure.
 
+Fourth attempt, the queue as one gated branch
+---------------------------------------------
+
+The pass queue's 32 entries were given one clock gate, enabled by
+``allocate``, and a load enable on each entry, so that the queue became one
+gated branch. The change was reviewed first (design review document, pass
+queue clock gating), and the bench, coverage and mutants passed on it with
+the figures of the unchanged RTL. It was placed with the committed flow on
+the locked outline (run place-pq-1, with ``-nordff`` synthesis) and judged
+with the chain script's estimate before routing, beside the unchanged RTL
+placed by the same flow (drt-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - drt-7, 32 branches
+     - place-pq-1, one branch
+   * - gated branches and lockup latches
+     - 102, 101
+     - 71, 70
+   * - stitching in placement, flop to flop and to the pins
+     - 37,085 um and 4,433 um
+     - 22,708 um and 4,569 um
+   * - chain script's estimate from pin distances
+     - 38,731 um
+     - 25,105 um
+   * - signal half perimeters
+     - 397,878 um
+     - 422,770 um
+   * - synthesized cells and area
+     - 61,645, 14,242 um2 (``-nordff`` alone)
+     - 67,649, 14,813 um2
+   * - placed utilization estimate at the floorplan
+     - 48.4%
+     - 50.1%
+
+The stitching fell by a third, but the estimate is still 5.9% of the signal
+half perimeters, against 9.7% for drt-7, which routed to 7.50% (44,671 um of
+stitching in 595,275 um of signal wire). Scaled the same way, the queue as one
+branch would route to about 4.6%, above 4%. What is left is the hop between
+neighbouring flops of one branch, about 2.1 um on average, which no order of
+the chains removes. The change also costs about 5 to 6 mW of clock power in a
+full-rate hit stream (review finding P1), 6,000 cells and 1.7 points of
+utilization, which the 52% target with its band of 2 points cannot take.
+
+The change is reverted, and the miss stands with its figure from the release
+run. Clock power on the workload, IR drop and shift hold across the new
+latches were not measured, because the estimate missed 4% before routing.
+
 What was not run
 ----------------
 
