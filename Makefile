@@ -329,9 +329,13 @@ ci:
 
 # sign-off: the command in every mode and corner, then the project's own
 # scripts on the final database
+# The run writes its figures to runs/signoff.csv, to be committed with the
+# database's records. RECORD=0 compares them with that file instead.
+RECORD ?= 1
 signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final.timing
 	@mkdir -p build/signoff
-	signoff run signoff/dobby_txd.toml --out build/signoff/dobby_txd -j $(THREADS) 2>&1 | tee build/signoff/dobby_txd.log
+	signoff run signoff/dobby_txd.toml --out build/signoff/dobby_txd -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) 2>&1 \
+	    | tee build/signoff/dobby_txd.log
 
 scan-shift: $(FLOW_DIR)/6_final.odb
 	bash scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan/final
