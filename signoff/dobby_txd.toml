@@ -91,12 +91,17 @@ from = ["u_tap.test_mode_flop*"]
 reason = "the test-mode bit is written only while rst_n holds the core in reset"
 
 # Synthesis keeps every register where the RTL puts it (Yosys's -nordff)
-# except bit 0 of texel 0's bank number, which it folds into the gather
-# multiplexer that the bit selects. The 32 crossbar register bits that it
-# feeds rest on random runs.
+# except bits of the texel bank and column numbers of the read and gather
+# stages, which it folds into the crossbar's gather multiplexer that they
+# select. Which bits it folds differs from one synthesis to the next (one on a
+# 4-thread synthesis, 36 on the release's), so the four registers are listed
+# whole. The crossbar register bits that they feed rest on random runs.
 [[retimed]]
-registers = ["u_pipeline.read_texel_bank[0]", "u_pipeline.u_crossbar.gen_channel*.gather_texel_bank[0]"]
-reason = "Yosys moves bit 0 of texel 0's bank number through the crossbar's gather multiplexer, which that bit addresses"
+registers = [
+    "u_pipeline.read_texel_bank*", "u_pipeline.read_texel_column*",
+    "u_pipeline.u_crossbar.gen_channel*.gather_texel_bank*", "u_pipeline.u_crossbar.gen_channel*.gather_texel_column*",
+]
+reason = "Yosys moves bits of the texel bank and column registers through the crossbar's gather multiplexer, which they address"
 
 # scan is stitched after placement
 [[inserted]]
