@@ -8,11 +8,9 @@ interface document, and this document gives what the chip needs beyond the
 pins.
 
 Every figure names the run that made it. The runs are recorded in ``runs/``.
-The figures come from the rebuild drt-6 and its sign-off runs signoff-drt6
-and signoff-drt6-record. drt-6 was built on the die that the flow then sized
-from synthesis, 215.892 x 143.910 um, with a 4 x 3 bump array. The fixed
-outline below replaces that die, so these figures stand until the first run
-on the fixed outline replaces them.
+The figures come from release 1.0, the run drt-8 that one ``make signoff``
+built on the outline below, and its sign-off runs signoff-drt8 and
+signoff-drt8-record.
 
 Outline
 -------
@@ -109,9 +107,7 @@ VSS     7      96             1.5 um wide on a 4 um pitch, centred on
 
 Each source point lies on an M9 strap of its rail under the pad, 2 um and
 6 um either side of the pad's centre, so each site has 12 or 16 points. The
-chip must put a bump of the named rail on every site. drt-6 and its IR
-figures used the 4 x 3 array of the earlier die, six sites of each rail, with
-the first pad centre at (32.946, 21.955).
+chip must put a bump of the named rail on every site.
 
 Below M8 the grid has M7, M6 and M5 straps on a 5.4 um pitch, M1 and M2
 rails, and M5 and M6 straps over every macro tied to its M4 supply stripes.
@@ -129,11 +125,11 @@ its bump sites, so the chip's package and bumps have what is left of the 3%.
 =========================================  ======  ======  ======  ============
 figure                                     VDD     VSS     limit   run
 =========================================  ======  ======  ======  ============
-own check, 1.25 times the heaviest load    2.84%   2.59%   3%      signoff-drt6
-the same at the heaviest load              2.27%   2.07%   2.4%    signoff-drt6
-sign-off command, workload power           1.99%   1.72%   2.4%    signoff-drt6
-share of the 3% taken by the block         95%     86%             signoff-drt6
-left for the chip at 1.25 times the load   0.16%   0.41%           signoff-drt6
+own check, 1.25 times the heaviest load    2.79%   2.89%   3%      drt-8
+the same at the heaviest load              2.23%   2.31%   2.4%    drt-8
+sign-off command, workload power           1.72%   1.79%   2.4%    drt-8
+share of the 3% taken by the block         93%     96%             drt-8
+left for the chip at 1.25 times the load   0.21%   0.11%           drt-8
 =========================================  ======  ======  ======  ============
 
 The own check (``flow/ir_final.tcl``, run by ``make own-checks``) draws each
@@ -141,9 +137,9 @@ instance's power at its place, the macros at the figures above and the logic at
 OpenSTA's typical-corner power with every input toggling at 0.2 a cycle, all
 times 1.25. The figures at the heaviest load are those at 1.25 times divided by
 1.25, since static drop is linear in current. The sign-off command's ``ir``
-reads the power of the bench workload, which the power check puts at 106.2 mW
-at TT (signoff-drt6). At 0.7 V the chip's share at 1.25 times the load is 1.1
-mV on VDD and 2.9 mV on VSS. The block takes most of the budget, so the chip's
+reads the power of the bench workload, which the power check puts at 106.7 mW
+at TT (drt-8). At 0.7 V the chip's share at 1.25 times the load is 1.5
+mV on VDD and 0.8 mV on VSS. The block takes most of the budget, so the chip's
 bumps over it must add little drop.
 
 Clocks
@@ -262,21 +258,18 @@ on the chains.
 =====================================  ======================  ==============
 item                                   figure                  run
 =====================================  ======================  ==============
-chains                                 16                      signoff-drt6
-flops in each chain                    751 to 752 (0.13%)      signoff-drt6
-shift simulation of the final netlist  all 16 chains flushed,  signoff-drt6
+chains                                 16                      drt-8
+flops in each chain                    749 to 750 (0.13%)      drt-8
+shift simulation of the final netlist  all 16 chains flushed,  drt-8
                                        812 bits each
-flops on chains, not on chains         12,023 and 55           grt-3
-gated branches                         102                     grt-3
-lockup latches                         101                     grt-3,
-                                                               signoff-drt5
+flops on chains, not on chains         11,996 and 55           drt-8
+gated branches                         102                     drt-8
+lockup latches                         101                     drt-8
 =====================================  ======================  ==============
 
 A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain passes from
-one clock or gated branch to another. The latch and branch counts were read
-by the chain script on grt-3's clock tree database and by the sign-off
-command's structure check on drt-5. They were not recorded for drt-6, whose
-chain lengths match.
+one clock or gated branch to another. The counts are those of the stitching
+stage of drt-8.
 
 BIST
 ----
@@ -303,7 +296,7 @@ failing macro, and the flags read 0 until done is set.
 
 BIST took 2,671 core clocks from the update of step 2 to the capture that
 showed done, against the specification's 10,000 (bench figure ``bist_cycles``,
-signoff-drt6). The run had no traffic, and the figure includes the interval
+drt-8, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval
 between polls of step 3. The drain adds the time that the requests and fetches
 in flight take. The same result can be read at the register port, in STATUS
 (see "Registers" in the interface document). Writing run as 0 before done
@@ -315,8 +308,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final database into
 ``build/flow/views/``. It needs the final database, its SPEF and GDS, which
-``make route`` builds from a clean checkout. For drt-6 the views took
-5 minutes (signoff-drt6).
+``make route`` builds from a clean checkout. For drt-8 the views took
+11 minutes, beside a run of the sign-off command.
 
 ===============================  ============================================
 file                             content
@@ -361,7 +354,7 @@ reads that view, with 10% derate instead of the cells' 5%. Every figure that
 rests on a macro arc at SS or FF is therefore an estimate. That covers the
 block's internal setup and hold slack on paths that start or end at a macro,
 the hit path's tag and bank reads and the BIST compares. The worst setup and
-hold paths of signoff-drt6 (+8.2 ps at SS and +3.8 ps at FF) pass no macro,
+hold paths of drt-8 (+3.0 ps at SS and +8.8 ps at FF) pass no macro,
 so those two figures are not estimates, but the slack of every path through a
 macro is. The IR figures rest on the specification's macro power, not on the
 views.
@@ -369,23 +362,20 @@ views.
 Open misses
 -----------
 
-The block is not signed off. The last full sign-off, signoff-drt6-record,
-ended SIGNOFF OPEN with electrical the only open check. These misses stand in
+The block is not signed off. The release run drt-8 ended SIGNOFF FAIL on
+three items of the configuration, which were then corrected, and the
+sign-off command's run with ``--record`` on the same database
+(signoff-drt8-record) ended SIGNOFF PASS, with 28 checks passed and 6 not
+applicable. These misses stand in
 ``signoff/pending``.
 
 ==============================  =================================  ============
 miss                            figure against the limit           run
 ==============================  =================================  ============
-slew (electrical)               14 pins over 320 ps at SS, 8 at    signoff-drt6
-                                TT, 45 at FF, worst 355 ps at the
-                                pass queue's
-                                ``release_block_valid[3]``
-scan stitching wirelength       7.77% (45,460 um of 584,782 um)    signoff-drt6
+scan stitching wirelength       7.80% (47,569 um of 609,946 um)    drt-8
                                 against 4%
 CI time                         21.2 minutes against 20            ci-parallel
 ==============================  =================================  ============
 
-The listed slew misses are on data nets inside the block, and setup and hold
-pass with them. The stitching miss costs wire, not function,
-and the chains shift on the final netlist. The CI time does not touch the
-views.
+The stitching miss costs wire, not function, and the chains shift on the
+final netlist. The CI time does not touch the views.

@@ -81,8 +81,25 @@ Cost
 ----
 
 ``-nordff`` synthesized 61,645 cells and 14,242 um2, against 61,834 and
-14,278 um2 without it. The release run builds with it, and its ``rtl`` check
-on the final database gives the figure that stands.
+14,278 um2 without it.
+
+Release
+-------
+
+The release's synthesis (8 threads) moved 36 bits of the read and gather
+stages' bank and column registers, not one, and its first ``rtl`` check
+failed on them (signoff-drt8). With the four registers listed whole, the check
+on the drt-8 final database passed (signoff-drt8-record)::
+
+   PASS  rtl          7 of 7 items passed, 2245 s
+         note: not a full proof: 238 of 40052 compare points rest on 20000 random cycles
+
+That is no better than drt-6's 231 of 39,953. The EAC table's registers and
+every register known by a port net are now proved by name, but the crossbar
+register bits behind the listed registers still rest on random cycles. Which
+bits synthesis folds differed between the 4-thread and the 8-thread
+synthesis, so a list of bits would not be sure to hold from one build to the
+next.
 
 What was not run
 ----------------

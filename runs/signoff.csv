@@ -8,17 +8,17 @@ dobby_txd,bench_hit_latency_cycles,7
 dobby_txd,bench_hit_texels_per_kcycle,8000
 dobby_txd,bench_power_from_ns,58
 dobby_txd,bench_power_to_ns,6526
-dobby_txd,cell_area_um2,10756.5
-dobby_txd,core_area_um2,29533.3
-dobby_txd,die_area_um2,31069
+dobby_txd,cell_area_um2,10734.8
+dobby_txd,core_area_um2,31728.4
+dobby_txd,die_area_um2,33319.4
 dobby_txd,excepted_endpoints,25360
 dobby_txd,exceptions,43
 dobby_txd,fill_rate_margin,9
-dobby_txd,hold_slack_ns,0.003841
+dobby_txd,hold_slack_ns,0.008847
 dobby_txd,max_delays_ns,4.938
 dobby_txd,period_ns,0.938
-dobby_txd,power_mw,106.224
-dobby_txd,setup_slack_ns,0.008201
-dobby_txd,synth_cells,61822
-dobby_txd,timed_endpoints,128249
-dobby_txd,wire_length_um,583869
+dobby_txd,power_mw,106.693
+dobby_txd,setup_slack_ns,0.003041
+dobby_txd,synth_cells,61633
+dobby_txd,timed_endpoints,127979
+dobby_txd,wire_length_um,609025

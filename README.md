@@ -9,65 +9,67 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![dobby_txd after detailed routing, fill and the swap ECO, run drt-6: signal layers M2 to M7 and the power grid](runs/final_drt6.png)
+![Floorplan of release 1.0, run drt-8: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_floorplan.png)
 
-The design is **not signed off**. The full sign-off run on the final
-database that the committed flow builds from an empty build folder
-(signoff-drt6, drt-6 after the swap ECO) passed 25 checks, among them setup
-and hold in every mode at SS and FF, the clock checks, DRC, LVS, IR drop,
-power, equivalence, crossings and the gate-level bench with its BIST and TAP
-runs. Electrical stays open: 14 pins miss the 320 ps slew limit at SS, 8 at
-TT and 45 at FF, worst 355 ps, on data nets that the swap ECO cannot repair.
-The project's own checks pass except the scan stitching wirelength, 7.77%
-against 4%. The table below gives what has been measured and by which run.
+## Release 1.0
+
+Release 1.0 is the database that one `make signoff` built from commit
+3e41e68 in a fresh clone with an empty build folder (run drt-8, 3 h 39 min,
+record in `runs/release_1_0.rst`). The design is **not signed off**. That
+run ended SIGNOFF FAIL on three items of the configuration, not of the
+design: a stale pending row for electrical, which had nothing left to fail,
+figures recorded from the previous die, and a list of the registers that
+synthesis moves which named only bit 0 of the four registers whose bits the
+release synthesis moved. With those corrected (commit 5501585), the sign-off
+command run with `--record` on the same database (signoff-drt8-record) ended
+SIGNOFF PASS, with 28 checks passed and 6 not applicable. The project's own
+scan stitching check still fails, 7.80% against 4% after four attempts, and
+stands in `signoff/pending` with its cause. The CI time of 21.2 minutes
+against the 20-minute aim was measured at commit fa4e086 and not again.
 
 ## Targets
 
-Flow figures are from the sign-off command's run signoff-drt6 (commit
-60df898: RTL of commit 4a7d46a and the drt-6 layout after the swap ECO),
-timed in each mode at SS, TT and FF with extracted parasitics, and from the
-project's own checks on the same database. Bench figures are from the same
-run. Run records are in `runs/`.
+Figures are from the sign-off command's run on the drt-8 final database
+(RTL of commit 4a7d46a, flow of commit 3e41e68), timed in each mode at SS,
+TT and FF with extracted parasitics and 5% OCV, and from the project's own
+checks and gate-level simulations in the same `make signoff`. Bench figures
+are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack at sign-off | +8.2 ps (func, capture, bist, tap) | signoff-drt6 |
-| hold slack | no negative slack at SS and FF | +3.8 ps (FF, shift) | signoff-drt6 |
-| placed cells | about 52,000 (bound 104,000) | 72,674 logic cells; 61,822 synthesized | signoff-drt6 |
-| utilization | 52% | 57.21% of a 211.572 x 139.590 um core | signoff-drt6 |
-| SLVT share of cells | at most 28% | 15.01% of logic cells | signoff-drt6 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's estimate at 1.25 times the heaviest load 2.84% VDD and 2.59% VSS; the sign-off command 1.99% VDD and 1.72% VSS against 2.4% at the workload's power | signoff-drt6 |
-| power | (reported) | 106.2 mW on the workload at TT | signoff-drt6 |
-| scan chain lengths | within 1% | 751 to 752 flops in 16 chains (0.13%); the shift simulation flushes all of them on the final netlist | signoff-drt6 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 7.77% (45,460 um in 584,782 um) | signoff-drt6 |
-| global-route overflow | none | 0 | drt-6 |
-| detailed-route violations | none | 0 (60 min on 14 threads) | drt-6 |
-| DRC, LVS | SIGNOFF PASS | pass | signoff-drt6 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | signoff-drt6 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | signoff-drt6 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | signoff-drt6 |
-| hit latency | at most 7 cycles | 7 | signoff-drt6 |
-| BIST time | at most 10,000 core clocks | 2,671 | signoff-drt6 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-drt6 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | signoff-drt6 |
-| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | signoff-drt6 |
-| logic checks | SIGNOFF PASS | equiv, rtl, size, structure, crossings, placement, grid and macros pass (rtl with 231 of 39,953 points on random cycles) | signoff-drt6 |
-| routing, parasitics, corners, SDC, exceptions | SIGNOFF PASS | pass; antenna N/A (the kit has no antenna rules) | signoff-drt6 |
-| clock-pin slew | at most 60 ps at TT | 51.2 ps, 0 of 12,179 clock pins over | signoff-drt6 |
-| slew, capacitance | Liberty's limits | 14 pins over 320 ps at SS, 8 at TT, 45 at FF (worst 355 ps), on data nets; capacitance passes | signoff-drt6 |
+| setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-8 |
+| hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-8 |
+| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-8 |
+| utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-8 |
+| placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-8 |
+| SLVT share of cells | at most 28% | 11.57% of logic cells | drt-8 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.79% VDD and 2.89% VSS; the sign-off command 1.72% VDD and 1.79% VSS against 2.4% at the workload's power | drt-8 |
+| power | (reported) | 106.7 mW on the workload at TT | drt-8 |
+| scan chain lengths | within 1% | 749 to 750 flops in 16 chains (0.13%), 101 lockup latches | drt-8 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-8 |
+| global-route overflow | none | 0 | drt-8 |
+| detailed-route violations | none | 0 | drt-8 |
+| DRC, LVS | SIGNOFF PASS | pass | drt-8 |
+| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-8 |
+| clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-8 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | drt-8 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | drt-8 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | drt-8 |
+| hit latency | at most 7 cycles | 7 | drt-8 |
+| BIST time | at most 10,000 core clocks | 2,671 | drt-8 |
+| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag | drt-8 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | drt-8 |
+| coverage | 90% of lines and branches | 100% of lines, 99.07% of branches | drt-8 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | drt-8 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 238 of 40,052 points on random cycles | drt-8, signoff-drt8-record |
 
 ## RTL freeze
 
 The RTL is frozen at commit 4a7d46a; nothing under `rtl/` has changed since.
-A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
-
-The die outline for the limits is **223.560 x 149.040 um** (core 219.240 x
-144.720 um inside the 2.16 um margin). It is 52% utilization at 3:2 of the
-cell and macro area of the global-route database of grt-1, 16,441.9 um2,
-snapped to the rows and sites as `flow/floorplan.tcl` snaps its estimate. The
-flow still sizes the die from the synthesized area (215.892 x 143.910 um)
-until the outline stands in the limits.
+One change after freeze, the pass queue's entries on one clock gate, was
+reviewed and tried for the stitching target and not adopted
+(`runs/scan_stitching.rst`). The die outline, 223.560 x 149.040 um, stands in
+the sign-off limits, and `flow/floorplan.tcl` builds it.
 
 ## Documents
 
@@ -78,6 +80,7 @@ until the outline stands in the limits.
 | `doc/microarchitecture.rst` | unit boundaries, signals between units, module ports and instance names |
 | `doc/protocol.rst` | the two protocol models, what they check and what they leave out |
 | `doc/design_review.rst` | the review findings, their fixes and the test or run that covers each |
+| `doc/integration.rst` | for the chip team: outline, pins, bumps, IR share, clocks, resets, test entry, scan, BIST, views and what stands open |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -111,19 +114,18 @@ with this arrangement), against 41 minutes with every check in turn.
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
 | `make cts` | clock tree, its repair at SS and FF, and every mode's timing at SS and FF |
-| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps; with `ECO_REROUTE=1` also resizing and buffering, and a detailed route of the whole die), the final database and GDS |
-| `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC and timing models at SS and FF |
+| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps, then resizing, buffering and a detailed route for what they leave; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
+| `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
-| `make signoff` | `signoff run signoff/dobby_txd.toml` on the final database, the own checks, the scan shift simulation of the final netlist and the four-state reset check |
+| `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone and the four-state reset check |
+| `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
-`make route` and then `make signoff` ran to the end from an empty build
-folder on a new machine (drt-6 and signoff-drt6): the flow took 1 h 59 min
-and the sign-off command 28 minutes on 8 jobs. Slack and clocks failed in
-that run only on their pending rows, which are now removed, and the run
-that recorded the figures (signoff-drt6-record) ended SIGNOFF OPEN with
-electrical alone open. `make views`
-wrote every view of that database in 5 minutes.
+`make signoff` ran to the end in one command from an empty build folder in
+3 h 39 min (drt-8), on a machine that was routing another database for the
+first part of it. `make views` wrote every view of the drt-8 database in 11
+minutes, beside a run of the sign-off command, and the pin order file
+matched the interface document.
 
 `build/` holds every result and is rebuilt from the committed files.
