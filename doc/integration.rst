@@ -324,13 +324,13 @@ file                             content
                                  them, for MODE in func, shift, capture,
                                  bist and tap
 ``dobby_txd_MODE_SS.lib``        timing model of each mode at SS 0.63 V 100 C
+``dobby_txd_MODE_TT.lib``        timing model of each mode at TT 0.7 V
 ``dobby_txd_MODE_FF.lib``        timing model of each mode at FF
 ``dobby_txd.pins``               pin order, with pin, edge, order, layer
                                  and position
 ===============================  ============================================
 
-Timing models at TT are being added. The kit has one set of extraction rules,
-so one SPEF serves every corner.
+The kit has one set of extraction rules, so one SPEF serves every corner.
 
 Timing models and their limits
 ------------------------------
@@ -346,8 +346,8 @@ start or end at a port register and pass no macro.
   drivers apply at the inputs.
 - The crossings between the three clocks are bounded inside the block, to
   one destination period and to 4 ns for the static test-mode bit.
-- Setup is signed off at SS, and hold at SS and FF. The typical corner has
-  no model until the TT models are added.
+- Setup is signed off at SS, and hold at SS and FF. The TT models are
+  given for typical timing, and no sign-off figure rests on them.
 
 The SRAM macros have Liberty views at one typical corner only. Every corner
 reads that view, with 10% derate instead of the cells' 5%. Every figure that
