@@ -366,7 +366,7 @@ The block is not signed off. The release run drt-8 ended SIGNOFF FAIL on
 three items of the configuration, which were then corrected, and the
 sign-off command's run with ``--record`` on the same database
 (signoff-drt8-record) ended SIGNOFF PASS, with 28 checks passed and 6 not
-applicable. These misses stand in
+applicable. This miss stands in
 ``signoff/pending``.
 
 ==============================  =================================  ============
@@ -374,8 +374,7 @@ miss                            figure against the limit           run
 ==============================  =================================  ============
 scan stitching wirelength       7.80% (47,569 um of 609,946 um)    drt-8
                                 against 4%
-CI time                         21.2 minutes against 20            ci-parallel
 ==============================  =================================  ============
 
 The stitching miss costs wire, not function, and the chains shift on the
-final netlist. The CI time does not touch the views.
+final netlist.

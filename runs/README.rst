@@ -589,6 +589,11 @@ signoff-drt8-record, against which its record check compares later runs.
      - ``make ci`` in a fresh clone with an empty HOME, function checks beside the rest
      - pass, 5 of 5, 21.2 minutes
      - ``ci_time.rst``
+   * - ci-release
+     - ``ca45a36``
+     - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME
+     - pass, 5 of 5, 17.3 minutes
+     - ``ci_time.rst``
    * - signoff-drt5
      - ``a5c551c``
      - every check with ``--record``, on the drt-5 final database after eco-7

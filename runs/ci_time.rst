@@ -1,5 +1,5 @@
-CI time (ci-serial, ci-parallel)
-================================
+CI time (ci-serial, ci-parallel, ci-release)
+============================================
 
 Cause
 -----
@@ -38,10 +38,25 @@ ci-parallel ran the committed Makefile of ``132a33e`` on the tree of
    5 passed, 0 failed
    exit 0 seconds 1274
 
-What remains
-------------
+Measured again (ci-release)
+---------------------------
 
-Both halves take about 20 minutes, so CI stays 1.2 minutes over its aim.
-The flow's half is mostly synthesis and timing-driven global placement. The
-figures come from this machine with 15 cores; a CI host with fewer cores
-gains less.
+After the locked outline, ``-nordff`` synthesis and the bench's macro access
+counts, ``make ci`` ran again in a fresh clone of commit ``ca45a36`` with an
+empty HOME, through ``.ci/run``, on the otherwise idle machine::
+
+   PASS  mutants      2 of 2 items passed, 1032 s
+   5 passed, 0 failed
+   exit 0 seconds 1040
+
+=============  =========  ==============  ==========
+run            commit     arrangement     time
+=============  =========  ==============  ==========
+ci-parallel    fa4e086    side by side    21.2 min
+ci-release     ca45a36    side by side    17.3 min
+=============  =========  ==============  ==========
+
+The flow's half ended after about 13.5 minutes and the function half after
+17.3. No check was dropped. The mutant runs took 1,032 s against 1,192 s,
+and the figures come from this machine with 15 cores, so a CI host with
+fewer cores gains less.

@@ -173,4 +173,5 @@ every view of drt-8 in 11 minutes beside the sign-off command's second run::
 
    PASS: the 673 pins of build/flow/views/dobby_txd.pins (south 560, north 113) are in the order of doc/interface.rst
 
-``make ci`` was not timed again.
+``make ci`` passed in 17.3 minutes in a fresh clone (ci-release,
+``ci_time.rst``).

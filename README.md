@@ -24,8 +24,8 @@ release synthesis moved. With those corrected (commit 5501585), the sign-off
 command run with `--record` on the same database (signoff-drt8-record) ended
 SIGNOFF PASS, with 28 checks passed and 6 not applicable. The project's own
 scan stitching check still fails, 7.80% against 4% after four attempts, and
-stands in `signoff/pending` with its cause. The CI time of 21.2 minutes
-against the 20-minute aim was measured at commit fa4e086 and not again.
+stands in `signoff/pending` with its cause. `make ci` passed in 17.3 minutes
+in a fresh clone of commit ca45a36 with an empty HOME (ci-release).
 
 ## Targets
 
@@ -103,9 +103,9 @@ It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mu
 the reference model's tests, the four-state reset check, the flow through
 global placement, `signoff run --early` on the placed database and the
 floorplan and scan check. The sign-off command's part runs on 7 jobs beside
-the others, which use 8 threads, since each takes about 20 minutes. The
-whole took 21.2 minutes in a fresh clone with an empty HOME (commit fa4e086
-with this arrangement), against 41 minutes with every check in turn.
+the others, which use 8 threads. The whole took 17.3 minutes in a fresh
+clone with an empty HOME (commit ca45a36, run ci-release), against 41
+minutes with every check in turn.
 
 | target | what it does |
 |---|---|
