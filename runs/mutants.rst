@@ -199,6 +199,14 @@ the run also no longer shows two flags exchanged, which the single fault on
 bank 5 did. Both need a second fault run with the values reversed, and the
 limit of twelve runs is still used.
 
+On the final netlist, the project's own BIST fault runs (``make
+bist-faults``) fault each macro alone with each read bit of the list stuck
+at its listed value and then at the other value. All 24 runs on the
+database of drt-8 set exactly the macro's own flag (run bist-faults-2, 24 of
+24 passed, 1 to 2 s each), so every compare of ones and of zeros is seen to
+flag there, and no two flags are exchanged. The sign-off command's bench and
+mutant runs still do not see them.
+
 The gatesim check (``signoff run --only gatesim``, run ``gatesim-bist-all``)
 passed all 24 runs with the new list on the synthesized netlist and on the
 final netlist of signoff-drt5, so the escaped instance names of the flat

@@ -26,6 +26,13 @@ faults=(
   "array[0]:0:1" "array[1]:15:0" "array[2]:30:1" "array[3]:45:0"
 )
 
+# The single-fault runs also stick each bit at the other value, so that every
+# macro's compares of ones and of zeros are each seen to flag.
+reversed=()
+for fault in "${faults[@]}"; do
+  reversed+=("${fault%:*}:$((1 - ${fault##*:}))")
+done
+
 start=$SECONDS
 source "$project/scripts/netlist_models.sh"
 write_netlist "$design" || fail "netlist not written from $design"
@@ -62,7 +69,7 @@ for test in $tests; do
   case $test in
     bist) runs+=("+test=bist") ;;
     bist_fail) runs+=("+test=bist_fail +macro_fault=$(IFS=,; echo "${faults[*]}")") ;;
-    *) for fault in "${faults[@]}"; do runs+=("+test=$test +macro_fault=$fault"); done ;;
+    *) for fault in "${faults[@]}" "${reversed[@]}"; do runs+=("+test=$test +macro_fault=$fault"); done ;;
   esac
 done
 [ ${#runs[@]} -gt 0 ] || fail "no runs in FAULT_SIM_TESTS"

@@ -19,7 +19,7 @@ gatesim-bist: $(FLOW_DIR)/6_final.odb
 	signoff run signoff/dobby_txd.toml --only gatesim --out $(GATESIM_OUT) -j 4 > build/signoff/gatesim.log 2>&1 || true
 	$(PYTHON) scripts/quote_gatesim.py $(GATESIM_OUT)/report.json $(GATESIM_QUOTED)
 
-# BIST on the final netlist with each macro faulted alone, and with none
+# BIST on the final netlist with each macro faulted alone, at each stuck value, and with none
 FAULT_SIM_TESTS = bist bist_fault
 
 bist-faults: $(FLOW_DIR)/6_final.odb
