@@ -649,3 +649,28 @@ signoff-drt8-record, against which its record check compares later runs.
      - every check with ``--record``, on the drt-8 final database
      - SIGNOFF PASS: 28 checks pass and 6 are N/A (record among them, having written 23 figures); rtl with 238 of 40,052 points on random cycles; 39 minutes on 8 jobs
      - ``release_1_0.rst``
+   * - sweep-rtl-1
+     - ``f6969cb``
+     - every bench run at seeds 1 to 200 on the RTL from a random start, ``scripts/seed_sweep.sh``
+     - 2,208 of 2,400; at 16 seeds every run stopped on a fill unit assertion in the first two cycles, before the synchronized reset
+     - ``seed_sweep.rst``
+   * - sweep-rtl-2
+     - ``f6969cb``
+     - every bench run at seeds 1 to 200 on the RTL from zeros
+     - pass, 2,400 of 2,400, 11 minutes on 4 jobs
+     - ``seed_sweep.rst``
+   * - sweep-rtl-3
+     - ``f6969cb``
+     - workload, reset_core, reset_reg, bist, bist_fail and hazards at seeds 201 to 1000 on the RTL
+     - 4,799 of 4,800; reset_reg fails its own setup check at seed 492, where none of the eight requests before the held drain fetches; 23 minutes on 4 jobs
+     - ``seed_sweep.rst``
+   * - sweep-gate-1
+     - ``3e41e68``, release 1.0
+     - every bench run at seeds 1 to 20 on the drt-8 final database
+     - pass, 240 of 240, 5 minutes on 4 jobs
+     - ``seed_sweep.rst``
+   * - sweep-gate-2
+     - ``3e41e68``, release 1.0
+     - every bench run at seeds 21 to 200 on the drt-8 final database
+     - pass, 2,160 of 2,160, 28 minutes on 4 jobs
+     - ``seed_sweep.rst``

@@ -61,6 +61,10 @@ Unchecked
 The seed sweeps ran on Verilator only, not on Icarus or a netlist. The fill
 measurement, the BIST run in traffic and the hazards run also hold returns
 for a while, and were not examined for the same kind of loop beyond these
-seeds. Coverage and mutants ran again with both changes at commit
+seeds. The sweeps of ``seed_sweep.rst`` repeat every run at seeds 1 to 200
+on the RTL and on the release's final netlist, and the runs that hold
+returns to seed 1000 on the RTL, with no wait loop found and one setup
+failure of reset_reg at seed 492, and find that Icarus cannot compile the
+bench. Coverage and mutants ran again with both changes at commit
 ``60df898`` (run seeds-3) and passed: 100% of lines, 99.1% of branches, 27
 of 30 mutants and 17 of 20 control mutants caught.

@@ -1,5 +1,5 @@
 # gate-level simulations of the final netlist
-.PHONY: gate-sims gatesim-bist gatesim-quote bist-faults
+.PHONY: gate-sims gatesim-bist gatesim-quote bist-faults seed-sweep seed-sweep-rtl seed-sweep-final
 
 # The sign-off command's gatesim check runs every bench run on the final
 # netlist, so the BIST and TAP runs are quoted from its report, not repeated.
@@ -24,6 +24,18 @@ FAULT_SIM_TESTS = bist bist_fault
 
 bist-faults: $(FLOW_DIR)/6_final.odb
 	FAULT_SIM_TESTS="$(FAULT_SIM_TESTS)" bash scripts/bist_fault_sim.sh $< build/gate_sim/bist_faults
+
+# every bench run at other seeds, on the RTL and on the final netlist
+SWEEP_SEEDS ?= 1-20
+
+seed-sweep-rtl:
+	SWEEP_SEEDS="$(SWEEP_SEEDS)" bash scripts/seed_sweep.sh rtl build/seed_sweep/rtl
+
+seed-sweep-final: $(FLOW_DIR)/6_final.odb
+	SWEEP_SEEDS="$(SWEEP_SEEDS)" bash scripts/seed_sweep.sh $< build/seed_sweep/final
+
+seed-sweep:
+	$(call run_checks,seed-sweep-rtl seed-sweep-final)
 
 gate-sims:
 	$(call run_checks,scan-shift gatesim-bist bist-faults)

@@ -119,6 +119,7 @@ minutes with every check in turn.
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
 | `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone and the four-state reset check |
 | `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
+| `make seed-sweep` | every bench run at seeds 1 to 20 (`SWEEP_SEEDS`) on the RTL and on the final netlist, outside sign-off and CI |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
