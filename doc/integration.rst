@@ -10,7 +10,9 @@ pins.
 Every figure names the run that made it. The runs are recorded in ``runs/``.
 The figures come from release 1.0, the run drt-8 that one ``make signoff``
 built on the outline below, and its sign-off runs signoff-drt8 and
-signoff-drt8-record.
+signoff-drt8-record. The release run drt-9 rebuilt the same database from a
+later commit with the same flow inputs, and its sign-off run gave the same
+figures.
 
 Outline
 -------

@@ -1,16 +1,74 @@
-Release 1.0 (drt-8, signoff-drt8, signoff-drt8-record)
-======================================================
+Release 1.0 (drt-8, drt-9, signoff-drt8, signoff-drt8-record, signoff-drt9)
+============================================================================
 
-The run
--------
+The release run
+---------------
 
-Release 1.0 was built by one ``make signoff`` in a fresh clone of commit
-``3e41e68`` with an empty build folder. It synthesized, placed, routed and
-repaired the design on the locked outline, ran the sign-off command on the
-final database, and then the project's own checks, the scan shift
-simulation, the quotes of the command's gate-level BIST and TAP runs, the
-BIST runs with each macro faulted alone and the four-state reset check. It
-took 3 h 39 min, from 16:37 to 20:17 on a machine that was also routing
+Release 1.0 is the database of drt-9, one ``make signoff`` in a fresh clone
+of commit ``f6969cb`` with an empty build folder. It ran from 21:37 to
+01:21, 3 h 44 min, beside a seed sweep of the bench on four jobs. The
+stages took these times.
+
+==============================================  ==========
+stage                                           minutes
+==============================================  ==========
+synthesis                                       2.5
+floorplan, scan replacement, power grid         1.5
+global placement and scan stitching             7
+detailed placement                              2
+clock tree and its repair                       10
+global route and its repairs                    38
+detailed route                                  70
+ECO (swaps, 41 cells, reroute of the die)       45
+final database, parasitics and GDS              0.5
+sign-off command with ``--record``              40
+own checks and gate-level simulations           7
+==============================================  ==========
+
+The sign-off command ended::
+
+   PASS  electrical   31 of 31 items passed, 1318 s
+   PASS  slack        105 of 105 items passed, 1321 s
+   PASS  ir           2 of 2 items passed, 1576 s
+   PASS  rtl          7 of 7 items passed, 2108 s
+         note: not a full proof: 238 of 40052 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 2141 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dobby_txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the project's checks after it::
+
+   scan_stitching_wirelength 7.80% limit 4% FAIL
+   PASS scan shift: 16 chains, longest 750 flops, 812 bits each
+   13 of 13 runs passed
+   XCHECK PASS 2106 samples of 6 control outputs
+   5 passed, 1 failed
+
+The one failure is the own checks, of which only the scan stitching
+wirelength fails. It stands in the pending list with its cause and four
+attempts (``scan_stitching.rst``).
+
+No input of the flow changed between ``3e41e68`` and ``f6969cb``, and drt-9
+repeated drt-8 exactly at the pinned thread counts. The synthesized netlist,
+every database up to the clock tree and the final DEF are byte for byte the
+same, the logs of every stage from the clock tree to the final database
+differ only in their times and memory figures, the parasitics only in their
+date line, and the GDS only in its structure dates. The command's report
+differs only in its paths and the bench's run time, and the
+``runs/signoff.csv`` that it wrote equals the one that signoff-drt8-record
+wrote. The layout picture of the README is the same file for both. Every
+figure below therefore holds for drt-9 as well.
+
+The first run
+-------------
+
+The first release run, drt-8, was one ``make signoff`` in a fresh clone of
+commit ``3e41e68`` with an empty build folder. It synthesized, placed,
+routed and repaired the design on the locked outline, ran the sign-off
+command on the final database, and then the project's own checks, the scan
+shift simulation, the quotes of the command's gate-level BIST and TAP runs,
+the BIST runs with each macro faulted alone and the four-state reset check.
+It took 3 h 39 min, from 16:37 to 20:17 on a machine that was also routing
 another database for the first hour and a half. The flow's ECO found a setup
 miss that the threshold voltage swaps could not close and routed the die
 again, which took about 40 minutes of that.
@@ -61,7 +119,7 @@ Figures
 
    * - figure
      - drt-6
-     - drt-8, release 1.0
+     - drt-8 and drt-9, release 1.0
    * - die
      - 215.892 x 143.910 um
      - 223.560 x 149.040 um, the locked outline
@@ -120,7 +178,7 @@ Figures
 Worst paths of each mode
 ------------------------
 
-The command's slack check on the drt-8 final database, with extracted
+The command's slack check on the drt-8 and drt-9 final databases, with extracted
 parasitics and 5% OCV. func, capture, bist and tap share their worst paths,
 since their case analysis changes no path of the core clock that binds.
 
@@ -160,6 +218,15 @@ exactly that macro's fail flag::
    ...
    PASS test=bist_fault macro_fault=array[3]:45:0: BIST fail flags 800 expected 800 in 2671 core clocks (1 s)
    13 of 13 runs passed
+
+The same script at ``893f1c3`` also sticks each listed bit at the other
+value. On the drt-9 final netlist all 24 single-fault runs set exactly the
+faulted macro's flag (bist-faults-3)::
+
+   PASS test=bist_fault macro_fault=bank[0]:0:0: BIST fail flags 001 expected 001 in 2671 core clocks (1 s)
+   ...
+   PASS test=bist_fault macro_fault=array[3]:45:1: BIST fail flags 800 expected 800 in 2671 core clocks (1 s)
+   24 of 24 runs passed
 
 and the four-state reset check passed::
 

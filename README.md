@@ -9,59 +9,58 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.0, run drt-8: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_floorplan.png)
+![Floorplan of release 1.0, run drt-9: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_floorplan.png)
 
 ## Release 1.0
 
 Release 1.0 is the database that one `make signoff` built from commit
-3e41e68 in a fresh clone with an empty build folder (run drt-8, 3 h 39 min,
-record in `runs/release_1_0.rst`). The design is **not signed off**. That
-run ended SIGNOFF FAIL on three items of the configuration, not of the
-design: a stale pending row for electrical, which had nothing left to fail,
-figures recorded from the previous die, and a list of the registers that
-synthesis moves which named only bit 0 of the four registers whose bits the
-release synthesis moved. With those corrected (commit 5501585), the sign-off
-command run with `--record` on the same database (signoff-drt8-record) ended
-SIGNOFF PASS, with 28 checks passed and 6 not applicable. The project's own
-scan stitching check still fails, 7.80% against 4% after four attempts, and
-stands in `signoff/pending` with its cause. `make ci` passed in 17.3 minutes
+f6969cb in a fresh clone with an empty build folder (run drt-9, 3 h 44 min,
+record in `runs/release_1_0.rst`). The sign-off command ended SIGNOFF PASS
+in that run, with 28 checks passed and 6 not applicable, and wrote its
+figures to `runs/signoff.csv` with `--record`. The design is **not signed
+off**, because the project's own scan stitching check still fails, 7.80%
+against 4% after four attempts, and stands in `signoff/pending` with its
+cause. Every other project check and gate-level simulation of the run
+passed. drt-9 rebuilt the database of the earlier release run drt-8 (commit
+3e41e68) exactly, since no flow input changed between the two commits. The
+DEF is the same, and every stage's log differs only in its times. `make ci` passed in 17.3 minutes
 in a fresh clone of commit ca45a36 with an empty HOME (ci-release).
 
 ## Targets
 
-Figures are from the sign-off command's run on the drt-8 final database
-(RTL of commit 4a7d46a, flow of commit 3e41e68), timed in each mode at SS,
+Figures are from the sign-off command's run on the drt-9 final database
+(RTL of commit 4a7d46a, flow of commit f6969cb), timed in each mode at SS,
 TT and FF with extracted parasitics and 5% OCV, and from the project's own
 checks and gate-level simulations in the same `make signoff`. Bench figures
 are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-8 |
-| hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-8 |
-| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-8 |
-| utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-8 |
-| placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-8 |
-| SLVT share of cells | at most 28% | 11.57% of logic cells | drt-8 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.79% VDD and 2.89% VSS; the sign-off command 1.72% VDD and 1.79% VSS against 2.4% at the workload's power | drt-8 |
-| power | (reported) | 106.7 mW on the workload at TT | drt-8 |
-| scan chain lengths | within 1% | 749 to 750 flops in 16 chains (0.13%), 101 lockup latches | drt-8 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-8 |
-| global-route overflow | none | 0 | drt-8 |
-| detailed-route violations | none | 0 | drt-8 |
-| DRC, LVS | SIGNOFF PASS | pass | drt-8 |
-| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-8 |
-| clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-8 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | drt-8 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | drt-8 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | drt-8 |
-| hit latency | at most 7 cycles | 7 | drt-8 |
-| BIST time | at most 10,000 core clocks | 2,671 | drt-8 |
-| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag | drt-8 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | drt-8 |
-| coverage | 90% of lines and branches | 100% of lines, 99.07% of branches | drt-8 |
-| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | drt-8 |
-| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 238 of 40,052 points on random cycles | drt-8, signoff-drt8-record |
+| setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-9 |
+| hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-9 |
+| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-9 |
+| utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-9 |
+| placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-9 |
+| SLVT share of cells | at most 28% | 11.57% of logic cells | drt-9 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.79% VDD and 2.89% VSS; the sign-off command 1.72% VDD and 1.79% VSS against 2.4% at the workload's power | drt-9 |
+| power | (reported) | 106.7 mW on the workload at TT | drt-9 |
+| scan chain lengths | within 1% | 749 to 750 flops in 16 chains (0.13%), 101 lockup latches | drt-9 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-9 |
+| global-route overflow | none | 0 | drt-9 |
+| detailed-route violations | none | 0 | drt-9 |
+| DRC, LVS | SIGNOFF PASS | pass | drt-9 |
+| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-9 |
+| clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-9 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | drt-9 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | drt-9 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | drt-9 |
+| hit latency | at most 7 cycles | 7 | drt-9 |
+| BIST time | at most 10,000 core clocks | 2,671 | drt-9 |
+| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value (bist-faults-3) | drt-9 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | drt-9 |
+| coverage | 90% of lines and branches | 100% of lines, 99.07% of branches | drt-9 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | drt-9 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 238 of 40,052 points on random cycles | drt-9 |
 
 ## RTL freeze
 
@@ -117,16 +116,16 @@ minutes with every check in turn.
 | `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps, then resizing, buffering and a detailed route for what they leave; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
-| `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone and the four-state reset check |
+| `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone at each stuck value and the four-state reset check |
 | `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
 | `make seed-sweep` | every bench run at seeds 1 to 20 (`SWEEP_SEEDS`) on the RTL and on the final netlist, outside sign-off and CI |
 | `make model` | the protocol models and their variants (not in CI) |
 | `make ci` | the CI checks above |
 
 `make signoff` ran to the end in one command from an empty build folder in
-3 h 39 min (drt-8), on a machine that was routing another database for the
-first part of it. `make views` wrote every view of the drt-8 database in 11
-minutes, beside a run of the sign-off command, and the pin order file
-matched the interface document.
+3 h 44 min (drt-9), of which the detailed route took 70 minutes, the ECO's
+reroute about 45 and the sign-off command 40. `make views` wrote every view
+of the same database (drt-8) in 11 minutes, beside a run of the sign-off
+command, and the pin order file matched the interface document.
 
 `build/` holds every result and is rebuilt from the committed files.
