@@ -23,8 +23,9 @@ against 4% after four attempts, and stands in `signoff/pending` with its
 cause. Every other project check and gate-level simulation of the run
 passed. drt-9 rebuilt the database of the earlier release run drt-8 (commit
 3e41e68) exactly, since no flow input changed between the two commits. The
-DEF is the same, and every stage's log differs only in its times. `make ci` passed in 17.3 minutes
-in a fresh clone of commit ca45a36 with an empty HOME (ci-release).
+DEF is the same, and every stage's log differs only in its times. `make ci`
+passed in 17.3 minutes in a fresh clone of commit ca45a36 with an empty HOME
+(ci-release).
 
 ## Targets
 
