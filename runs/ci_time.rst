@@ -54,9 +54,14 @@ run            commit     arrangement     time
 =============  =========  ==============  ==========
 ci-parallel    fa4e086    side by side    21.2 min
 ci-release     ca45a36    side by side    17.3 min
+ci-drt9        8f36955    side by side    16.5 min
 =============  =========  ==============  ==========
 
 The flow's half ended after about 13.5 minutes and the function half after
 17.3. No check was dropped. The mutant runs took 1,032 s against 1,192 s,
 and the figures come from this machine with 15 cores, so a CI host with
 fewer cores gains less.
+
+ci-drt9 ran ``.ci/run`` the same way in a fresh clone of commit ``8f36955``,
+after the release run drt-9, and ended ``5 passed, 0 failed`` from 01:32 to
+01:49.

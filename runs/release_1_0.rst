@@ -44,6 +44,44 @@ and the project's checks after it::
    XCHECK PASS 2106 samples of 6 control outputs
    5 passed, 1 failed
 
+Every check of the command in drt-9, in the order it reported them::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 58 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  lvs          7 of 7 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 1221 s
+   PASS  bench        17 of 17 items passed, 1246 s
+   PASS  parasitics   3 of 3 items passed, 1318 s
+   PASS  electrical   31 of 31 items passed, 1318 s
+   PASS  slack        105 of 105 items passed, 1321 s
+   PASS  corners      20 of 20 items passed, 1321 s
+   PASS  crossings    17 of 17 items passed, 1350 s
+   PASS  coverage     3 of 3 items passed, 1364 s
+   PASS  power        5 of 5 items passed, 1390 s
+   PASS  macros       11 of 11 items passed, 1533 s
+   PASS  ir           2 of 2 items passed, 1576 s
+   PASS  routing      6 of 6 items passed, 1900 s
+   PASS  drc          3 of 3 items passed, 1946 s
+   PASS  gatesim      24 of 24 items passed, 2069 s
+   PASS  rtl          7 of 7 items passed, 2108 s
+   PASS  mutants      2 of 2 items passed, 2141 s
+   PASS  clocks       55 of 55 items passed, 2255 s
+   PASS  constrained  40 of 40 items passed, 2255 s
+   PASS  exceptions   3 of 3 items passed, 2256 s
+   PASS  sdc          54 of 54 items passed, 2256 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dobby_txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The one failure is the own checks, of which only the scan stitching
 wirelength fails. It stands in the pending list with its cause and four
 attempts (``scan_stitching.rst``).
