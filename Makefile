@@ -15,7 +15,7 @@ ROUTE_OPENROAD = FLOW_DIR=$(FLOW_DIR) openroad -threads $(ROUTE_THREADS) -no_spl
 PYTHON ?= python3
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BUMP_FILE ?= signoff/dobby_txd.toml
+BUMP_FILE ?= signoff/dobby_txd_common.toml
 export BUMP_FILE
 
 .SECONDARY:

@@ -88,9 +88,10 @@ port                     width  dir   meaning
 The L1 answers every fetch exactly once, in any order and after any delay,
 with the fetch's id. An id is not fetched again until its return has been
 taken. The L1 never offers a return for an id that it was not asked for. A
-return whose id is not pending is still taken and dropped, but this protects
-only a return that is taken while its id stays not pending, since a fetch for
-that id made before the return is taken would take it as its fill.
+return whose id is not pending is still taken and dropped, and it sets the
+stray return bit of STATUS (see Stray returns). This protects only a return
+that is taken while its id stays not pending, since a fetch for that id made
+before the return is taken would take it as its fill.
 
 Byte lane ``k`` of ``l1_rsp_data`` (bits ``8*k + 7 : 8*k``) carries byte ``k``
 of the compressed block as it lies in memory. An RGB8 block (8 bytes) is in
@@ -190,8 +191,9 @@ address  name            access  fields
 =======  ==============  ======  ==============================================
 0        FORMAT          RW      bit 0: 0 for RGB8, 1 for RGBA8 (EAC alpha)
 1        INVALIDATE      W       any write invalidates the cache; reads give 0
-2        STATUS          R       bit 0 drain in progress, bit 1 BIST active,
-                                 bit 2 BIST done, bits 27:16 BIST fail flags
+2        STATUS          R/W1C   bit 0 drain in progress, bit 1 BIST active,
+                                 bit 2 BIST done, bit 3 stray return (sticky,
+                                 write 1 to clear), bits 27:16 BIST fail flags
 3 to 15  reserved        R       read 0, writes ignored
 =======  ==============  ======  ==============================================
 
@@ -205,6 +207,51 @@ format. The BIST fail flags are ordered bank 0 to 7, then tag array 0 to 3.
 FORMAT is held in the core clock domain. ``rst_n`` sets it to RGB8.
 ``reg_rst_n`` alone leaves it unchanged, except that a FORMAT write that the
 core has already started completes.
+
+A write to STATUS with bit 3 set clears the stray return bit. A write with bit
+3 clear changes nothing, and no other STATUS bit is writable. A STATUS write
+does not drain and is acknowledged like a read.
+
+Stray returns
+~~~~~~~~~~~~~
+
+An id is pending from the allocation of its slot, which follows the miss, to
+the end of its fill, when the last row of the decoded block has been written.
+A return whose id is pending is taken as that id's fill. A return whose id is
+not pending is taken, dropped and sets STATUS bit 3, which stays set until a
+clearing write or ``rst_n``. Nothing else changes, so such a return seen in
+mid-traffic has no effect on the requests around it.
+
+Two cases look stray from the L1's side but are taken as fills, with no change
+to the bit.
+
+* A second return for an id whose first return's fill has not ended. With the
+  fill path idle the fill ends 10 cycles after the first return's transfer, so
+  a second return taken 1 to 9 cycles after the first is taken as the fill,
+  and one taken 10 or more cycles after it sets the bit. When returns queue
+  for the decoders the fill ends later and the first window grows with it.
+* A return for an id that is allocated but whose fetch has not been
+  transferred, for example one offered while ``l1_req_valid`` waits for
+  ``l1_req_ready`` with that id. The allocation takes effect in the cycle
+  after the request that misses is taken, or later when the request waits for
+  a way. The fetch that follows is still made, and its own return is then
+  stray.
+
+A clearing write and a stray return can meet. Since the write crosses into the
+core clock domain, its clearing edge moves with the phase of ``reg_clk``, and
+the outcome is given at the pins.
+
+=====================================================  ==========================
+stray return taken                                     bit after the write
+=====================================================  ==========================
+before ``reg_req`` of the clearing write rises         clear
+after ``reg_ack`` of the clearing write rises          set
+between the two                                        either
+=====================================================  ==========================
+
+``rst_n`` clears the bit. ``reg_rst_n`` alone leaves it as it is, except that a
+clearing write that the core has already started completes without an
+acknowledge, as a FORMAT write does.
 
 Requests that meet
 ------------------
@@ -227,7 +274,8 @@ a block requested while its fetch is pending           no second fetch; the requ
 a block requested in several consecutive requests      one fetch
 a set with both ways referenced or pending             the lookup waits until an older request has read
                                                        its data; it never waits on a younger one
-a return for an id that is not pending                 taken and dropped, with no other effect
+a return for an id that is not pending                 taken and dropped, and sets STATUS bit 3
+a stray return and a write clearing STATUS bit 3       see Stray returns
 invalidate or format write during traffic              requests taken before it are delivered with the
                                                        old contents and format, later ones see the new
 BIST started through the TAP during traffic            drains as for an invalidate, then runs; every
@@ -248,8 +296,8 @@ Each reset acts on its own domain.
     earlier. While the core is in reset,
     ``req_ready``, ``tex_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` are low
     and no register access is acknowledged. An access that is pending then is
-    carried out after the reset ends. After the reset every slot is invalid and
-    FORMAT is RGB8. The L1 side of the interface is reset by the same
+    carried out after the reset ends. After the reset every slot is invalid,
+    FORMAT is RGB8 and the stray return bit is clear. The L1 side of the interface is reset by the same
     ``rst_n``, so nothing fetched before the reset returns after it.
     Requests taken before the reset are not delivered, so the address and
     filter units are reset by ``rst_n`` as well. A register access that the
@@ -286,7 +334,7 @@ IDCODE.
 ===========  ==========  ======  ==================================================
 instruction  code        DR      use
 ===========  ==========  ======  ==================================================
-IDCODE       ``0001``    32      reads ``32'h1D7B_0001``
+IDCODE       ``0001``    32      reads ``32'h2D7B_0001`` (version 2)
 TEST_SETUP   ``0100``    1       test mode; an update takes effect only while
                                  ``rst_n`` is low, and a capture reads the bit
 BIST         ``0101``    14      bit 0 run; capture gives bit 0 run, bit 1 done,
