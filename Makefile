@@ -309,7 +309,7 @@ endef
 # The bench, coverage and mutants take as long as the flow through global
 # placement, so they run beside the other checks, on 7 jobs against the
 # flow's 8 threads.
-CI_CHECKS = model-test reset-xcheck ci-flow early
+CI_CHECKS = model-test reset-xcheck ci-flow early eco-bench
 
 ci:
 	@mkdir -p build

@@ -194,3 +194,82 @@ record, fourth attempt).
      - minor
      - None needed, the change is not adopted.
      - not needed
+
+Release 1.1 change
+------------------
+
+The release 1.1 change (STATUS bit 3 for stray returns and IDCODE version 2,
+made as an ECO on the release 1.0 database) was reviewed in the same way, by a
+reader who had the requirements, the interface document and the change and
+read the release 1.0 RTL and documents against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A slot is pending from its allocation to ``fill_done``. A duplicate
+       return for X taken about one to nine cycles after X's return, or a
+       return for an allocated X before its fetch, sees X pending, is taken
+       as the fill and sets nothing, while a bench that reads "not pending"
+       as "not fetched" expects the bit.
+     - serious
+     - The trigger is the design's pending state, and the interface
+       document gives both windows at the pins (second return 1 to 9 cycles
+       after the first with the fill path idle, and a return while the fetch
+       waits for ``l1_req_ready``).
+     - ``hazards`` (duplicate one cycle after the first, at 9 and 10
+       cycles, after the fill has ended, and a return before its fetch)
+   * - C2
+     - Bit 3 is set and a write of 8 to STATUS is captured on ``reg_clk``
+       while ``reg_rst_n`` falls. The register side's synchronized reset
+       acts only on the third edge, so the request reaches the core, the bit
+       clears and no acknowledge comes, although the change said that
+       ``reg_rst_n`` alone keeps the bit.
+     - serious
+     - As for FORMAT, a clearing write that the core has started completes
+       without an acknowledge.
+     - ``reset_reg`` (``reg_rst_n`` falling around a clearing write)
+   * - C3
+     - The clear lands on a core edge after two synchronizers, so its edge
+       moves by a clock or more with the phase of ``reg_clk``. "Set wins
+       over clear" cannot be told at the pins from "clear one edge later",
+       and a return taken between the STATUS read and the clear is wiped.
+     - serious
+     - The outcome is given at the pins (stray return before ``reg_req``
+       rises: cleared, after ``reg_ack`` rises: kept, between: either), and
+       set-wins stays a microarchitecture rule.
+     - ``registers`` (a stray return in each of the three windows); the
+       clear-wins mutant is argued in the mutants record
+   * - C4
+     - An ECO configuration that changes only the synthesized netlist still
+       takes the RTL, bench, gate-level runs, coverage and mutants from the
+       release 1.0 design file, so the 1.0 bench reads IDCODE
+       ``32'h1D7B_0001`` from the 1.1 netlist and fails, and the RTL
+       comparison finds the new flops different from 1.0.
+     - serious
+     - The ECO's sign-off configuration names its own design file, written
+       by ``make eco``, with the patched RTL and bench.
+     - the ECO's sign-off run (runs/eco_1_1.rst)
+   * - C5
+     - The 1.0 bench has twelve runs, the sign-off command's maximum, so new
+       runs for the change fail the bench check.
+     - serious
+     - The new cases go into the existing runs.
+     - the ECO's bench check, with twelve runs
+   * - C6
+     - Release 1.0 has no flops behind ``reg_wdata[3]`` or
+       ``reg_rdata[3]`` and lists them as unread and constant, so the ECO
+       adds flops on several clock branches and must drop those entries.
+     - minor
+     - The ECO adds five flops (write data capture, the core's sticky bit
+       and its read data, the register side's read data, and the stray
+       report register) and its configuration leaves both bits out of its
+       lists.
+     - the ECO's sign-off run (structure and scan chains)
+

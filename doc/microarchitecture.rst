@@ -321,6 +321,13 @@ unit                   choice
                        a write register with a skid register behind it, so
                        a lost write is retried and the decoders see only a
                        registered stall
+``txd_fill``           a stray return is reported one cycle after the north
+(release 1.1)          register, as ``north_seen`` set and ``north_valid``
+                       clear, so no second read of ``slot_pending`` joins the
+                       pin register's path
+``txd_control``        STATUS bit 3 is set by a stray return and cleared by
+(release 1.1)          a STATUS write with bit 3 set; a set and a clear in
+                       the same cycle leave the bit set
 ``txd_decoder``        latency 2: row 0 of a block started at edge 0 is on
                        the outputs after edge 2; a new block every 4 cycles
 ``txd_regs``           the core request is dropped at the acknowledge; a

@@ -44,13 +44,20 @@ echo "netlist and models: $((SECONDS - start)) s"
 # The bench reads the package for its decoder count, and nothing else of the
 # RTL is compiled, so every module of the design comes from the netlist.
 start=$SECONDS
-bench_files=$(cd "$project" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "cannot read the bench files of design.json"
+# DESIGN_FILE names another design file, such as an ECO's patched copy.
+design_file=${DESIGN_FILE:-design.json}
+read_design() {
+  (cd "$project" && python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print(\" \".join($1))" "$design_file")
+}
+bench_files=$(read_design 'design["bench"]["files"]') || fail "cannot read the bench files of $design_file"
+bench_include=$(read_design 'design["bench"]["inc"]') || fail "cannot read the bench folders of $design_file"
+package=$(read_design 'f for f in design["files"] if f.endswith("_pkg.sv")') || fail "cannot read the files of $design_file"
+[ -n "$bench_files" ] && [ -n "$package" ] || fail "no bench or package in $design_file"
 rm -rf obj
 timeout 3600 verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module dobby_txd_tb -o bench \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --Mdir obj -I"$project/tb" "$project/rtl/txd_pkg.sv" "$netlist" cells.v physical.v clock_gates.v \
+  --Mdir obj $(printf -- "-I$project/%s " $bench_include) $(printf "$project/%s " $package) "$netlist" cells.v physical.v clock_gates.v \
   "$models/fakeram_256x64.v" "$models/fakeregfile_32x46.v" $(printf "$project/%s " $bench_files) \
   > build.log 2>&1 || { grep -m 5 "^%Error" build.log; fail "bench does not build, see $work/build.log"; }
 
@@ -63,7 +70,7 @@ echo "bench build: $((SECONDS - start)) s"
 # runs
 # Each run starts from random register and memory contents, and passes on
 # BENCH PASS as its last line with no failure before it.
-period=$(cd "$project" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(read_design 'str(design["clocks"][0]["period_ns"])') || fail "cannot read the clock period of $design_file"
 runs=()
 for test in $tests; do
   case $test in

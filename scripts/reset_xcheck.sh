@@ -1,9 +1,12 @@
 #!/bin/bash
-# Four-state reset check of dobby_txd in Icarus. The optional argument is the
-# checkout to check, so that a modified copy can be checked as well.
+# Four-state reset check of dobby_txd in Icarus. The first optional argument
+# is the checkout to check, so that a modified copy can be checked as well.
+# The second is a netlist or database to check in place of the RTL, and the
+# third the folder to work in.
 
 root=${1:-$(cd "$(dirname "$0")/.." && pwd)}
-build=$root/build/xcheck
+design=${2:+$(realpath -m "$2")}
+build=$(realpath -m "${3:-$root/build/xcheck}")
 
 fail() {
   echo "reset_xcheck FAIL: $*"
@@ -19,9 +22,19 @@ command -v python3 > /dev/null || fail "python3 not found"
 cd "$root" || fail "cannot enter $root"
 mkdir -p "$build" || fail "cannot create $build"
 
-# design files in the order of the project's file list
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json) \
-  || fail "cannot read the file list of design.json"
+# design files in the order of the project's file list, or the netlist
+if [ -z "$design" ]; then
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json) \
+    || fail "cannot read the file list of design.json"
+else
+  [ -f "$design" ] || fail "$design not found"
+  source "$root/scripts/netlist_models.sh"
+  (cd "$build" && write_netlist "$design" && cell_models "$netlist" "$root/tb/models") > "$build/netlist.log" 2>&1 \
+    || { tail -5 "$build/netlist.log"; fail "netlist or cell models not written"; }
+  netlist=$build/$(basename "${design%.odb}").v
+  [[ $design == *.odb ]] || netlist=$design
+  files="$netlist $build/cells.v $build/physical.v $build/clock_gates.v"
+fi
 for file in $files; do
   [ -f "$file" ] || fail "$file not found"
 done
@@ -29,6 +42,7 @@ done
 # project macro and kit-cell models, never the kit's own
 models=$(ls tb/models/*.v 2> /dev/null)
 [ -n "$models" ] || fail "no models in tb/models"
+[ -z "$design" ] || models=$(ls tb/models/fake*.v)
 
 iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb $files $models tests/xcheck/xcheck_tb.sv \
   > "$build/compile.log" 2>&1

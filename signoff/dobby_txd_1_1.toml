@@ -19,3 +19,12 @@ reason = "reserved register bits, which read 0"
 what = "unread_input"
 names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "write data bits that no register stores"
+
+# The ECO starts from release 1.0's final database. Fill and decap cells are
+# taken out before the new cells are placed and put back after routing, and
+# the cells that drove the changed inputs are swept.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*", "_081647_", "_081648_", "_081656_", "_081657_"]
+reason = "fill and decap cells carry no signal and are placed again after routing; the four gates drove the IDCODE capture of data_shift[28] and data_shift[29], whose new cones replace them"
