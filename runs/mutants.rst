@@ -300,3 +300,118 @@ The run with no fault ends with::
 
    BENCH FAIL at 0.000 ns, cycle 0: a faulty BIST run needs at least one macro
    named in +macro_fault
+
+Release 1.1
+-----------
+
+The tests of release 1.1 are the patch ``eco/release_1_1_tests.patch``, which
+``make eco-source`` applies after the RTL patch. They add no run. The stray
+return bit and IDCODE version 2 are checked in ``registers``,
+``reset_core``, ``reset_reg``, ``hazards``, ``bist``, ``bist_fail`` and
+``reset_tap``, and the STATUS masks of the BIST and TAP checks now include bit
+3, which must read 0 there.
+
+Stray returns are sent for the two slots of class 3, set 29. The traffic of
+those runs is drawn without any block of that set, so the two ids are never
+pending, and two blocks held in them must be read again without a second
+fetch and with the right texels after the stray returns. The L1 model also
+sends a second return for a new block a chosen number of cycles after the
+first, with the fill path idle, and a return for an allocated id while its
+fetch waits for ``l1_req_ready``.
+
+On the unpatched RTL of release 1.0 the bench failed in seven runs (run
+``eco-bench-1_0-rtl``), in ``registers``, ``reset_core``, ``reset_reg`` and
+``hazards`` on the bit and in ``bist``, ``bist_fail`` and ``reset_tap`` on
+IDCODE::
+
+   BENCH FAIL at 219.777 ns, cycle 234: STATUS after a stray return:
+   register 2 reads 00000000, expected 00000008 under mask 0fff000f
+   BENCH FAIL at 38751.777 ns, cycle 41313: STATUS after a second return 10
+   cycles after the first: register 2 reads 00000000, expected 00000008
+   under mask 0fff000f
+   BENCH FAIL at 583.141 ns, cycle 622: after trst_n: IDCODE reads
+   1d7b0001, expected 2d7b0001
+
+Own mutants of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command's draw of run ``eco-function-1_1`` held no mutant in the new
+logic, so the change was mutated by hand. Each mutant below is one change to
+a copy of the patched RTL. All twelve runs were made on each copy with the
+bench's Verilator command (run ``own-mutants-1_1``). The unchanged patched
+RTL passes all twelve.
+
+=============================================  ==========  ==================================================
+mutant                                         result      runs that fail
+=============================================  ==========  ==================================================
+``stray_seen`` never set                       caught      registers, reset_core, reset_reg, hazards
+set without ``north_valid``                    caught      registers, reset_core, reset_tap, bist, hazards
+clear without ``access_wdata[3]``              caught      registers
+clear on any STATUS access, reads too          caught      registers, reset_core, reset_reg, hazards
+clear at any address                           caught      registers
+``north_seen`` without its reset               survives    none, equivalent under the reset rule
+``stray_seen`` without its reset               caught      reset_core
+IDCODE ``32'h1D7B_0001``                       caught      reset_tap, bist, bist_fail
+clear wins over a set in the same cycle        survives    none, not visible at the pins
+=============================================  ==========  ==================================================
+
+The first lines of three of them::
+
+   BENCH FAIL at 339.777 ns, cycle 362: STATUS after a write of 0: register 2
+   reads 00000000, expected 00000008 under mask 0fff000f
+   BENCH FAIL at 1675.777 ns, cycle 1787: STATUS after writes with bit 3 to
+   other addresses: register 2 reads 00000000, expected 00000008 under mask
+   0fff000f
+   BENCH FAIL at 551.777 ns, cycle 588: STATUS reads 00000008 after rst_n,
+   the stray return bit and the others must be clear
+
+``north_seen`` only copies ``pin_valid``, which is reset with the core. A
+core reset lasts at least three edges, so ``north_seen`` reads 0 from the
+second edge of every reset on, exactly as with its own reset. The one edge
+in which it can still be 1 falls inside the reset of ``stray_seen``, which
+therefore stores nothing. No input sequence that meets the interface's reset
+rule tells the two apart.
+
+Clear against set
+~~~~~~~~~~~~~~~~~
+
+The patched RTL lets a stray return win over a clearing write that acts in
+the same core cycle. The mutant that lets the clear win differs only when
+both act at one edge. The clear acts at the edge after ``access_start``. The
+request reaches it through a two-flop synchronizer and the capture register
+on ``reg_clk`` and a two-flop synchronizer on ``clk``, about 13 core cycles
+after ``reg_req`` rises. The acknowledge follows the clear by at least two
+core cycles and three ``reg_clk`` edges. A stray return sets the bit two
+edges after it is taken. A return that meets the
+clear was therefore taken strictly after ``reg_req`` rose and before
+``reg_ack`` rose, where the interface allows either outcome, and the
+``reg_clk`` phase moves the clearing edge by a cycle or more in any case.
+Checking set-wins at the pins would need a rule that the interface does not
+give, so the mutant is argued here and the rule is not weakened. The sweep of
+the ``registers`` run shows this directly. Of 41 stray returns around
+clearing writes, 1 was taken before ``reg_req``, 15 after ``reg_ack`` and 25
+between, and the bit stayed set after 15 of those 25 on the patched RTL and
+after 14 on the mutant.
+
+Figures
+~~~~~~~
+
+Run ``eco-function-1_1`` was ``signoff run signoff/dobby_txd_1_1.toml --only
+lock,design,bench,coverage,mutants`` on the patched RTL and bench. The bench
+passed, and its twelve runs took 1.98 s together. In the bench runs
+``eco-bench-1_1`` and ``eco-bench-1_0`` (release 1.0's bench on its RTL) they
+took 2.70 s and 2.79 s on a loaded machine. The ``registers`` run grew from
+8 us to 19 us of simulated time and ``hazards`` from 38 us to 39 us.
+
+=============  ============  ===================
+check          bar           ``eco-function-1_1``
+=============  ============  ===================
+lines          90%           100% (886 of 886)
+branches       90%           99.1% (430 of 434)
+all modules    26/30         29/30
+control logic  14/20         17/20
+=============  ============  ===================
+
+All four survivors are among those recorded above for release 1.0: slot 232 made valid when pending,
+``assembling`` stuck at 0 (twice) and ``any_pending`` stuck at 0, with one
+control mutant set aside by the command.

@@ -138,10 +138,159 @@ The change is reverted, and the miss stands with its figure from the release
 run. Clock power on the workload, IR drop and shift hold across the new
 latches were not measured, because the estimate missed 4% before routing.
 
+Stitching per clock branch on the release database
+---------------------------------------------------
+
+The chain script's ``--per-branch`` option splits the stitching estimate by
+clock branch, which is the clock gate output or the ungated clock root that a
+flop's clock pin traces back to. A hop counts for the branch of the element
+whose scan input it feeds. The D and clock hops of a lockup latch therefore
+count for the branch that launches into it, and each chain's hop to
+``scan_out`` counts for its last flop. The figures were measured with the
+chain list of the release run drt-9 (commit ``f6969cb``) on three of its
+databases. Its placed database and final DEF are byte for byte those of
+drt-8, and the final databases of both runs give the same figures. On the
+final database the script ends as in the release run::
+
+   stitching wirelength: 47569 um of 609946 um routed, 7.80% (limit 4%)
+   FAIL: stitching takes 7.80% of the routed wirelength
+
+The 102 branches fall into four groups. On the routed final database they
+give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - branches
+     - flops
+     - hops
+     - stitching (um)
+     - um a hop
+     - share of stitching
+   * - pass queue entries (``u_pipeline.u_pass_queue.gen_entry[*].u_gate``)
+     - 32
+     - 2,560
+     - 2,627
+     - 24,198
+     - 9.21
+     - 50.9%
+   * - other gated branches
+     - 68
+     - 6,853
+     - 6,997
+     - 18,836
+     - 2.69
+     - 39.6%
+   * - ungated ``clk``
+     - 1
+     - 2,573
+     - 2,578
+     - 4,482
+     - 1.74
+     - 9.4%
+   * - ungated ``reg_clk``
+     - 1
+     - 10
+     - 12
+     - 53
+     - 4.41
+     - 0.1%
+   * - all
+     - 102
+     - 11,996
+     - 12,214
+     - 47,569
+     - 3.89
+     - 100%
+
+The two placed databases give the estimate from pin distances.
+``4_scan.odb`` is the global placement that the stitcher ordered the chains
+on, and ``5_detail_place.odb`` follows detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, um a hop
+     - ``4_scan.odb``
+     - ``5_detail_place.odb``
+     - ``6_final.odb``, routed
+   * - pass queue entries
+     - 7.67
+     - 7.30
+     - 9.21
+   * - other gated branches
+     - 2.74
+     - 2.53
+     - 2.69
+   * - ungated ``clk``
+     - 1.91
+     - 1.78
+     - 1.74
+   * - all
+     - 3.62
+     - 3.40
+     - 3.89
+   * - pass queue entries, share of stitching
+     - 45.5%
+     - 46.2%
+     - 50.9%
+   * - stitching (um)
+     - 44,266
+     - 41,520
+     - 47,569
+
+The budget is 4% of the 609,946 um of routed signal wire, or 24,398 um.
+Spread over the 12,214 hops it allows 2.00 um a hop. The pass queue entries
+hold a fifth of the hops and half of the routed stitching. Their entries
+range from 6.69 to 12.75 um a hop, and routing lengthens their hops by 26%
+over the detailed placement's estimate, against 6% for the other gated
+branches. The flops on the ungated core clock already walk less than the
+budget's mean.
+
+The pass queue is not the only cause. If its entries walked 1.74 um a hop,
+as the ungated flops do, the routed stitching would be about 27,940 um, or
+4.58%, which agrees with the 4.6% that place-pq-1 predicted. The other gated
+branches walk 2.69 um a hop and would have to come down to about 2.19 um a
+hop as well. The gated branches on the final database, grouped by clock
+gate with the indices of the generated instances left out, are these.
+
+=======================================================  ========  =====  =====  ==========  ========
+clock gate                                               branches  flops  hops   stitching   um a hop
+                                                                                   (um)
+=======================================================  ========  =====  =====  ==========  ========
+``u_pipeline.u_output.gen_entry[*].u_gate``                     4  1,032  1,042       3,420      3.28
+``u_pipeline.u_miss.gen_class[*].gen_entry[*].u_gate``         16    432    464       1,505      3.24
+``u_fill.gen_row[*].u_skid_clock_gate``                         4    544    553       1,448      2.62
+``u_fill.gen_entry[*].u_clock_gate``                            4    544    552       1,321      2.39
+``u_fill.gen_row[*].u_write_clock_gate``                        4    544    552       1,266      2.29
+``u_fill.gen_decoder[*].u_decoder.u_block_clock_gate``          3    411    418       1,235      2.96
+``u_pipeline.u_crossbar.gen_channel[*].u_gather_gate``          4    608    617       1,151      1.87
+``u_fill.gen_decoder[*].u_decoder.u_select_clock_gate``         3    264    271       1,089      4.02
+``u_fill.gen_decoder[*].u_decoder.u_params_clock_gate``         3    384    391       1,044      2.67
+``u_pipeline.u_tag.u_compare_gate``                             1    164    167         998      5.98
+``u_fill.gen_decoder[*].u_decoder.u_output_clock_gate``         3    414    420         614      1.46
+``u_pipeline.u_request.u_skid_gate``                            1    129    132         608      4.61
+``u_pipeline.u_tag.u_lookup_gate``                              1    144    146         454      3.11
+``u_pipeline.u_crossbar.gen_channel[*].u_select_gate``          4    256    264         408      1.55
+``u_pipeline.u_output.u_out_gate``                              1    258    260         408      1.57
+``u_fill.gen_decoder[*].u_decoder.u_base0_clock_gate``          3     90     95         398      4.20
+``u_pipeline.u_tag.u_allocated_gate``                           1    108    110         367      3.34
+``u_fill.u_north_clock_gate``                                   1    136    138         285      2.06
+``u_pipeline.u_pass_queue.u_read_gate``                         1     56     58         255      4.39
+``u_fill.u_pin_clock_gate``                                     1    136    138         204      1.48
+``u_pipeline.u_request.u_head_gate``                            1    129    131         198      1.51
+``u_regs.u_core_rdata_gate``                                    1     15     17          74      4.33
+``u_pipeline.u_miss.u_out_gate``                                1     34     36          42      1.17
+``u_regs.u_rdata_gate``                                         1     15     17          30      1.76
+``u_regs.u_capture_gate``                                       1      6      8          13      1.64
+=======================================================  ========  =====  =====  ==========  ========
+
 What was not run
 ----------------
 
 None of the trials went through the clock tree or routing, so the shift hold
 across the added latches, their effect on placement density and the routed
 stitching figure are not measured. The estimate outside the flow does not
-include the latches' sites.
+include the latches' sites. The split by clock branch was not measured on the
+clock tree database.

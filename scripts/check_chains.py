@@ -191,6 +191,10 @@ def branch_length(net, pin):
 
 
 def stitching_length(hops, routed):
+    return sum(hop_lengths(hops, routed))
+
+
+def hop_lengths(hops, routed):
     # Stitching wire is the wire that is there only to carry scan data. A hop
     # runs from a chain element's output (a flop's QN, a lockup latch's Q) or
     # scan_in to the next scan input (SI, a lockup latch's D or scan_out).
@@ -199,9 +203,10 @@ def stitching_length(hops, routed):
     # also feeds other logic, usually the flop's own QN net, counts only for
     # the branch that serves the scan input alone. Each lockup latch's clock
     # pin is a hop of its own. scan_en and the clock tree are not stitching.
-    stitch = 0
+    lengths = []
     counted = set()
     for path, load in hops:
+        stitch = 0
         scan_pin = load
         for net in path:
             if net.getName() in counted:
@@ -225,7 +230,8 @@ def stitching_length(hops, routed):
             if isinstance(source, odb.dbBTerm):
                 break
             scan_pin = source.getInst().findITerm("A")
-    return stitch
+        lengths.append(stitch)
+    return lengths
 
 
 def read_chains(path):
@@ -247,10 +253,37 @@ def read_chains(path):
     return chains
 
 
+def print_branches(hop_branches, lengths, branch_flops, micron):
+    # A hop belongs to the branch of the element whose input it feeds, so the
+    # D and clock hops of a lockup latch count for the branch that launches
+    # into it, and the hop to scan_out for the chain's last flop. A group
+    # joins the branches whose gate names differ only in their indices.
+    hops = {}
+    for branch, length in zip(hop_branches, lengths):
+        count, total = hops.get(branch, (0, 0))
+        hops[branch] = (count + 1, total + length)
+    groups = {}
+    for branch, (count, total) in hops.items():
+        group = re.sub(r"\\?\[\d+\\?\]", "[*]", branch)
+        members, flops, hop_count, length = groups.get(group, (0, 0, 0, 0))
+        groups[group] = (members + 1, flops + branch_flops.get(branch, 0), hop_count + count, length + total)
+
+    print("branch flops hops stitching_um um_per_hop")
+    for branch in sorted(hops):
+        count, total = hops[branch]
+        print(f"{branch} {branch_flops.get(branch, 0)} {count} {total / micron:.1f} {total / micron / count:.2f}")
+    print("group branches flops hops stitching_um um_per_hop")
+    for group in sorted(groups):
+        members, flops, count, total = groups[group]
+        print(f"{group} {members} {flops} {count} {total / micron:.1f} {total / micron / count:.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains", help="chain description written by scan_stitch.tcl")
     parser.add_argument("database", help="stitched, placed or routed database")
+    parser.add_argument("--per-branch", action="store_true",
+                        help="also print the flops, hops and stitching of each clock branch")
     arguments = parser.parse_args()
 
     for path in (arguments.chains, arguments.database):
@@ -304,6 +337,8 @@ def main():
     latches = 0
     branches = set()
     hop_nets = []
+    hop_branches = []
+    branch_flops = {}
     for number in sorted(chains):
         chain = [(kind, sequential.get(name), name) for _, kind, name in chains[number]]
         if any(inst is None for _, inst, _ in chain):
@@ -318,6 +353,7 @@ def main():
             if kind == "flop":
                 branch = clock_root(inst.findITerm("CLK").getNet())
                 branches.add(branch)
+                branch_flops[branch] = branch_flops.get(branch, 0) + 1
                 if last_flop is not None:
                     last_branch = clock_root(last_flop.findITerm("CLK").getNet())
                     if branch != last_branch and previous_kind != "latch":
@@ -332,15 +368,16 @@ def main():
                 last_flop = inst
             else:
                 latches += 1
+                branch = clock_root(inst.findITerm("CLK").getNet())
                 if previous_kind != "flop":
                     fail(f"chain {number}: latch {name} does not follow a flop")
                 else:
-                    latch_clock = clock_root(inst.findITerm("CLK").getNet())
                     flop_clock = clock_root(previous.findITerm("CLK").getNet())
-                    if latch_clock != flop_clock:
-                        fail(f"chain {number}: latch {name} is clocked by {latch_clock}, the flop before it by {flop_clock}")
+                    if branch != flop_clock:
+                        fail(f"chain {number}: latch {name} is clocked by {branch}, the flop before it by {flop_clock}")
                 clock = inst.findITerm("CLK")
                 hop_nets.append((trace(clock.getNet())[2], clock))
+                hop_branches.append(branch)
                 if previous is not None and fnmatch.fnmatchcase(previous.getName(), FIRST_STAGE):
                     fail(f"chain {number}: synchronizer first stage {previous.getName()} feeds lockup latch {name}")
                 input_pin = "D"
@@ -359,6 +396,7 @@ def main():
                 what = expected.getName()
                 fail(f"chain {number}: {name}/{input_pin} is not driven by {what}")
             hop_nets.append((path, inst.findITerm(input_pin)))
+            hop_branches.append(branch)
             previous = inst
             previous_kind = kind
 
@@ -371,6 +409,7 @@ def main():
             if not good or inversions % 2:
                 fail(f"chain {number}: scan_out[{number}] is not driven by {previous.getName()}")
             hop_nets.append((path, scan_out))
+            hop_branches.append(branch)
             if fnmatch.fnmatchcase(previous.getName(), FIRST_STAGE):
                 fail(f"chain {number} ends on synchronizer first stage {previous.getName()}")
 
@@ -385,7 +424,8 @@ def main():
 
     # stitching wirelength
     routed = any(net.getWire() is not None for net in block.getNets())
-    stitch = stitching_length(hop_nets, routed)
+    lengths = hop_lengths(hop_nets, routed)
+    stitch = sum(lengths)
     if routed:
         total = sum(wire_length(net) for net in block.getNets()
                     if net.getSigType() not in ("POWER", "GROUND"))
@@ -397,6 +437,9 @@ def main():
     else:
         print(f"stitching wirelength: about {stitch / micron:.0f} um from pin distances, database not routed")
         print(f"signal wirelength: about {half_perimeter(block) / micron:.0f} um as half perimeters")
+
+    if arguments.per_branch:
+        print_branches(hop_branches, lengths, branch_flops, micron)
 
     if failures:
         print(f"FAIL: {len(failures)} errors")
