@@ -8,6 +8,13 @@ interface document, and this document gives what the chip needs beyond the
 pins.
 
 Every figure names the run that made it. The runs are recorded in ``runs/``.
+Release 1.1 is a functional ECO on release 1.0's database, which adds STATUS
+bit 3 (stray L1 return) and reads IDCODE ``32'h2D7B_0001``. It keeps release
+1.0's pins, pin order, outline and the placement of every unchanged cell, so
+everything below holds for both releases unless a figure says otherwise. Its
+database is ``build/eco/flow/6_final.odb`` and ``make eco-views`` writes its
+views into ``build/eco/flow/views/`` (runs/eco_1_1.rst).
+
 The figures come from release 1.0, the run drt-8 that one ``make signoff``
 built on the outline below, and its sign-off runs signoff-drt8 and
 signoff-drt8-record. The release run drt-9 rebuilt the same database from a

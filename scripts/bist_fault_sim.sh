@@ -70,7 +70,7 @@ echo "bench build: $((SECONDS - start)) s"
 # runs
 # Each run starts from random register and memory contents, and passes on
 # BENCH PASS as its last line with no failure before it.
-period=$(read_design 'str(design["clocks"][0]["period_ns"])') || fail "cannot read the clock period of $design_file"
+period=$(read_design '[str(design["clocks"][0]["period_ns"])]') || fail "cannot read the clock period of $design_file"
 runs=()
 for test in $tests; do
   case $test in

@@ -21,10 +21,39 @@ names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[4]", "reg_wdata[5]", "reg_wd
 reason = "write data bits that no register stores"
 
 # The ECO starts from release 1.0's final database. Fill and decap cells are
-# taken out before the new cells are placed and put back after routing, and
-# the cells that drove the changed inputs are swept.
+# taken out before the new cells are placed and put back after routing, in
+# the same places. The cells that drove the changed inputs are swept.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_081647_", "_081648_", "_081656_", "_081657_"]
-reason = "fill and decap cells carry no signal and are placed again after routing; the four gates drove the IDCODE capture of data_shift[28] and data_shift[29], whose new cones replace them"
+except = ["_081647_", "_081648_", "_081656_", "_081657_"]
+reason = "the four gates drove the IDCODE capture of data_shift[28] and data_shift[29], whose new cones replace them"
+
+# The bounds follow from the change (runs/eco_1_1.rst). The change adds 22
+# cells (5 scan flops, 16 logic cells and the port buffer of reg_wdata[3]),
+# and hold repair adds at most 3 buffers at each of the 17 register inputs
+# that the change creates or moves (5 data, 5 scan and the 5 scan inputs
+# after them, and the 2 IDCODE bits).
+[[goal]]
+figure = "cells_added"
+max = 73
+
+# the old drivers of the three changed inputs, with at most one gate behind each
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+# Cells of release 1.0 are locked while the new ones are legalized.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+# The 103 nets whose pins change are routed again, and the router moves
+# neighbouring wires near the new cells.
+[[goal]]
+figure = "nets_rerouted"
+max = 600

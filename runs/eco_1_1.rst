@@ -1,0 +1,178 @@
+Release 1.1 ECO (eco-1, signoff-eco-1)
+=======================================
+
+Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
+write of one, and moves the IDCODE version from 1 to 2. It is a functional
+ECO on release 1.0's final database (drt-9). The RTL of release 1.0 and its
+flow scripts are unchanged, so ``make`` still rebuilds release 1.0. The RTL
+and test changes are ``eco/release_1_1_rtl.patch`` and
+``eco/release_1_1_tests.patch``, which ``make eco-source`` applies to a copy
+in ``build/eco/source`` and names in ``build/eco/design.json``. Sign-off of
+release 1.1 uses ``signoff/dobby_txd_1_1.toml``, which includes the same
+locked limits and the part of the configuration that both releases share.
+
+Run eco-1 is ``make eco-layout`` in the working tree at commit ``d6ea68c``
+(stage script, cone extraction and patches as committed) on the drt-9
+database, which the build folder held. The clean-clone run that ``make eco``
+is written for, with release 1.0 rebuilt first, was not run.
+
+Plan and bounds
+---------------
+
+``scripts/eco_cones.py`` reads release 1.0's synthesized netlist and the
+patched RTL's, synthesized with release 1.0's settings. It gives every net a
+value under 8,192 random patterns, with registers, ports and macros as free
+inputs named alike in both netlists, and Liberty's functions for the gates.
+An input of a register, clock gate or macro, or an output port, whose value
+differs is changed. Nets of the new netlist whose value a gate of release 1.0
+already computes are taken from the database, so only the new logic is
+copied. A changed cone that random patterns miss would fail the sign-off
+command's equivalence proof, which compares the final netlist with the
+patched RTL's.
+
+::
+
+   eco_cones: 5 new registers, 3 changed inputs, 16 cells to copy
+     new register u_control.stray_seen$_SDFFE_PN0P_
+     new register u_fill.north_seen$_SDFF_PN0_
+     new register u_regs.access_wdata[3]$_DFF_P_
+     new register u_regs.core_rdata[3]$_SDFF_PP0_
+     new register u_regs.reg_rdata[3]$_DFF_P_
+     changed port:reg_rdata[3]: 1 cells in its cone
+     changed u_tap.data_shift[28]$_DFFE_PN0P_/D: 2 cells in its cone
+     changed u_tap.data_shift[29]$_DFFE_PN0P_/D: 2 cells in its cone
+
+The change therefore adds 22 cells: five scan flops, 16 logic cells and a
+port buffer for ``reg_wdata[3]``, which release 1.0 leaves unread. Hold repair
+can add buffers at the 17 register inputs that the change creates or moves
+(five data inputs, five scan inputs, the five scan inputs that follow the new
+flops in their chains, and the two IDCODE bits). At three buffers each that
+is 51, so the goal on ``cells_added`` is 73. The sweep removes the gates that
+drove the three changed inputs, at most two each (``cells_removed`` at most
+6). Cells of release 1.0 are locked while new ones are legalized
+(``cells_moved`` 0), and repair may resize a few cells on the new paths
+(``cells_resized`` at most 10). The 103 nets whose pins change are routed
+again, and the router moves neighbouring wires, so ``nets_rerouted`` is held
+to 600.
+
+The stage
+---------
+
+``flow/eco_function.tcl`` reads drt-9's final database with its extracted
+parasitics at both corners, removes fill and starts an incremental global
+route. It creates the copied cells and the new registers as SDFH scan flops,
+connects the changed inputs at the end of their buffer chains, so that the
+output buffer of ``reg_rdata[3]`` and release 1.0's hold buffers stay, and
+sweeps the gates that no longer drive anything. Each new cell is placed at
+the mean of its placed neighbours. A new register is moved next to the
+nearest register of its own clock branch, takes that register's clock net
+and scan enable, and follows it in its chain, so no chain changes branch and
+no lockup latch is added. The chain list is written again for the scan shift
+simulation.
+
+::
+
+   eco_function: removed 4 cells: _081657_ _081648_ _081656_ _081647_
+   eco_function: u_control.stray_seen$_SDFFE_PN0P_ follows u_fill.gen_decoder\[2\].u_decoder.fetch_active$_SDFFE_PN0N_ in chain 10, 9.5 um away
+   eco_function: u_fill.north_seen$_SDFF_PN0_ follows u_fill.buffer_write_pointer\[0\]$_SDFF_PN0_ in chain 10, 4.4 um away
+   eco_function: u_regs.access_wdata\[3\]$_DFF_P_ follows u_regs.access_address\[3\]$_DFF_P_ in chain 6, 10.3 um away
+   eco_function: u_regs.core_rdata\[3\]$_SDFF_PP0_ follows u_regs.core_rdata\[0\]$_SDFF_PP0_ in chain 6, 48.4 um away
+   eco_function: u_regs.reg_rdata\[3\]$_DFF_P_ follows u_regs.reg_rdata\[2\]$_DFF_P_ in chain 6, 8.9 um away
+
+With the new cells placed and the changed nets not yet extracted, hold read
+-36.0 ps at FF on 17 endpoints. Repair found no setup miss and added 31 hold
+buffers, after which the flow read +10.1 ps of hold and +3.0 ps of setup.
+
+::
+
+   eco_function: after the change
+   worst slack min -36.0
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   eco_function: after repair
+   worst slack max 3.0
+   worst slack min 10.1
+   eco_function: 53 cells added or resized, 103 nets to route
+
+The 103 nets lost their wires and were routed again. The detailed router
+still works over the whole die, as in release 1.0's own ECO, and took 48.7
+minutes of the stage's 55 on 14 threads, beside two other jobs. Its
+violations fell from 566 after the first pass to 0 after the fourth, and
+the antenna check found no violation.
+
+Sign-off and project checks
+---------------------------
+
+The sign-off command on ``signoff/dobby_txd_1_1.toml`` with ``--record``
+(run signoff-eco-1, 41 minutes, beside the views and the DRC seed runs)
+ended::
+
+   PASS  frozen       5 of 5 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 760 s
+   PASS  slack        105 of 105 items passed, 1528 s
+   PASS  gatesim      24 of 24 items passed, 2469 s
+   PASS  drc          3 of 3 items passed, 2495 s
+   PASS  rtl          7 of 7 items passed, 2603 s
+         note: not a full proof: 76 of 40107 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 2803 s
+   PASS  goals        12 of 12 items passed, 0 s
+   figures: cells_added=53 cells_removed=4 cells_resized=0 cells_moved=0 nets_rerouted=409
+   SIGNOFF PASS dobby_txd-1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check of the command passed as well. The project's checks on the
+ECO's final database, run one at a time with the ``make eco`` targets::
+
+   slvt_share 11.56% limit 28% PASS
+   utilization 53.21% limit 52 +/- 2 points PASS
+   scan_chain_balance 0.53% limit 1% PASS
+   scan_stitching_wirelength 7.80% limit 4% FAIL
+   ir_drop_VDD 2.78% limit 3.00% PASS
+   ir_drop_VSS 2.88% limit 3.00% PASS
+   PASS scan shift: 16 chains, longest 753 flops, 816 bits each
+   25 of 25 runs passed            (BIST with each macro faulted alone, both stuck values)
+   XCHECK PASS 2106 samples of 6 control outputs   (on the final netlist)
+
+The gatesim check ran every bench run of release 1.1 on the final netlist,
+which includes IDCODE ``32'h2D7B_0001`` read back in the bist, bist_fail and
+reset_tap runs. ``make eco-views`` wrote the 25 views in about 17 minutes, and
+the pin order file matched the interface document.
+
+=====================================  ===================  ===================
+figure                                 release 1.0 (drt-9)  release 1.1 (eco-1)
+=====================================  ===================  ===================
+setup slack, SS, every mode            +3.0 ps              +3.8 ps
+hold slack, FF                         +8.8 ps              +10.1 ps
+IR drop, own check, VDD and VSS        2.79%, 2.89%         2.78%, 2.88%
+utilization                            53.20%               53.21%
+scan chains                            749 to 750 flops     749 to 753 flops
+stitching                              7.80%                7.80%
+synthesized cells                      61,633               61,730
+power, workload at TT                  106.7 mW             106.7 mW
+=====================================  ===================  ===================
+
+The worst IR nodes are the same as release 1.0's: VDD at (63.45, 32.13) um,
+1.9 um west of tag array 0, the row-end weak spot first seen in drt-7, and VSS
+at (112.27, 31.32) um, just west of tag array 2. Both pass with about 0.1
+point to spare.
+
+DRC windows
+-----------
+
+The command's drc check draws 69 of the die's 345 windows. It was run again
+on the release 1.1 database for seeds 1 to 11, each with its own output
+folder and about 10 minutes. Every run passed with no judged violation and no
+marker outside the rules that stock blocks break. Each seed drew the same
+windows as on release 1.0, so the eleven seeds and the default draw covered
+230 of the 345 windows. The 115 windows never drawn are mostly over macros or
+without logic cells, which the draw rarely picks (about 0.01 a window a seed),
+so every window was not covered, and that item stays open.
+
+What was not run
+----------------
+
+``make eco`` from a clean clone with an empty build folder, which rebuilds
+release 1.0 and then the ECO in one command, was not run. eco-1 ran the ECO
+stage once on the drt-9 database in the working tree, and the downstream
+targets and checks one at a time. ``flow/eco_function.tcl`` repeats the first
+lines of ``flow/eco.tcl`` (reading the database and parasitics), which is
+release 1.0's frozen script and is left as it is.

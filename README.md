@@ -9,7 +9,28 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.0, run drt-9: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_floorplan.png)
+![Floorplan of release 1.1, run eco-1 on release 1.0 (drt-9): the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_1_floorplan.png)
+
+## Release 1.1
+
+Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
+write of one, and reads IDCODE `32'h2D7B_0001`. It is a functional ECO on
+release 1.0's final database: the patches in `eco/` are applied to a copy of
+the sources, `scripts/eco_cones.py` finds the changed cones, and
+`flow/eco_function.tcl` adds 53 cells (5 scan flops, 16 logic cells, a port
+buffer and 31 hold buffers), removes 4 and routes 103 nets again. The sign-off
+command on `signoff/dobby_txd_1_1.toml` ended SIGNOFF PASS (29 passed, 5 not
+applicable) on the ECO database of run eco-1 at commit d6ea68c, with equiv,
+frozen and the goals on the ECO's size passing, setup +3.8 ps at SS and hold
++10.1 ps at FF. Every project check passed but the standing stitching miss
+(7.80%). The record is `runs/eco_1_1.rst`. The one-command `make eco` from a
+clean clone has not been run yet, so release 1.1 rests on eco-1, and the
+design is **not signed off** for the stitching miss.
+
+`make signoff` rebuilds release 1.0 from `rtl/` as before. `make eco` builds
+release 1.0's final database if it is absent, then the ECO database in
+`build/eco/flow`, and runs the sign-off command and the project's checks on
+it. `make eco-views` writes release 1.1's views.
 
 ## Release 1.0
 
@@ -49,7 +70,7 @@ are from the same run. Run records are in `runs/`.
 | scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-9 |
 | global-route overflow | none | 0 | drt-9 |
 | detailed-route violations | none | 0 | drt-9 |
-| DRC, LVS | SIGNOFF PASS | pass | drt-9 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices (230 windows covered on release 1.1 over 11 seeds) | drt-9, eco-1 |
 | slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-9 |
 | clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-9 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | drt-9 |
@@ -121,6 +142,7 @@ minutes with every check in turn.
 | `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
 | `make seed-sweep` | every bench run at seeds 1 to 20 (`SWEEP_SEEDS`) on the RTL and on the final netlist, outside sign-off and CI |
 | `make model` | the protocol models and their variants (not in CI) |
+| `make eco` | release 1.1: the ECO on release 1.0's database, its sign-off run and the project's checks |
 | `make ci` | the CI checks above |
 
 `make signoff` ran to the end in one command from an empty build folder in
