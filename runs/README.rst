@@ -481,6 +481,16 @@ the cause and fix of each run that decided something.
      - 0 (router, 609,025 um)
      - 16,879 with macros, 53.20%
      - ``release_1_0.rst``
+   * - eco-1, release 1.1
+     - RTL ``4a7d46a`` with ``eco/`` patches, ECO stage ``d6ea68c``, on the drt-9 database
+     - ECO stage, final database, GDS, views, sign-off and every project check
+     - +3.8 (SS)
+     - 0.0
+     - +10.1 (FF)
+     - not run (incremental)
+     - 0 (router, 610,464 um)
+     - 16,884 with macros, 53.21%
+     - ``eco_1_1.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
