@@ -715,3 +715,18 @@ check compares later runs against it.
      - every bench run at seeds 21 to 200 on the drt-8 final database
      - pass, 2,160 of 2,160, 28 minutes on 4 jobs
      - ``seed_sweep.rst``
+   * - eco-function-1_1
+     - ``ef8dbea`` with the test patch
+     - lock, design, bench, coverage, mutants on ``dobby_txd_1_1.toml``
+     - pass; coverage 100% and 99.08%, mutants 29 of 30 and 17 of 20
+     - ``mutants.rst``
+   * - signoff-eco-1
+     - ``d6ea68c``, eco-1 database
+     - every check of ``dobby_txd_1_1.toml``, with ``--record``
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+     - ``eco_1_1.rst``
+   * - drc-eco-1, seeds 1 to 11
+     - ``d6ea68c``, eco-1 database
+     - drc with ``--seed`` 1 to 11, each with its own output folder
+     - pass each; 230 of 345 windows drawn with the default
+     - ``eco_1_1.rst``
