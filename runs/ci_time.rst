@@ -65,3 +65,22 @@ fewer cores gains less.
 ci-drt9 ran ``.ci/run`` the same way in a fresh clone of commit ``8f36955``,
 after the release run drt-9, and ended ``5 passed, 0 failed`` from 01:32 to
 01:49.
+
+With the release 1.1 bench (ci-eco)
+-----------------------------------
+
+Commit ``81c25af`` added ``eco-bench`` to the checks that run in turn, which
+patches a copy of the sources and runs the sign-off command's bench on
+release 1.1's RTL. The CI service passed that commit in 1,153 s, 19.2
+minutes, against the aim of 20. The bench of release 1.1 builds its own
+Verilator model, so it lengthens the half that runs in turn by the length of
+that run. The CI service reports only the total, so which half ended last was
+not seen. The margin of 47 s was measured once, on the CI service's host, and
+is not a bound.
+
+=============  =========  ==============  ==========
+run            commit     arrangement     time
+=============  =========  ==============  ==========
+ci-drt9        8f36955    side by side    16.5 min
+ci-eco         81c25af    side by side    19.2 min
+=============  =========  ==============  ==========

@@ -18,6 +18,6 @@ own-checks:
 	    openroad -threads 4 -no_splash -exit flow/ir_final.tcl > $(FLOW_DIR)/ir_final.log 2>&1 || failed=1; \
 	grep "^load \|^worst node\|^ir_drop_" $(FLOW_DIR)/ir_final.log | tee -a $(OWN_CHECKS); \
 	if [ $$(grep -c "^ir_drop_" $(FLOW_DIR)/ir_final.log) -ne 2 ]; then \
-	    echo "ir_drop did not finish, see $(FLOW_DIR)/ir_final.log" | tee -a $(OWN_CHECKS); \
+	    echo "ir_drop did not finish, see $(FLOW_DIR)/ir_final.log" | tee -a $(OWN_CHECKS); failed=1; \
 	fi; \
 	exit $$failed
