@@ -730,3 +730,8 @@ check compares later runs against it.
      - drc with ``--seed`` 1 to 11, each with its own output folder
      - pass each; 230 of 345 windows drawn with the default
      - ``eco_1_1.rst``
+   * - drc-windows-1
+     - the commit that adds ``drc_windows.py``, eco-1 database
+     - ``scripts/drc_windows.py``, the kit's deck on the 115 windows that drc-eco-1 never drew, 4 jobs
+     - pass, no judged marker; 68 ACTIVE.LUP.1 markers in 34 windows without a tap cell and 7,983 M4.W.3 markers over the macros, not judged
+     - ``eco_1_1.rst``

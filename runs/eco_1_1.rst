@@ -165,7 +165,37 @@ marker outside the rules that stock blocks break. Each seed drew the same
 windows as on release 1.0, so the eleven seeds and the default draw covered
 230 of the 345 windows. The 115 windows never drawn are mostly over macros or
 without logic cells, which the draw rarely picks (about 0.01 a window a seed),
-so every window was not covered, and that item stays open.
+so the command did not cover every window, and that item stays open in
+``signoff/pending`` with a reason that starts with 'tool:'.
+
+The own check ``make drc-windows`` (``scripts/drc_windows.py``) stands in for
+the windows that the draw misses. It cuts each window of the same 23 by 15
+grid from the GDS with a halo of 1 um, flattens it, runs the kit's deck on it
+in a KLayout session of its own, and counts the markers whose centre lies in
+the window. It judges every rule but those in ``signoff/drc_window_rules.txt``.
+These are the 21 rules that the command reports as broken by stock blocks,
+ACTIVE.LUP.1, whose reach of 30 um is wider than any window, and M4.W.3 over
+the macros. In window 79, which the command's default draw also ran, the two
+agreed rule by rule inside the window, except LIG.S.4-5 (33 markers against
+30) and M8.S.8 and M9.S.8 (5 and 4 against none). With a 10 nm wide M3 line
+added to window 0 of the GDS, the check failed on one judged M3.W.1 marker.
+
+Run drc-windows-1 ran the deck on the 115 windows that the command never drew,
+on the eco-1 database, 4 jobs from 16:13 to 16:32. No marker was judged::
+
+   ACTIVE.LUP.1                   68  not judged
+   M4.W.3 over macros           7983  not judged
+   drc_unjudged_markers 184120
+   drc_judged_markers 0
+   drc_windows PASS
+
+The 68 ACTIVE.LUP.1 markers are two in each of 34 windows that hold devices
+but no tap cell. Each marker covers its whole cut window, and a tap cell
+stands at most 12.4 um from the marker's centre, so every device there lies
+within about 21 um of a tap, under the rule's 30 um. Every M4.W.3 marker of
+the reports, 11,254 with the halos, lies inside a macro's outline, on the M4
+pads of the macro grid's via4. The macros have no layout, so the pads stand
+alone, and they are 96 nm tall to match the M4 supply pins of the kit's LEF.
 
 What was not run
 ----------------

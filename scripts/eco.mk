@@ -2,7 +2,7 @@
 # The RTL and test changes are patches in eco/, applied to a copy of the
 # sources. Release 1.0 is built from the unpatched files as before.
 .PHONY: eco eco-source eco-synth eco-bench eco-layout eco-signoff-run eco-own-checks eco-scan-shift \
-    eco-gatesim-quote eco-bist-faults eco-reset-xcheck eco-views
+    eco-gatesim-quote eco-bist-faults eco-reset-xcheck eco-views eco-drc-windows
 ECO_DIR = build/eco
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -99,6 +99,9 @@ eco-reset-xcheck:
 
 eco-views:
 	$(ECO_MAKE) views
+
+eco-drc-windows:
+	$(ECO_MAKE) drc-windows
 
 ECO_CHECKS = eco-signoff-run eco-own-checks eco-scan-shift eco-gatesim-quote eco-bist-faults eco-reset-xcheck
 

@@ -21,3 +21,18 @@ own-checks:
 	    echo "ir_drop did not finish, see $(FLOW_DIR)/ir_final.log" | tee -a $(OWN_CHECKS); failed=1; \
 	fi; \
 	exit $$failed
+
+# the kit's deck on windows of the die
+# The sign-off command's drc check runs the deck on 69 of the die's 345
+# windows a run and seldom draws those over the macros. This runs the same
+# deck on the windows given, all by default, and judges every rule but those
+# in signoff/drc_window_rules.txt.
+DRC_WINDOWS ?= all
+MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+
+.PHONY: drc-windows
+drc-windows: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $< $(FLOW_DIR)/drc_windows --rules signoff/drc_window_rules.txt \
+	    --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --windows $(DRC_WINDOWS) --jobs $(THREADS) | tee $(FLOW_DIR)/reports/drc_windows.txt

@@ -70,7 +70,7 @@ are from the same run. Run records are in `runs/`.
 | scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-9 |
 | global-route overflow | none | 0 | drt-9 |
 | detailed-route violations | none | 0 | drt-9 |
-| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices (230 windows covered on release 1.1 over 11 seeds) | drt-9, eco-1 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; on release 1.1 the default draw and 11 seeds covered 230 windows, and the own `make drc-windows` ran the deck on the other 115 with no judged marker (a 'tool:' row in `signoff/pending`) | drt-9, eco-1, drc-eco-1, drc-windows-1 |
 | slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-9 |
 | clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-9 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | drt-9 |
@@ -138,6 +138,7 @@ minutes with every check in turn.
 | `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps, then resizing, buffering and a detailed route for what they leave; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
+| `make drc-windows` | the kit's DRC deck on every window of the final GDS, or on those in `DRC_WINDOWS`, judged as the sign-off command judges, with ACTIVE.LUP.1 and M4.W.3 over the macros left out (`signoff/drc_window_rules.txt`); `make eco-drc-windows` on release 1.1 |
 | `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone at each stuck value and the four-state reset check |
 | `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
 | `make seed-sweep` | every bench run at seeds 1 to 20 (`SWEEP_SEEDS`) on the RTL and on the final netlist, outside sign-off and CI |
