@@ -735,3 +735,8 @@ check compares later runs against it.
      - ``scripts/drc_windows.py``, the kit's deck on the 115 windows that drc-eco-1 never drew, 4 jobs
      - pass, no judged marker; 68 ACTIVE.LUP.1 markers in 34 windows without a tap cell and 7,983 M4.W.3 markers over the macros, not judged
      - ``eco_1_1.rst``
+   * - drc-windows-2
+     - the commit that adds ``drc_windows.py``, eco-1 database
+     - the kit's deck on the 230 windows that drc-eco-1 drew, 3 jobs
+     - stopped after 20 windows to free the cores; those 20 judged no marker
+     - ``eco_1_1.rst``

@@ -197,6 +197,11 @@ the reports, 11,254 with the halos, lies inside a macro's outline, on the M4
 pads of the macro grid's via4. The macros have no layout, so the pads stand
 alone, and they are 96 nm tall to match the M4 supply pins of the kit's LEF.
 
+Run drc-windows-2 started on the other 230 windows, which the command had
+drawn, with 3 jobs. It was stopped after 20 windows (2 to 27) to leave the
+cores to the release run, and those 20 judged no marker. The check has
+therefore not run on every window of one database in one run.
+
 What was not run
 ----------------
 
