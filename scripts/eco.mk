@@ -53,6 +53,11 @@ $(ECO_CONES): $(ECO_DIR)/cones.inputs eco-synth
 	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@ | tee $(ECO_DIR)/cones.log
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
+# The stitch stage writes the chain file beside its database. Without a rule
+# for it, make from an empty build folder stops on it, since make reads the
+# folder before the stage has run.
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_scan.odb ;
+
 $(ECO_FLOW)/eco_function.inputs: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/scan_chains.txt \
     $(ECO_CONES) flow/eco_function.tcl \
     flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
