@@ -481,7 +481,7 @@ the cause and fix of each run that decided something.
      - 0 (router, 609,025 um)
      - 16,879 with macros, 53.20%
      - ``release_1_0.rst``
-   * - eco-1, release 1.1
+   * - eco-1
      - RTL ``4a7d46a`` with ``eco/`` patches, ECO stage ``d6ea68c``, on the drt-9 database
      - ECO stage, final database, GDS, views, sign-off and every project check
      - +3.8 (SS)
@@ -490,6 +490,16 @@ the cause and fix of each run that decided something.
      - not run (incremental)
      - 0 (router, 610,464 um)
      - 16,884 with macros, 53.21%
+     - ``eco_1_1.rst``
+   * - eco-2, release 1.1
+     - ``make eco RECORD=1`` in a fresh clone of ``81c25af`` with an empty build folder, then again at ``18304ae`` after a stop on a missing make rule
+     - release 1.0 rebuilt (checksums of drt-9), ECO stage, final database, GDS, sign-off and every project check (3 h 13 min and 2 h 1 min)
+     - +3.8 (SS)
+     - 0.0
+     - +10.1 (FF)
+     - not run (incremental)
+     - 0 (router, 610,464 um)
+     - as eco-1; seven nets differ in a few segments
      - ``eco_1_1.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
@@ -739,4 +749,9 @@ check compares later runs against it.
      - the commit that adds ``drc_windows.py``, eco-1 database
      - the kit's deck on the 230 windows that drc-eco-1 drew, 3 jobs
      - stopped after 20 windows to free the cores; those 20 judged no marker
+     - ``eco_1_1.rst``
+   * - signoff-eco-2
+     - ``18304ae``, eco-2 database, within ``make eco``
+     - every check of ``dobby_txd_1_1.toml``, with ``--record``
+     - SIGNOFF PASS, 29 passed, 5 not applicable; the same 23 figures as signoff-eco-1
      - ``eco_1_1.rst``

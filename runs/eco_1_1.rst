@@ -1,5 +1,5 @@
-Release 1.1 ECO (eco-1, signoff-eco-1)
-=======================================
+Release 1.1 ECO (eco-1, eco-2)
+==============================
 
 Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
 write of one, and moves the IDCODE version from 1 to 2. It is a functional
@@ -14,7 +14,71 @@ locked limits and the part of the configuration that both releases share.
 Run eco-1 is ``make eco-layout`` in the working tree at commit ``d6ea68c``
 (stage script, cone extraction and patches as committed) on the drt-9
 database, which the build folder held. The clean-clone run that ``make eco``
-is written for, with release 1.0 rebuilt first, was not run.
+is written for, with release 1.0 rebuilt first, is eco-2 below.
+
+Release run (eco-2)
+-------------------
+
+Run eco-2 is ``make eco RECORD=1`` in a fresh clone of commit ``81c25af``
+with an empty build folder, on the otherwise idle machine but for the DRC
+window runs below. It rebuilt release 1.0 from the RTL, from 14:57 to 18:10,
+and then stopped::
+
+   make: *** No rule to make target 'build/flow/scan_chains.txt', needed by 'build/eco/flow/eco_function.inputs'.  Stop.
+
+The stitch stage writes the chain file beside its database without naming it
+as a target, and make, which reads the folder's entries before the stage
+runs, does not look for the file again. eco-1 had run in a build folder that
+already held the file. Commit ``18304ae`` gives the file a rule of its own
+and changes nothing else. The same command, run again in the clone at that
+commit, went on from release 1.0's final database at 18:28 and ended at
+20:29. The one command from an empty build folder has therefore not yet
+run through in one go.
+
+Release 1.0 was rebuilt exactly. The final database and DEF of eco-2 have the
+checksums of drt-9's (``b7e609cf`` and ``474fdf99``), and so do the chain file
+and the ECO's cone file.
+
+The ECO stage is not exactly repeatable. With the same database, chain file,
+cone file and script, eco-2's stage took 50 minutes and ended with 0
+violations, the same wire length (609,542 um) and the same via count
+(817,015) as eco-1, but seven nets differ in a few wire segments, 38 lines
+of the DEF. The first difference in the stage's logs is the global router's
+count of M2 guides (210,667 against 210,666), after the pin access step on
+14 threads. The database of eco-2 is release 1.1, and its figures follow.
+
+The sign-off command on ``signoff/dobby_txd_1_1.toml`` with ``--record``
+took 67 minutes in the second command and ended::
+
+   PASS  frozen       5 of 5 items passed, 231 s
+   PASS  equiv        6 of 6 items passed, 969 s
+   PASS  slack        105 of 105 items passed, 1851 s
+   PASS  gatesim      24 of 24 items passed, 3008 s
+   PASS  drc          3 of 3 items passed, 3151 s
+   PASS  mutants      2 of 2 items passed, 3328 s
+   PASS  rtl          7 of 7 items passed, 3388 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS dobby_txd-1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the same 23 figures to ``runs/signoff.csv`` as signoff-eco-1, so the
+file did not change. Among them are cells_added 53, cells_removed 4,
+cells_resized 0, cells_moved 0, nets_rerouted 409, setup slack +3.8 ps at
+SS, hold slack +10.1 ps at FF and 106.7 mW. The project's checks in the same
+command gave the figures of eco-1::
+
+   slvt_share 11.56% limit 28% PASS
+   utilization 53.21% limit 52 +/- 2 points PASS
+   scan_chain_balance 0.53% limit 1% PASS
+   scan_stitching_wirelength 7.80% limit 4% FAIL
+   ir_drop_VDD 2.78% limit 3.00% PASS
+   ir_drop_VSS 2.88% limit 3.00% PASS
+   PASS scan shift: 16 chains, longest 753 flops, 816 bits each
+   25 of 25 runs passed
+   XCHECK PASS 2106 samples of 6 control outputs
+
+The command ended with exit status 2, since the own checks fail on the
+standing stitching miss. The gatesim quote shows the bist, bist_fail and
+reset_tap runs passing on the final netlist.
 
 Plan and bounds
 ---------------
@@ -205,9 +269,11 @@ therefore not run on every window of one database in one run.
 What was not run
 ----------------
 
-``make eco`` from a clean clone with an empty build folder, which rebuilds
-release 1.0 and then the ECO in one command, was not run. eco-1 ran the ECO
-stage once on the drt-9 database in the working tree, and the downstream
-targets and checks one at a time. ``flow/eco_function.tcl`` repeats the first
+``make eco`` from a clean clone with an empty build folder has not run
+through in one command. eco-2 needed a second command after the fix of
+``18304ae``, and a run of the fixed commit from an empty folder takes about
+5 hours. The ECO stage's small differences between runs (seven nets) were
+seen and not traced to their cause in the router. ``make eco-views`` was not
+run on eco-2's database. ``flow/eco_function.tcl`` repeats the first
 lines of ``flow/eco.tcl`` (reading the database and parasitics), which is
 release 1.0's frozen script and is left as it is.

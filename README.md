@@ -20,12 +20,16 @@ the sources, `scripts/eco_cones.py` finds the changed cones, and
 `flow/eco_function.tcl` adds 53 cells (5 scan flops, 16 logic cells, a port
 buffer and 31 hold buffers), removes 4 and routes 103 nets again. The sign-off
 command on `signoff/dobby_txd_1_1.toml` ended SIGNOFF PASS (29 passed, 5 not
-applicable) on the ECO database of run eco-1 at commit d6ea68c, with equiv,
-frozen and the goals on the ECO's size passing, setup +3.8 ps at SS and hold
-+10.1 ps at FF. Every project check passed but the standing stitching miss
-(7.80%). The record is `runs/eco_1_1.rst`. The one-command `make eco` from a
-clean clone has not been run yet, so release 1.1 rests on eco-1, and the
-design is **not signed off** for the stitching miss.
+applicable) with equiv, frozen and the goals on the ECO's size passing, setup
++3.8 ps at SS and hold +10.1 ps at FF. Release 1.1 is the database of run
+eco-2, `make eco RECORD=1` in a fresh clone with an empty build folder. It
+rebuilt release 1.0 exactly as drt-9 did, stopped once on a missing make rule
+for the chain file, fixed in commit 18304ae, and the same command at that
+commit built the ECO and ran every check. Every project check passed but the
+standing stitching miss (7.80%). eco-2's figures equal those of the earlier
+run eco-1, though seven nets differ in a few wire segments, and the record is
+`runs/eco_1_1.rst`. The design is **not signed off** for the stitching miss,
+and the one-command run from an empty folder has not gone through in one go.
 
 `make signoff` rebuilds release 1.0 from `rtl/` as before. `make eco` builds
 release 1.0's final database if it is absent, then the ECO database in
