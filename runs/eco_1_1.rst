@@ -46,6 +46,8 @@ violations, the same wire length (609,542 um) and the same via count
 of the DEF. The first difference in the stage's logs is the global router's
 count of M2 guides (210,667 against 210,666), after the pin access step on
 14 threads. The database of eco-2 is release 1.1, and its figures follow.
+Its layout picture ``6_final_small.png`` is the same file, byte for byte, as
+eco-1's, which is ``runs/release_1_1_floorplan.png``.
 
 The sign-off command on ``signoff/dobby_txd_1_1.toml`` with ``--record``
 took 67 minutes in the second command and ended::
@@ -229,8 +231,10 @@ marker outside the rules that stock blocks break. Each seed drew the same
 windows as on release 1.0, so the eleven seeds and the default draw covered
 230 of the 345 windows. The 115 windows never drawn are mostly over macros or
 without logic cells, which the draw rarely picks (about 0.01 a window a seed),
-so the command did not cover every window, and that item stays open in
-``signoff/pending`` with a reason that starts with 'tool:'.
+so the command cannot cover every window in a practical number of seeds.
+Since the own check below ran the deck on the 115 windows that the command
+missed, every window has been checked by one of the two, and no row for the
+coverage stands in ``signoff/pending``.
 
 The own check ``make drc-windows`` (``scripts/drc_windows.py``) stands in for
 the windows that the draw misses. It cuts each window of the same 23 by 15

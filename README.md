@@ -9,7 +9,7 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.1, run eco-1 on release 1.0 (drt-9): the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_1_floorplan.png)
+![Floorplan of release 1.1, run eco-2 (eco-1 drew the same picture): the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_1_floorplan.png)
 
 ## Release 1.1
 
@@ -74,7 +74,7 @@ are from the same run. Run records are in `runs/`.
 | scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-9 |
 | global-route overflow | none | 0 | drt-9 |
 | detailed-route violations | none | 0 | drt-9 |
-| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; on release 1.1 the default draw and 11 seeds covered 230 windows, and the own `make drc-windows` ran the deck on the other 115 with no judged marker (a 'tool:' row in `signoff/pending`) | drt-9, eco-1, drc-eco-1, drc-windows-1 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; on release 1.1 the default draw and 11 seeds covered 230 windows, and the own `make drc-windows` ran the deck on the other 115 with no judged marker, so every window has been checked by one of the two | drt-9, eco-1, drc-eco-1, drc-windows-1 |
 | slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-9 |
 | clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-9 |
 | hit throughput | 8,000 texels per kilocycle | 8,000 | drt-9 |
