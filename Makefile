@@ -306,24 +306,31 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# The bench, coverage and mutants take as long as the flow through global
-# placement, so they run beside the other checks, on 7 jobs against the
-# flow's 8 threads.
-CI_CHECKS = model-test reset-xcheck ci-flow early eco-bench
+# The sign-off command's bench, coverage and mutants of release 1.0 and its
+# bench of release 1.1 run in the background, beside the flow through global
+# placement, which takes longer than either.
+CI_CHECKS = model-test reset-xcheck ci-flow early
+CI_BACKGROUND = function eco-bench
 
 ci:
 	@mkdir -p build
-	@($(MAKE) --no-print-directory function THREADS=7 > build/ci_function.log 2>&1) & function_job=$$!; \
+	@for check in $(CI_BACKGROUND); do \
+	    rm -f build/ci_$$check.status; \
+	    ($(MAKE) --no-print-directory $$check THREADS=4 > build/ci_$$check.log 2>&1; echo $$? > build/ci_$$check.status) & \
+	done; \
 	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "$@: $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
 	done; \
-	echo "$@: function"; \
-	if wait $$function_job; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "$@: function failed"; fi; \
-	cat build/ci_function.log; \
+	wait; \
+	for check in $(CI_BACKGROUND); do \
+	    echo "$@: $$check"; \
+	    cat build/ci_$$check.log; \
+	    if [ "$$(cat build/ci_$$check.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

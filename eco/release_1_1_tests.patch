@@ -1,8 +1,8 @@
 diff --git a/tb/dobby_txd_tb.sv b/tb/dobby_txd_tb.sv
-index 1622161..cf2790d 100644
+index e857812..cf73448 100644
 --- a/tb/dobby_txd_tb.sv
 +++ b/tb/dobby_txd_tb.sv
-@@ -15,12 +15,13 @@ module dobby_txd_tb;
+@@ -21,12 +21,13 @@ module dobby_txd_tb;
    localparam logic [3:0] FORMAT_ADDRESS = 4'd0;
    localparam logic [3:0] INVALIDATE_ADDRESS = 4'd1;
    localparam logic [3:0] STATUS_ADDRESS = 4'd2;
@@ -47,7 +47,7 @@ index 0462fee..a01a499 100644
        @(negedge reg_clk);
        waited++;
 diff --git a/tb/txd_tb_l1.svh b/tb/txd_tb_l1.svh
-index 36dab2c..4bc4f1a 100644
+index 0973610..c8b4094 100644
 --- a/tb/txd_tb_l1.svh
 +++ b/tb/txd_tb_l1.svh
 @@ -15,6 +15,24 @@
@@ -75,7 +75,7 @@ index 36dab2c..4bc4f1a 100644
    bit           fetch_was_waiting = 1'b0;
    logic [35:0]  fetch_waiting_fields = '0;
  
-@@ -31,6 +49,8 @@
+@@ -32,6 +50,8 @@
      inflight_count = 0;
      block_inflight.delete();
      release_order.delete();
@@ -84,7 +84,7 @@ index 36dab2c..4bc4f1a 100644
      return_offered = 1'b0;
      fetch_was_waiting = 1'b0;
    endfunction
-@@ -123,6 +143,14 @@
+@@ -126,6 +146,14 @@
            return_id = 8'(bogus_requests.pop_front());
            l1_rsp_data = {random_word(), random_word(), random_word(), random_word()};
          end
@@ -99,7 +99,7 @@ index 36dab2c..4bc4f1a 100644
          else if (release_order.size() > 0 || chance(l1_return_percent)) begin
            int id;
            id = choose_return();
-@@ -159,6 +187,20 @@
+@@ -162,6 +190,20 @@
              fill_taken++;
              fill_last_take = cycle + 1;
            end
@@ -121,10 +121,10 @@ index 36dab2c..4bc4f1a 100644
          return_offered = 1'b0;
        end
 diff --git a/tb/txd_tb_tests.svh b/tb/txd_tb_tests.svh
-index 2735c4c..82d1066 100644
+index d399991..1b53daf 100644
 --- a/tb/txd_tb_tests.svh
 +++ b/tb/txd_tb_tests.svh
-@@ -171,7 +171,7 @@
+@@ -189,7 +189,7 @@
    task automatic wait_idle(string what, int limit = 200000);
      int waited = 0;
      while ((request_queue.size() > 0 || request_offered || expect_queue.size() > 0 || inflight_count > 0
@@ -133,7 +133,7 @@ index 2735c4c..82d1066 100644
        @(negedge clk);
        waited++;
      end
-@@ -201,6 +201,74 @@
+@@ -220,6 +220,74 @@
      l1_latency_max = latency_max;
    endfunction
  
@@ -208,7 +208,7 @@ index 2735c4c..82d1066 100644
    // resets
    task automatic power_up();
      for (int label = 0; label < 256; label++) begin
-@@ -671,21 +739,151 @@
+@@ -696,21 +764,151 @@
      return best;
    endfunction
  
@@ -362,7 +362,7 @@ index 2735c4c..82d1066 100644
  
      // format written in mid-traffic, both ways
      for (int i = 0; i < 600; i++)
-@@ -755,7 +953,25 @@
+@@ -780,7 +978,25 @@
          note($sformatf("block went to slot %0d after the invalidate, not slot %0d", last_fetch_id[keys[0]], first_id));
      end
      epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
@@ -389,7 +389,7 @@ index 2735c4c..82d1066 100644
    endtask
  
    // rst_n alone in mid-traffic
-@@ -770,10 +986,18 @@
+@@ -795,10 +1011,18 @@
      epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
  
      for (int round = 0; round < 3; round++) begin
@@ -409,7 +409,7 @@ index 2735c4c..82d1066 100644
        // the second round resets with returns held, so the L1 model forgets fetches that the core made
        if (round == 1) begin
          l1_return_hold = 1'b1;
-@@ -788,12 +1012,21 @@
+@@ -813,12 +1037,21 @@
        wait_cycles(4);
        l1_return_hold = 1'b0;
  
@@ -433,7 +433,7 @@ index 2735c4c..82d1066 100644
  
        // the held request is taken in the first cycle that req_ready is high again
        rise = reset_rise_cycle;
-@@ -896,6 +1129,48 @@
+@@ -921,6 +1154,48 @@
      end
    endtask
  
@@ -482,7 +482,7 @@ index 2735c4c..82d1066 100644
    // reg_rst_n alone during an invalidate whose drain waits on held returns
    task automatic run_reset_reg();
      logic [31:0] data;
-@@ -908,7 +1183,7 @@
+@@ -933,7 +1208,7 @@
      epoch_write(FORMAT_ADDRESS, 32'd1, 1'b1, current_upload);
  
      for (int i = 0; i < 300; i++)
@@ -491,7 +491,7 @@ index 2735c4c..82d1066 100644
      wait_idle("traffic before reg_rst_n");
  
      // Returns are held only once the eight requests are taken, because a lookup whose set has both ways pending or
-@@ -916,7 +1191,7 @@
+@@ -941,7 +1216,7 @@
      // their fetches in flight until the hold.
      set_traffic(95, 85, 85, 80, 200, 300);
      for (int i = 0; i < 8; i++)
@@ -500,7 +500,7 @@ index 2735c4c..82d1066 100644
      wait_accepted(accepted_total + 8, "requests before the held drain");
      l1_return_hold = 1'b1;
      set_traffic(95, 85, 85, 80, 2, 30);
-@@ -939,6 +1214,11 @@
+@@ -964,6 +1239,11 @@
      if (invalidate_done)
        fail("INVALIDATE acknowledged while fetches were still held");
  
@@ -512,7 +512,7 @@ index 2735c4c..82d1066 100644
      // the register side is reset and withdraws the access
      @(negedge reg_clk);
      register_abort = 1'b1;
-@@ -963,6 +1243,7 @@
+@@ -988,6 +1268,7 @@
        fail("access after reg_rst_n acknowledged before the interrupted invalidate could finish");
      if (data[0] !== 1'b1)
        fail("FORMAT changed by reg_rst_n alone");
@@ -520,7 +520,7 @@ index 2735c4c..82d1066 100644
      wait_idle("drain after reg_rst_n");
      switch_epoch();
      request_pause = 1'b0;
-@@ -975,6 +1256,9 @@
+@@ -1000,6 +1281,9 @@
      for (int i = 0; i < 200; i++)
        send(mixed_request(10));
      wait_idle("traffic in RGB8");
@@ -530,7 +530,7 @@ index 2735c4c..82d1066 100644
    endtask
  
    // BIST through the TAP, during traffic
-@@ -1121,7 +1405,7 @@
+@@ -1149,7 +1433,7 @@
  
      while (!status_done)
        @(negedge clk);
@@ -539,7 +539,7 @@ index 2735c4c..82d1066 100644
      watch_accept = 1'b0;
      if (watched_accept_cycle != 0 && watched_accept_cycle < start + 2560)
        fail($sformatf("request taken at cycle %0d, while BIST ran", watched_accept_cycle));
-@@ -1204,7 +1488,7 @@
+@@ -1232,7 +1516,7 @@
        l1_return_hold = 1'b0;
        request_pause = 1'b0;
        wait_idle("traffic after a BIST aborted in its drain");
@@ -548,7 +548,7 @@ index 2735c4c..82d1066 100644
      end
    endtask
  
-@@ -1251,7 +1535,7 @@
+@@ -1279,7 +1563,7 @@
      switch_armed = 1'b1;
      request_pause = 1'b0;
      wait_cycles(100);
@@ -557,7 +557,7 @@ index 2735c4c..82d1066 100644
      wait_idle("traffic after trst_n");
      if (switch_pending)
        switch_epoch();
-@@ -1466,9 +1750,98 @@
+@@ -1494,9 +1778,98 @@
          fail($sformatf("bench setup: slot %0d filled %0d times in the slot stress", id, id_fetches[id]));
    endtask
  
@@ -656,7 +656,7 @@ index 2735c4c..82d1066 100644
      int bx;
      int by;
      watchdog_ns = 120000.0;
-@@ -1631,6 +2004,13 @@
+@@ -1659,6 +2032,13 @@
      end
  
      check_replacement_order();

@@ -8,6 +8,12 @@ module dobby_txd_tb;
   /* verilator lint_off PROCASSINIT */
   /* verilator lint_off UNUSEDSIGNAL */
 
+  // The functions that drive no input of the block are kept out of line (no_inline_task). Inlined, every call
+  // of them went into the one test process, a single C++ function of 266,000 lines that took 13 minutes to
+  // compile. They read and write bench state only, which every process of the bench reads at a clock edge, so
+  // the IMPURE warning about their ordering does not apply to them.
+  /* verilator lint_off IMPURE */
+
   localparam int POOL_LIMIT = 4096;
   localparam logic [127:0] BLOCK_SENTINEL = {4{32'hDEC0DE5E}};
   localparam logic [511:0] TEXEL_SENTINEL = {16{32'h5E471BAD}};
@@ -197,6 +203,7 @@ module dobby_txd_tb;
   real watchdog_ns = 100000.0;
 
   function automatic void fail(string message);
+    /* verilator no_inline_task */
     errors++;
     $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors >= error_limit) begin
@@ -206,6 +213,7 @@ module dobby_txd_tb;
   endfunction
 
   function automatic void note(string message);
+    /* verilator no_inline_task */
     $display("note at cycle %0d: %s", cycle, message);
   endfunction
 
@@ -226,6 +234,7 @@ module dobby_txd_tb;
   int unsigned random_state = 32'h2545_F491;
 
   function automatic int unsigned random_word();
+    /* verilator no_inline_task */
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
@@ -233,10 +242,12 @@ module dobby_txd_tb;
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
+    /* verilator no_inline_task */
     return random_word() % limit;
   endfunction
 
   function automatic bit chance(int percent);
+    /* verilator no_inline_task */
     return random_below(100) < percent;
   endfunction
 
@@ -248,6 +259,7 @@ module dobby_txd_tb;
   int pool_size [2];
 
   function automatic int count_blocks(bit format);
+    /* verilator no_inline_task */
     int count = 0;
     while (count < POOL_LIMIT && (format ? rgba8_blocks[count] : rgb8_blocks[count]) != BLOCK_SENTINEL)
       count++;
@@ -255,6 +267,7 @@ module dobby_txd_tb;
   endfunction
 
   function automatic int count_texels(bit format);
+    /* verilator no_inline_task */
     int count = 0;
     while (count < POOL_LIMIT && (format ? rgba8_texels[count] : rgb8_texels[count]) != TEXEL_SENTINEL)
       count++;
@@ -299,10 +312,12 @@ module dobby_txd_tb;
   int unsigned epoch = 0;
 
   function automatic int unsigned block_key(logic [3:0] level, logic [11:0] bx, logic [11:0] by);
+    /* verilator no_inline_task */
     return {4'd0, level, bx, by};
   endfunction
 
   function automatic int pool_index(bit format, int unsigned key, int unsigned upload);
+    /* verilator no_inline_task */
     longint bx = longint'(key[23:12]);
     longint by = longint'(key[11:0]);
     longint level = longint'(key[27:24]);
@@ -310,6 +325,7 @@ module dobby_txd_tb;
   endfunction
 
   function automatic logic [127:0] block_data(bit format, int unsigned key, int unsigned upload);
+    /* verilator no_inline_task */
     int index = pool_index(format, key, upload);
     if (format)
       return rgba8_blocks[index];
@@ -318,12 +334,14 @@ module dobby_txd_tb;
 
   function automatic logic [31:0] texel_value(bit format, int unsigned upload, logic [3:0] level, logic [13:0] x,
                                               logic [13:0] y);
+    /* verilator no_inline_task */
     int index = pool_index(format, block_key(level, x[13:2], y[13:2]), upload);
     logic [511:0] line = format ? rgba8_texels[index] : rgb8_texels[index];
     return line[32 * int'({y[1:0], x[1:0]}) +: 32];
   endfunction
 
   function automatic logic [255:0] expected_data(request_t request, bit format, int unsigned upload);
+    /* verilator no_inline_task */
     logic [255:0] data = '0;
     for (int q = 0; q < 2; q++) begin
       if (request.quad_en[q]) begin
@@ -341,6 +359,7 @@ module dobby_txd_tb;
   endfunction
 
   function automatic int unsigned quad_block(quad_t quad, int i);
+    /* verilator no_inline_task */
     logic [13:0] x = i[0] ? quad.x1 : quad.x0;
     logic [13:0] y = i[1] ? quad.y1 : quad.y0;
     return block_key(quad.level, x[13:2], y[13:2]);
@@ -377,6 +396,7 @@ module dobby_txd_tb;
   int unsigned next_upload = 0;
 
   function automatic void switch_epoch();
+    /* verilator no_inline_task */
     epoch++;
     current_format = next_format;
     current_upload = next_upload;

@@ -17,6 +17,7 @@
   longint   watched_accept_cycle = 0;
 
   function automatic void name_blocks(request_t request, int change);
+    /* verilator no_inline_task */
     for (int q = 0; q < 2; q++)
       if (request.quad_en[q])
         for (int i = 0; i < 4; i++) begin
@@ -29,6 +30,7 @@
   endfunction
 
   function automatic void accept_request(request_t request);
+    /* verilator no_inline_task */
     expect_t entry;
 
     // While a write or BIST start is in progress, a request taken once everything older has been delivered and
@@ -53,6 +55,7 @@
   endfunction
 
   function automatic string describe(request_t request);
+    /* verilator no_inline_task */
     return $sformatf("quad_en %b q0 L%0d x(%0d,%0d) y(%0d,%0d) q1 L%0d x(%0d,%0d) y(%0d,%0d)", request.quad_en,
                      request.quad[0].level, request.quad[0].x0, request.quad[0].x1, request.quad[0].y0,
                      request.quad[0].y1, request.quad[1].level, request.quad[1].x0, request.quad[1].x1,
@@ -60,6 +63,7 @@
   endfunction
 
   function automatic void deliver_beat();
+    /* verilator no_inline_task */
     expect_t entry;
     if (expect_queue.size() == 0) begin
       fail("tex beat with no request outstanding");
@@ -107,6 +111,7 @@
   endfunction
 
   function automatic void flush_core();
+    /* verilator no_inline_task */
     expect_queue.delete();
     named_count.delete();
     request_offered = 1'b0;
@@ -134,6 +139,7 @@
   endfunction
 
   function automatic request_t random_fields();
+    /* verilator no_inline_task */
     request_t request;
     request.label = 8'd0;
     request.quad_en = 2'(random_word());

@@ -24,6 +24,7 @@
   int           fill_taken = 0;
 
   function automatic void l1_reset();
+    /* verilator no_inline_task */
     for (int id = 0; id < 256; id++) begin
       inflight[id] = 1'b0;
       inflight_released[id] = 1'b0;
@@ -36,6 +37,7 @@
   endfunction
 
   function automatic void take_fetch();
+    /* verilator no_inline_task */
     int unsigned key = block_key(l1_req_level, l1_req_bx, l1_req_by);
     int id = int'(l1_req_id);
 
@@ -75,6 +77,7 @@
   endfunction
 
   function automatic int choose_return();
+    /* verilator no_inline_task */
     int candidates [$];
     if (release_order.size() > 0) begin
       int id = release_order[0];
@@ -166,6 +169,7 @@
   end
 
   function automatic void release_block(int unsigned key);
+    /* verilator no_inline_task */
     if (block_inflight.exists(key))
       inflight_released[block_inflight[key]] = 1'b1;
     else
@@ -173,5 +177,6 @@
   endfunction
 
   function automatic bit block_is_inflight(int unsigned key);
+    /* verilator no_inline_task */
     return block_inflight.exists(key);
   endfunction

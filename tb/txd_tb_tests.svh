@@ -1,5 +1,6 @@
   // request builders
   function automatic quad_t make_quad(int level, int x0, int x1, int y0, int y1);
+    /* verilator no_inline_task */
     quad_t quad;
     quad.level = 4'(level);
     quad.x0 = 14'(x0);
@@ -11,10 +12,12 @@
 
   // a 2x2 quad at column qx and row qy of one block
   function automatic quad_t block_quad(int level, int bx, int by, int qx, int qy);
+    /* verilator no_inline_task */
     return make_quad(level, 4 * bx + qx, 4 * bx + qx + 1, 4 * by + qy, 4 * by + qy + 1);
   endfunction
 
   function automatic request_t make_request(logic [1:0] quad_en, quad_t quad0, quad_t quad1, int label = 0);
+    /* verilator no_inline_task */
     request_t request = random_fields();
     request.label = 8'(label);
     request.quad_en = quad_en;
@@ -26,6 +29,7 @@
   endfunction
 
   function automatic void send(request_t request);
+    /* verilator no_inline_task */
     request_queue.push_back(request);
   endfunction
 
@@ -33,6 +37,7 @@
   int unsigned fresh_group = 0;
 
   function automatic void next_fresh_group(output int level, output int bx, output int by);
+    /* verilator no_inline_task */
     int unsigned g = fresh_group;
     fresh_group++;
     level = 8 + int'((g / 2048) % 8);
@@ -42,6 +47,7 @@
 
   // a quad across the corner of a fresh group reads four new blocks of four classes in four banks
   function automatic quad_t fresh_corner_quad(output int unsigned keys [4]);
+    /* verilator no_inline_task */
     int level;
     int bx;
     int by;
@@ -54,6 +60,7 @@
   // a block of a chosen class and set, following the microarchitecture's slot mapping
   function automatic int unsigned class_set_block(int level, int class_index, int set, int variant, output int bx,
                                                   output int by);
+    /* verilator no_inline_task */
     bx = 64 * (variant % 64) + 2 * set + class_index % 2;
     by = class_index / 2;
     return block_key(4'(level), 12'(bx), 12'(by));
@@ -61,6 +68,7 @@
 
   // a 2x2 quad inside the block of a chosen class, set and variant
   function automatic quad_t set_quad(int level, int class_index, int set, int variant);
+    /* verilator no_inline_task */
     int bx;
     int by;
     void'(class_set_block(level, class_index, set, variant, bx, by));
@@ -68,18 +76,21 @@
   endfunction
 
   function automatic int fetches_of(int unsigned key);
+    /* verilator no_inline_task */
     return fetch_count.exists(key) ? fetch_count[key] : 0;
   endfunction
 
   // a quad anywhere in the coordinate range, across a block corner so that its four blocks fall in four classes
   // and four banks
   function automatic quad_t wide_corner_quad();
+    /* verilator no_inline_task */
     int x = 4 * random_below(4096) + 3;
     int y = 4 * random_below(4096) + 3;
     return make_quad(random_below(16), x, x + 1, y, y + 1);
   endfunction
 
   function automatic quad_t flip_coordinate_bit(quad_t quad, int coordinate, int bit_index);
+    /* verilator no_inline_task */
     case (coordinate)
       0: quad.x0[bit_index] = !quad.x0[bit_index];
       1: quad.x1[bit_index] = !quad.x1[bit_index];
@@ -90,6 +101,7 @@
   endfunction
 
   function automatic quad_t force_coordinate_bit(quad_t quad, int coordinate, int bit_index, bit value);
+    /* verilator no_inline_task */
     case (coordinate)
       0: quad.x0[bit_index] = value;
       1: quad.x1[bit_index] = value;
@@ -102,6 +114,7 @@
   // a quad whose columns and rows may each join two blocks of one class, so that a request takes up to eight
   // passes
   function automatic quad_t split_quad(int level, int bx, int by);
+    /* verilator no_inline_task */
     int x0 = 4 * bx + random_below(4);
     int x1 = 4 * (bx + 2 * random_below(2)) + random_below(4);
     int y0 = 4 * by + random_below(4);
@@ -110,6 +123,7 @@
   endfunction
 
   function automatic request_t split_request();
+    /* verilator no_inline_task */
     int level = random_below(2);
     int bx = 200 + random_below(6);
     int by = 60 + random_below(6);
@@ -122,6 +136,7 @@
 
   // a bilinear quad inside a texture of size_x by size_y texels, with wrap or clamp at its edges
   function automatic quad_t texture_quad(int level, int origin_x, int origin_y, int size_x, int size_y);
+    /* verilator no_inline_task */
     int x0 = random_below(size_x);
     int y0 = random_below(size_y);
     int x1 = x0 + 1;
@@ -135,6 +150,7 @@
 
   // workload mip pyramid of 12, 6, 3, 2 and 1 blocks a side on levels 0 to 4
   function automatic int mip_blocks(int level);
+    /* verilator no_inline_task */
     case (level)
       0: return 12;
       1: return 6;
@@ -145,11 +161,13 @@
   endfunction
 
   function automatic quad_t mip_quad(int level);
+    /* verilator no_inline_task */
     int size = 4 * mip_blocks(level);
     return texture_quad(level, 4 * (100 + 20 * level), 4 * (37 + 3 * level), size, size);
   endfunction
 
   function automatic request_t mixed_request(int fresh_percent, int label = 0);
+    /* verilator no_inline_task */
     int level = random_below(4);
     int unsigned keys [4];
     logic [1:0] quad_en;
@@ -193,6 +211,7 @@
 
   function automatic void set_traffic(int request, int tex, int l1_request, int l1_return, int latency_min,
                                       int latency_max);
+    /* verilator no_inline_task */
     request_percent = request;
     tex_ready_percent = tex;
     l1_request_percent = l1_request;
@@ -292,10 +311,12 @@
   int unsigned writes_mark [12];
 
   function automatic string macro_name(int m);
+    /* verilator no_inline_task */
     return m < 8 ? $sformatf("bank %0d", m) : $sformatf("tag array %0d", m - 8);
   endfunction
 
   function automatic void mark_macro_activity();
+    /* verilator no_inline_task */
     for (int m = 0; m < 12; m++) begin
       reads_mark[m] = txd_macro_activity::macro_reads[m];
       writes_mark[m] = txd_macro_activity::macro_writes[m];
@@ -304,6 +325,7 @@
 
   function automatic void check_macro_activity(string what, logic [11:0] checked, int unsigned reads_wanted [12],
                                                int unsigned writes_wanted [12]);
+    /* verilator no_inline_task */
     for (int m = 0; m < 12; m++) begin
       int unsigned reads = txd_macro_activity::macro_reads[m] - reads_mark[m];
       int unsigned writes = txd_macro_activity::macro_writes[m] - writes_mark[m];
@@ -319,6 +341,7 @@
   // each block to its own word. A quad's passes read every word that its texels need exactly once, and quads
   // that share a bank are served in passes of their own.
   function automatic void add_bank_words(request_t request, ref int unsigned words [12]);
+    /* verilator no_inline_task */
     for (int q = 0; q < 2; q++)
       if (request.quad_en[q]) begin
         bit needed [longint];
@@ -489,6 +512,7 @@
   endtask
 
   function automatic void shuffle_four(output int order [4]);
+    /* verilator no_inline_task */
     order = '{0, 1, 2, 3};
     for (int i = 3; i > 0; i--) begin
       int j = random_below(i + 1);
@@ -657,6 +681,7 @@
 
   // pool entry with the most bits clear where the first entry has them set
   function automatic int complementary_entry(bit format, int first);
+    /* verilator no_inline_task */
     logic [511:0] a = format ? rgba8_texels[first] : rgb8_texels[first];
     int best = (first + 1) % pool_size[format];
     int best_count = -1;
@@ -991,12 +1016,14 @@
 
   // macro paths below the bench, as the fault hook of each model sees them in RTL
   function automatic string macro_path(int m);
+    /* verilator no_inline_task */
     if (m < 8)
       return $sformatf("dobby_txd_tb.dut.gen_bank[%0d].u_bank.u_ram", m);
     return $sformatf("dobby_txd_tb.dut.u_pipeline.u_tag.gen_array[%0d].u_array", m - 8);
   endfunction
 
   function automatic bit path_contains(string text, string pattern);
+    /* verilator no_inline_task */
     for (int start = 0; start + pattern.len() <= text.len(); start++)
       if (text.substr(start, start + pattern.len() - 1) == pattern)
         return 1'b1;
@@ -1006,6 +1033,7 @@
   // The +macro_fault list is read as the macro models read it, into the macros faulted and the values they are
   // stuck at.
   function automatic logic [11:0] fault_mask(output logic [11:0] stuck_one, output logic [11:0] stuck_zero);
+    /* verilator no_inline_task */
     string text;
     string fields [$];
     string field;
