@@ -501,6 +501,16 @@ the cause and fix of each run that decided something.
      - 0 (router, 610,464 um)
      - as eco-1; seven nets differ in a few segments
      - ``eco_1_1.rst``
+   * - eco-3
+     - ``make eco RECORD=1`` in a fresh clone of ``56794e0`` with an empty build folder, on a 2.0 GHz machine
+     - stopped in release 1.0's detailed route after 3 h 24 min, at half drt-9's speed
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - ``eco_1_1.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
@@ -629,6 +639,21 @@ check compares later runs against it.
      - ``ca45a36``
      - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME
      - pass, 5 of 5, 17.3 minutes
+     - ``ci_time.rst``
+   * - ci-slow
+     - ``56794e0``
+     - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, on a 2.0 GHz machine
+     - pass, 6 of 6, 43.8 minutes, of which the bench's compile took 12.6 minutes three times
+     - ``ci_time.rst``
+   * - bench-inline
+     - ``8df1105``
+     - every run of both benches with ``+debug``, and lock, design, bench, coverage, mutants, against the bench of ``56794e0``
+     - same output in all 24 runs, same coverage and survivors; the bench check took 212 s against 878 s
+     - ``ci_time.rst``
+   * - ci-compile
+     - ``8df1105``
+     - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, on the machine of ci-slow
+     - pass, 6 of 6, 22.6 minutes, the flow through global placement the longest part
      - ``ci_time.rst``
    * - signoff-drt5
      - ``a5c551c``

@@ -1,5 +1,5 @@
-CI time (ci-serial, ci-parallel, ci-release)
-============================================
+CI time (ci-serial, ci-parallel, ci-release, ci-slow, ci-compile)
+=================================================================
 
 Cause
 -----
@@ -83,4 +83,81 @@ run            commit     arrangement     time
 =============  =========  ==============  ==========
 ci-drt9        8f36955    side by side    16.5 min
 ci-eco         81c25af    side by side    19.2 min
+ci-landing     56794e0    side by side    25.5 min
 =============  =========  ==============  ==========
+
+The CI service passed commit ``56794e0`` in 1,531 s, 25.5 minutes, over the
+aim of 20. The commits between ``81c25af`` and ``56794e0`` changed records,
+the own checks and a rule of ``make eco``, and none of the targets that
+``make ci`` runs, so the 378 s between the two totals came from the
+service's host. The aim is therefore missed on that host, and the cause has
+not been measured there, since the service reports only the total.
+
+The bench's compile (ci-slow, ci-compile)
+-----------------------------------------
+
+On the machine of the later runs, whose cores run at 2.0 GHz, ``.ci/run`` in
+a fresh clone of ``56794e0`` with an empty HOME (run ci-slow) passed in
+2,630 s, 43.8 minutes. Each line of the log was stamped with the seconds
+since the start::
+
+   17 ci: ci-flow
+   1339 ci: early
+   1528 ci: eco-bench
+   2628 PASS  bench        17 of 17 items passed, 1098 s
+   2630 PASS  mutants      2 of 2 items passed, 1806 s
+   2630 6 passed, 0 failed
+
+Most of that time was one compiler process. Verilator inlined every
+function and task of the bench into the one test process, so the model's
+file ``Vbench_dobby_txd_tb__0.cpp`` held 19 MB and a single function of
+266,027 lines. Its compile took 12.6 minutes of the bench check's 878 s,
+the mutant check compiled the same file again, and the bench of release
+1.1 compiled its own copy after the flow. The runs themselves take about a
+second each.
+
+The bench now keeps its functions out of line (``no_inline_task``) where
+they drive no input of the block, 53 of them in all. A function that drives
+an input, contains a timing control or calls one that does stays inlined,
+as does every task. The largest file of the model is then 3.0 MB and the
+compile takes 1.7 minutes on the same 4 jobs. Verilator warns (IMPURE) that
+it cannot order the bench state that such functions touch, and the bench
+turns that warning off, since every process of the bench reads that state
+at a clock edge and the block reads none of it. With ``+debug``, which
+prints every transfer, all 12 runs of release 1.0's bench and all 12 of
+release 1.1's gave the same output before and after the change, 43,542 and
+45,726 lines, but for the wall time and the line of ``$finish``. The
+function checks gave the same coverage and the same four surviving
+mutants.
+
+CI now also runs release 1.1's bench in the background, beside the
+function checks of release 1.0, each on 4 jobs, and the flow through
+global placement is the longest part. With a failing check in each half,
+``make ci`` ended ``2 passed, 2 failed`` and exit status 2.
+
+The gate-level runs of the sign-off command and of ``make gate-sims`` have
+not yet run with the bench in this form, since no final database was built
+after the change.
+
+=============  =========  ==================================  ==========
+run            commit     arrangement                         time
+=============  =========  ==================================  ==========
+ci-slow        56794e0    inlined bench, 1.1 bench in turn    43.8 min
+ci-compile     8df1105    bench out of line, both benches     22.6 min
+                          in the background
+=============  =========  ==================================  ==========
+
+In ci-compile the function checks ended after 528 s and the bench of
+release 1.1 after 128 s, while the flow through global placement and the
+early check ran to the end::
+
+   1226 ci: early
+   1352 PASS  sdc          54 of 54 items passed, 125 s
+   1352 PASS  mutants      2 of 2 items passed, 528 s
+   1353 PASS  bench        17 of 17 items passed, 120 s
+   1353 6 passed, 0 failed
+
+On this machine CI therefore still misses the aim of 20 minutes by 2.6, on
+the flow alone, whose synthesis and global placement are release 1.0's and
+stay as they are. The CI service's time for the new arrangement is known
+only after it has run there.

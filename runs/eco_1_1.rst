@@ -1,5 +1,5 @@
-Release 1.1 ECO (eco-1, eco-2)
-==============================
+Release 1.1 ECO (eco-1, eco-2, eco-3)
+=====================================
 
 Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
 write of one, and moves the IDCODE version from 1 to 2. It is a functional
@@ -270,13 +270,41 @@ drawn, with 3 jobs. It was stopped after 20 windows (2 to 27) to leave the
 cores to the release run, and those 20 judged no marker. The check has
 therefore not run on every window of one database in one run.
 
+Release run eco-3 (stopped)
+---------------------------
+
+Run eco-3 was ``make eco RECORD=1`` in a fresh clone of ``56794e0`` with an
+empty build folder, alone on a machine whose 15 cores run at 2.0 GHz. It
+started at 21:24 and rebuilt release 1.0 at about half the speed of drt-9:
+
+==============================================  ===========  ===========
+stage                                           drt-9 (min)  eco-3 (min)
+==============================================  ===========  ===========
+synthesis                                       2.5          9
+clock tree and its repair                       10           21
+global route and its repairs                    38           78
+detailed route, first two of its iterations                  67
+detailed route, whole                           70
+==============================================  ===========  ===========
+
+The detailed router reported, on 14 threads::
+
+   [INFO DRT-0267] cpu time = 06:10:19, elapsed time = 00:28:35, memory = 26879.14 (MB), peak = 29913.26 (MB)
+   [INFO DRT-0267] cpu time = 08:24:12, elapsed time = 00:38:12, memory = 29392.81 (MB), peak = 33560.66 (MB)
+
+At that speed the whole of ``make eco`` takes about 10 hours, longer than a
+working session on the machine, so the run was stopped at 00:48 in the
+third iteration of the detailed route, after 3 h 24 min. It wrote no
+result that this record uses.
+
 What was not run
 ----------------
 
 ``make eco`` from a clean clone with an empty build folder has not run
 through in one command. eco-2 needed a second command after the fix of
-``18304ae``, and a run of the fixed commit from an empty folder takes about
-5 hours. The ECO stage's small differences between runs (seven nets) were
+``18304ae``. A run of the fixed commit from an empty folder takes about 5.5
+hours on the machine of eco-2 and about 10 on that of eco-3, which was
+stopped. The ECO stage's small differences between runs (seven nets) were
 seen and not traced to their cause in the router. ``make eco-views`` was not
 run on eco-2's database. ``flow/eco_function.tcl`` repeats the first
 lines of ``flow/eco.tcl`` (reading the database and parasitics), which is

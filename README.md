@@ -30,6 +30,9 @@ standing stitching miss (7.80%). eco-2's figures equal those of the earlier
 run eco-1, though seven nets differ in a few wire segments, and the record is
 `runs/eco_1_1.rst`. The design is **not signed off** for the stitching miss,
 and the one-command run from an empty folder has not gone through in one go.
+A third run, eco-3, was stopped during release 1.0's detailed route, because
+on its machine, at about half the speed of eco-2's, `make eco` takes about
+10 hours.
 
 `make signoff` rebuilds release 1.0 from `rtl/` as before. `make eco` builds
 release 1.0's final database if it is absent, then the ECO database in
@@ -124,13 +127,15 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`,
-the reference model's tests, the four-state reset check, the flow through
-global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. The sign-off command's part runs on 7 jobs beside
-the others, which use 8 threads. The whole took 17.3 minutes in a fresh
-clone with an empty HOME (commit ca45a36, run ci-release), against 41
-minutes with every check in turn.
+It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`
+and the bench of release 1.1 on its patched RTL in the background, each on
+4 jobs, and beside them the reference model's tests, the four-state reset
+check, the flow through global placement on 8 threads, `signoff run --early`
+on the placed database and the floorplan and scan check. The whole took
+22.6 minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz
+cores (commit 8df1105, run ci-compile), of which the flow took 20.3 and the
+early check 2.1, against 43.8 minutes for the earlier arrangement on the
+same machine (run ci-slow). It misses the aim of 20 minutes on that machine.
 
 | target | what it does |
 |---|---|
