@@ -655,6 +655,11 @@ check compares later runs against it.
      - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, on the machine of ci-slow
      - pass, 6 of 6, 22.6 minutes, the flow through global placement the longest part
      - ``ci_time.rst``
+   * - gatesim-scan
+     - ``8df1105``
+     - gatesim on the synthesized netlist and the placed, stitched database of ci-compile, in place of a final one
+     - pass, 24 of 24 items, 264 s on 8 jobs
+     - ``ci_time.rst``
    * - signoff-drt5
      - ``a5c551c``
      - every check with ``--record``, on the drt-5 final database after eco-7

@@ -135,9 +135,16 @@ function checks of release 1.0, each on 4 jobs, and the flow through
 global placement is the longest part. With a failing check in each half,
 ``make ci`` ended ``2 passed, 2 failed`` and exit status 2.
 
-The gate-level runs of the sign-off command and of ``make gate-sims`` have
-not yet run with the bench in this form, since no final database was built
-after the change.
+No final database was built after the change. The command's gatesim check
+was run instead on the synthesized netlist and on the placed database with
+its scan chains that ci-compile wrote, through a copy of the configuration
+outside the repository that names ``4_scan.odb`` in place of the final
+database (run gatesim-scan)::
+
+   PASS  gatesim      24 of 24 items passed, 264 s
+
+The gatesim check on a final netlist and ``make gate-sims`` have not run
+with the bench in this form.
 
 =============  =========  ==================================  ==========
 run            commit     arrangement                         time
