@@ -137,9 +137,9 @@ global placement is the longest part. With a failing check in each half,
 
 No final database was built after the change. The command's gatesim check
 was run instead on the synthesized netlist and on the placed database with
-its scan chains that ci-compile wrote, through an uncommitted copy of the configuration
-that names ``4_scan.odb`` in place of the final
-database (run gatesim-scan)::
+its scan chains that ci-compile wrote, through an uncommitted copy of the
+configuration that names ``4_scan.odb`` in place of the final database (run
+gatesim-scan)::
 
    PASS  gatesim      24 of 24 items passed, 264 s
 
