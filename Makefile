@@ -107,12 +107,14 @@ ir: $(FLOW_DIR)/ir.txt
 # paths are live.
 PLACE_SDC = constraints/flow.sdc
 
-$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+PLACE_SCRIPT = flow/global_place.tcl
+
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_pdn.odb $(PLACE_SCRIPT) flow/checks.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.inputs
 	STAGE_INPUT=$(FLOW_DIR)/3_pdn.odb STAGE_OUTPUT=$@ \
-	    $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log | sed "/PPL-0070/d"
+	    $(OPENROAD) $(PLACE_SCRIPT) 2>&1 | tee $(FLOW_DIR)/global_place.log | sed "/PPL-0070/d"
 
 ifneq ($(wildcard flow/scan_stitch.tcl),)
 DETAIL_INPUT = $(FLOW_DIR)/4_scan.odb
@@ -312,6 +314,12 @@ endef
 CI_CHECKS = model-test reset-xcheck ci-flow early
 CI_BACKGROUND = function eco-bench
 
+# CI's flow runs in a folder of its own and places without the timing-driven
+# mode, whose repair takes about six sevenths of the stage's time. None of its
+# checks depends on timing-driven placement, and the release flow in
+# build/flow keeps it.
+CI_FLOW = FLOW_DIR=build/ci/flow PLACE_SCRIPT=flow/ci_place.tcl
+
 ci:
 	@mkdir -p build
 	@for check in $(CI_BACKGROUND); do \
@@ -321,7 +329,7 @@ ci:
 	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "$@: $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$check $(CI_FLOW); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
 	done; \
 	wait; \
