@@ -660,6 +660,16 @@ check compares later runs against it.
      - gatesim on the synthesized netlist and the placed, stitched database of ci-compile, in place of a final one
      - pass, 24 of 24 items, 264 s on 8 jobs
      - ``ci_time.rst``
+   * - gpl-profile
+     - ``1e63e42``
+     - the placement stage on ci-compile's power grid database, as committed and without ``-timing_driven``, 8 threads beside a detailed route
+     - ``global_placement`` 797 s timing-driven, 114 s without
+     - ``ci_time.rst``
+   * - ci-place
+     - ``76e692c``
+     - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, CI's flow placing without the timing-driven mode
+     - pass, 6 of 6, 15.4 minutes, the flow and the early check ending last
+     - ``ci_time.rst``
    * - signoff-drt5
      - ``a5c551c``
      - every check with ``--record``, on the drt-5 final database after eco-7

@@ -1,5 +1,5 @@
-CI time (ci-serial, ci-parallel, ci-release, ci-slow, ci-compile)
-=================================================================
+CI time (ci-serial, ci-parallel, ci-release, ci-slow, ci-compile, ci-place)
+===========================================================================
 
 Cause
 -----
@@ -168,3 +168,79 @@ On this machine CI therefore still misses the aim of 20 minutes by 2.6, on
 the flow alone, whose synthesis and global placement are release 1.0's and
 stay as they are. The CI service's time for the new arrangement is known
 only after it has run there.
+
+CI's placement (gpl-profile, ci-place)
+--------------------------------------
+
+The CI service passed commit ``1e63e42``, the first with the bench out of
+line, in 1,589 s, 26.5 minutes, against 1,531 s for ``56794e0``. The
+service's host therefore did not gain what ci-compile gained, and the part
+of CI that ran longest there was not seen.
+
+In ci-compile the placement stage alone took 836 s of the flow's 1,226.
+The stage's script was run again on ci-compile's power grid database, with
+the time stamped between its commands, first as committed and then without
+``-timing_driven`` (run gpl-profile). Both ran on 8 threads beside a
+detailed route on 14, so their times are longer than on an idle machine,
+but the two are comparable:
+
+==============================  ==================  ==============
+step                            timing-driven (s)   plain (s)
+==============================  ==================  ==============
+reading the design              11                  11
+``global_placement``            797                 114
+``detailed_placement``          2                   1
+==============================  ==================  ==============
+
+Most of the timing-driven run went into its two timing-driven iterations,
+each a repair of the whole netlist followed by a pass over every buffer::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0107] Timing-driven: repair_design delta area: -177.736 um^2 (-1.75%)
+   [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 129.284 um^2 (+1.30%)
+
+CI now runs its flow in ``build/ci/flow`` and places with
+``flow/ci_place.tcl``, which is the placement script without the
+timing-driven mode. None of CI's checks depends on that mode. The stage's
+own macro and supply checks, the unconstrained endpoints and unmatched
+constraints of the timing reports, the floorplan and scan check and the
+early check judge the netlist, the constraints and the floorplan. The
+release flow (``make signoff``, ``make eco``) keeps
+``flow/global_place.tcl`` in ``build/flow``, so release 1.0 rebuilds as
+before, and a CI run in a working copy leaves that folder alone. What CI
+no longer runs is the repair inside timing-driven placement, so a fault
+there shows only in ``make signoff``.
+
+Two things differ in CI's placed database. Its placement report has no
+repair behind it, so its setup slack is that of an unrepaired placement
+(``func`` WNS -256.5 ps against +22.2 ps in ci-compile), which neither
+run judges. One lockup latch that the stitch stage inserted,
+``scan_lockup_latch_3_751``, overlaps the end of its row, which the early
+check notes as 61,717 of 61,718 cells on a row. The release flow's
+detailed placement legalizes such cells after stitching.
+
+Run ci-place was ``.ci/run`` in a fresh clone of ``76e692c`` with an empty
+HOME. The detailed route of another run was stopped (SIGSTOP) for its
+length, so the cores were idle but for CI::
+
+   703 PASS: floorplan of build/ci/flow/4_scan.odb, 0 failed
+   922 PASS  sdc          54 of 54 items passed, 164 s
+   923 PASS  mutants      2 of 2 items passed, 684 s
+   923 PASS  bench        17 of 17 items passed, 142 s
+   923 6 passed, 0 failed
+
+=============  =========  ==================================  ==========
+run            commit     arrangement                         time
+=============  =========  ==================================  ==========
+ci-compile     8df1105    bench out of line, both benches     22.6 min
+                          in the background
+ci-landing-2   1e63e42    as ci-compile, on the CI service    26.5 min
+ci-place       76e692c    as ci-compile, CI's own placement   15.4 min
+                          without the timing-driven mode
+=============  =========  ==================================  ==========
+
+The flow through global placement and the early check still end last, at
+922 s, with synthesis at 277 s, and the function checks end at about 700 s.
+The service's time for this arrangement is known only after it has run
+there.

@@ -131,11 +131,13 @@ It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mu
 and the bench of release 1.1 on its patched RTL in the background, each on
 4 jobs, and beside them the reference model's tests, the four-state reset
 check, the flow through global placement on 8 threads, `signoff run --early`
-on the placed database and the floorplan and scan check. The whole took
-22.6 minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz
-cores (commit 8df1105, run ci-compile), of which the flow took 20.3 and the
-early check 2.1, against 43.8 minutes for the earlier arrangement on the
-same machine (run ci-slow). It misses the aim of 20 minutes on that machine.
+on the placed database and the floorplan and scan check. CI's flow runs in
+`build/ci/flow` and places without the timing-driven mode, which the release
+flow keeps, since none of CI's checks depends on it. The whole took 15.4
+minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
+(commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
+placement (run ci-compile). The CI service took 26.5 minutes for the
+arrangement of ci-compile, over the aim of 20.
 
 | target | what it does |
 |---|---|
