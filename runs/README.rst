@@ -511,6 +511,16 @@ the cause and fix of each run that decided something.
      - not reached
      - 
      - ``eco_1_1.rst``
+   * - eco-3r
+     - eco-3's clone moved to ``1e63e42`` and its build folder, ``make eco-layout`` from release 1.0's detailed route
+     - release 1.0's final database; DEF with drt-9's checksum; stopped in release 1.1's ECO stage
+     - as drt-9
+     - as drt-9
+     - as drt-9
+     - 
+     - 0 (router)
+     - as drt-9
+     - ``eco_1_1.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
@@ -670,6 +680,11 @@ check compares later runs against it.
      - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, CI's flow placing without the timing-driven mode
      - pass, 6 of 6, 15.4 minutes, the flow and the early check ending last
      - ``ci_time.rst``
+   * - gate-sims-3r
+     - ``1e63e42``, eco-3r's release 1.0 database
+     - ``make gate-sims``: scan shift, the command's gatesim on 4 jobs with its BIST and TAP lines quoted, BIST with each macro faulted
+     - pass, 3 of 3; gatesim 24 of 24 items in 410 s; 25 of 25 BIST runs
+     - ``eco_1_1.rst``
    * - signoff-drt5
      - ``a5c551c``
      - every check with ``--record``, on the drt-5 final database after eco-7

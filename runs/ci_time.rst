@@ -143,8 +143,9 @@ gatesim-scan)::
 
    PASS  gatesim      24 of 24 items passed, 264 s
 
-The gatesim check on a final netlist and ``make gate-sims`` have not run
-with the bench in this form.
+The gatesim check on a final netlist and ``make gate-sims`` did not run
+with the bench in this form until run eco-3r, which passed both on release
+1.0's final netlist.
 
 =============  =========  ==================================  ==========
 run            commit     arrangement                         time

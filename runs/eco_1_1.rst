@@ -1,5 +1,5 @@
-Release 1.1 ECO (eco-1, eco-2, eco-3)
-=====================================
+Release 1.1 ECO (eco-1, eco-2, eco-3, eco-3r)
+=============================================
 
 Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
 write of one, and moves the IDCODE version from 1 to 2. It is a functional
@@ -297,6 +297,53 @@ working session on the machine, so the run was stopped at 00:48 in the
 third iteration of the detailed route, after 3 h 24 min. It wrote no
 result that this record uses.
 
+Release 1.0 resumed from eco-3 (eco-3r)
+---------------------------------------
+
+eco-3's build folder kept release 1.0's stages through the global route. Its
+clone was moved to ``1e63e42``, which changes only the bench, the CI target
+and the records, and ``make eco-layout`` went on in it from the detailed
+route at 03:01, on the same 2.0 GHz machine. This is not the one command
+from an empty folder that the release needs.
+
+==============================================  ===========  ============
+stage                                           drt-9 (min)  eco-3r (min)
+==============================================  ===========  ============
+detailed route                                  70           149
+ECO (swaps, 41 cells, reroute of the die)       45           95
+==============================================  ===========  ============
+
+The detailed route was stopped (SIGSTOP) for the 15 minutes of run ci-place
+and shared the cores with CI's trial runs for about 40 minutes more. It
+ended::
+
+   [INFO DRT-0267] cpu time = 26:18:18, elapsed time = 02:29:03, memory = 28129.25 (MB), peak = 32910.79 (MB)
+
+The final DEF has drt-9's MD5 checksum (``474fdf99``), so every cell, pin, wire
+and via of release 1.0 came out the same on this machine. The database file
+does not (``1291da3f`` against ``b7e609cf``). Which of its other contents
+differ was not looked into.
+
+The gate-level runs of ``make gate-sims`` ran on this final netlist, the
+first on a final netlist with the bench whose functions are out of line::
+
+   PASS scan shift: 16 chains, longest 750 flops, 812 bits each
+   PASS  gatesim      24 of 24 items passed, 410 s
+   PASS gatesim final/test=bist: passes from seed1, seed2, seed3, ones; BIST started during traffic took 2969 core clocks; FIGURE bist_cycles 2671
+   PASS gatesim final/test=bist_fail,...: passes from seed1, seed2, seed3, ones; BIST fail flags fff expected fff in 2671 core clocks
+   PASS gatesim final/test=reset_tap: passes from seed1, seed2, seed3, ones
+   25 of 25 runs passed
+   3 passed, 0 failed
+
+The figures are those of drt-9. The 25 runs are BIST with no fault and with
+each macro faulted alone at each stuck value, and each set exactly the
+faulted macro's flag. The command's gatesim check took 410 s on 4 jobs
+beside the ECO stage below.
+
+The ECO stage of release 1.1 started at 07:12 beside those runs and was
+stopped at 08:40, before it ended, so eco-3r has no result for release
+1.1.
+
 What was not run
 ----------------
 
@@ -305,7 +352,10 @@ through in one command. eco-2 needed a second command after the fix of
 ``18304ae``. A run of the fixed commit from an empty folder takes about 5.5
 hours on the machine of eco-2 and about 10 on that of eco-3, which was
 stopped. The ECO stage's small differences between runs (seven nets) were
-seen and not traced to their cause in the router. ``make eco-views`` was not
-run on eco-2's database. ``flow/eco_function.tcl`` repeats the first
+seen and not traced to their cause in the router. eco-3r's final database
+file differs from drt-9's while its DEF is the same, and the cause was not
+looked into. ``make eco-views`` was not run on eco-2's database. The bench
+with its functions out of line has run at gate level only on release 1.0's
+final netlist (eco-3r), not yet on release 1.1's. ``flow/eco_function.tcl`` repeats the first
 lines of ``flow/eco.tcl`` (reading the database and parasitics), which is
 release 1.0's frozen script and is left as it is.

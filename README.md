@@ -32,7 +32,9 @@ run eco-1, though seven nets differ in a few wire segments, and the record is
 and the one-command run from an empty folder has not gone through in one go.
 A third run, eco-3, was stopped during release 1.0's detailed route, because
 on its machine, at about half the speed of eco-2's, `make eco` takes about
-10 hours.
+10 hours. Its build folder, resumed at commit 1e63e42 (eco-3r), gave release
+1.0's final DEF with drt-9's checksum, and `make gate-sims` passed on that
+netlist with the current bench.
 
 `make signoff` rebuilds release 1.0 from `rtl/` as before. `make eco` builds
 release 1.0's final database if it is absent, then the ECO database in
