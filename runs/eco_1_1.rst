@@ -341,7 +341,7 @@ faulted macro's flag. The command's gatesim check took 410 s on 4 jobs
 beside the ECO stage below.
 
 The ECO stage of release 1.1 started at 07:12 beside those runs and was
-stopped at 08:40, before it ended, so eco-3r has no result for release
+stopped at 07:42, before it ended, so eco-3r has no result for release
 1.1.
 
 What was not run
