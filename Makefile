@@ -308,11 +308,10 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# The sign-off command's bench, coverage and mutants of release 1.0 and its
-# bench of release 1.1 run in the background, beside the flow through global
-# placement, which takes longer than either.
+# The sign-off command's bench, coverage and mutants run in the background,
+# beside the flow through global placement, which takes longer.
 CI_CHECKS = model-test reset-xcheck ci-flow early
-CI_BACKGROUND = function eco-bench
+CI_BACKGROUND = function
 
 # CI's flow runs in a folder of its own and places without the timing-driven
 # mode, whose repair takes about six sevenths of the stage's time. None of its

@@ -72,6 +72,7 @@ module dobby_txd (
   logic hold_requests;
   logic pipeline_idle;
   logic fill_idle;
+  logic stray_return;
   logic any_pending;
   logic clear_slots;
   logic format;
@@ -180,6 +181,7 @@ module dobby_txd (
     .fill_done        (fill_done),
     .fill_slot        (fill_slot),
     .fill_idle        (fill_idle),
+    .stray_return     (stray_return),
     .bank_write_enable(bank_write_enable),
     .bank_write_slot  (bank_write_slot),
     .bank_write_data  (bank_write_data),
@@ -236,6 +238,7 @@ module dobby_txd (
     .hold_requests (hold_requests),
     .pipeline_idle (pipeline_idle),
     .fill_idle     (fill_idle),
+    .stray_return  (stray_return),
     .any_pending   (any_pending),
     .clear_slots   (clear_slots),
     .format        (format),

@@ -5,7 +5,7 @@ module txd_control (
   input  logic        access_start,
   input  logic        access_write,
   input  logic [3:0]  access_address,
-  // only bit 0 is writable, as FORMAT
+  // bit 0 is written to FORMAT and bit 3 clears the stray return bit
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] access_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -16,6 +16,7 @@ module txd_control (
   input  logic        pipeline_idle,
   input  logic        fill_idle,
   input  logic        any_pending,
+  input  logic        stray_return,
   output logic        clear_slots,
   output logic        format,
 
@@ -52,6 +53,8 @@ module txd_control (
   logic bist_done_previous;
   logic bist_finished;
   logic bist_active_flop;
+  logic stray_seen;
+  logic stray_clear;
   logic [31:0] status;
 
   // run bit from the TAP
@@ -63,12 +66,14 @@ module txd_control (
 
   // register decode
   assign access_drains = access_write && (access_address == REG_FORMAT || access_address == REG_INVALIDATE);
+  assign stray_clear = access_start && access_write && access_address == REG_STATUS && access_wdata[3];
 
   always_comb begin
     status = '0;
     status[0] = (state == CONTROL_DRAIN);
     status[1] = bist_active_flop;
     status[2] = bist_done;
+    status[3] = stray_seen;
     status[27:16] = bist_done ? bist_fail : 12'd0;
   end
 
@@ -100,10 +105,19 @@ module txd_control (
       format <= FORMAT_RGB8;
       bist_active_flop <= 1'b0;
       bist_done_previous <= 1'b0;
+      stray_seen <= 1'b0;
     end else begin
       access_finish <= 1'b0;
       clear_slots <= 1'b0;
       bist_done_previous <= bist_done;
+
+      // A stray return in the cycle of a clearing write leaves the bit set,
+      // so that a return taken after the STATUS read is never lost.
+      if (stray_return) begin
+        stray_seen <= 1'b1;
+      end else if (stray_clear) begin
+        stray_seen <= 1'b0;
+      end
 
       // reads and plain writes finish at once
       if (access_start) begin

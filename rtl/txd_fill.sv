@@ -11,6 +11,7 @@ module txd_fill #(parameter int DECODERS = txd_pkg::DECODERS) (
   output logic         fill_done,
   output logic [7:0]   fill_slot,
   output logic         fill_idle,
+  output logic         stray_return,
   output logic [7:0]   bank_write_enable,
   output logic [63:0]  bank_write_slot,
   output logic [511:0] bank_write_data,
@@ -31,6 +32,7 @@ module txd_fill #(parameter int DECODERS = txd_pkg::DECODERS) (
   logic [7:0]   north_id;
   logic [127:0] north_data;
   logic         north_clock;
+  logic         north_seen;
 
   logic [7:0]   buffer_id [BUFFER_DEPTH];
   logic [127:0] buffer_data [BUFFER_DEPTH];
@@ -108,6 +110,18 @@ module txd_fill #(parameter int DECODERS = txd_pkg::DECODERS) (
     north_id <= pin_id;
     north_data <= pin_data;
   end
+
+  // A return whose slot was not pending is dropped and reported. The report
+  // is taken a cycle later from north_valid, so that no second read of
+  // slot_pending joins the pin register's path.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      north_seen <= 1'b0;
+    else
+      north_seen <= pin_valid;
+  end
+
+  assign stray_return = north_seen & ~north_valid;
 
   // return buffer
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : gen_entry

@@ -16,7 +16,7 @@ module txd_tap (
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_TEST_SETUP = 4'b0100;
   localparam logic [3:0] INSTRUCTION_BIST = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1D7B_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2D7B_0001;
 
   // controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;

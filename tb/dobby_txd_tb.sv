@@ -21,12 +21,13 @@ module dobby_txd_tb;
   localparam logic [3:0] FORMAT_ADDRESS = 4'd0;
   localparam logic [3:0] INVALIDATE_ADDRESS = 4'd1;
   localparam logic [3:0] STATUS_ADDRESS = 4'd2;
+  localparam logic [31:0] STATUS_STRAY = 32'h0000_0008;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_TEST_SETUP = 4'b0100;
   localparam logic [3:0] IR_BIST = 4'b0101;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1D7B_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2D7B_0001;
 
   typedef struct packed {
     logic [3:0]  level;

@@ -5,6 +5,8 @@
   logic [31:0] last_rdata = '0;
   longint      register_reset_edges = 0;
   longint      last_ack_rise_cycle = 0;
+  real         last_ack_rise_ns = 0.0;
+  real         register_request_ns = 0.0;
 
   // reg_req as the block sampled it at the rising edge
   logic request_at_edge = 1'b0;
@@ -25,6 +27,7 @@
         fail("reg_ack high while the register side is in reset");
       if (reg_ack === 1'b1 && last_ack !== 1'b1) begin
         last_ack_rise_cycle = cycle;
+        last_ack_rise_ns = $realtime;
         if (request_at_edge !== 1'b1)
           fail("reg_ack rose with no access requested");
         if ($isunknown(reg_rdata))
@@ -48,6 +51,7 @@
     reg_addr = address;
     reg_wdata = write_data;
     reg_req = 1'b1;
+    register_request_ns = $realtime;
     do begin
       @(negedge reg_clk);
       waited++;

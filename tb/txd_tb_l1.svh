@@ -15,6 +15,24 @@
   int           release_order [$];
   int           bogus_requests [$];
 
+  // returns that the tests inject for ids that may not be in flight, each offered from its due cycle on
+  typedef struct {
+    int           id;
+    logic [127:0] data;
+    longint       due;
+  } injected_return_t;
+
+  injected_return_t injected_returns [$];
+  longint       injected_take_cycle = 0;
+  real          injected_take_ns = 0.0;
+
+  // a second return for the block with this key, delay cycles after its first return is taken
+  int unsigned  duplicate_key = 0;
+  bit           duplicate_armed = 1'b0;
+  int           duplicate_delay = 0;
+  bit           duplicate_same_data = 1'b0;
+  longint       duplicate_first_take = 0;
+
   bit           fetch_was_waiting = 1'b0;
   logic [35:0]  fetch_waiting_fields = '0;
 
@@ -32,6 +50,8 @@
     inflight_count = 0;
     block_inflight.delete();
     release_order.delete();
+    injected_returns.delete();
+    duplicate_armed = 1'b0;
     return_offered = 1'b0;
     fetch_was_waiting = 1'b0;
   endfunction
@@ -126,6 +146,14 @@
           return_id = 8'(bogus_requests.pop_front());
           l1_rsp_data = {random_word(), random_word(), random_word(), random_word()};
         end
+        else if (injected_returns.size() > 0 && injected_returns[0].due <= cycle + 1) begin
+          injected_return_t entry;
+          entry = injected_returns.pop_front();
+          return_offered = 1'b1;
+          return_bogus = 1'b1;
+          return_id = 8'(entry.id);
+          l1_rsp_data = entry.data;
+        end
         else if (release_order.size() > 0 || chance(l1_return_percent)) begin
           int id;
           id = choose_return();
@@ -162,6 +190,20 @@
             fill_taken++;
             fill_last_take = cycle + 1;
           end
+          if (duplicate_armed && inflight_key[return_id] == duplicate_key) begin
+            injected_return_t entry;
+            entry.id = int'(return_id);
+            entry.data = duplicate_same_data ? l1_rsp_data
+                                             : {random_word(), random_word(), random_word(), random_word()};
+            entry.due = cycle + 1 + longint'(duplicate_delay);
+            injected_returns.push_back(entry);
+            duplicate_first_take = cycle + 1;
+            duplicate_armed = 1'b0;
+          end
+        end
+        else begin
+          injected_take_cycle = cycle + 1;
+          injected_take_ns = $realtime + clk_period_ns / 2.0;
         end
         return_offered = 1'b0;
       end
