@@ -4,8 +4,11 @@ set tck_period 10000
 source constraints/clocks.tcl
 
 # clk and reg_clk are one tester clock on two pins
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_tap.u_test_mode_buffer.u_cell/Y]
+
+# scan_en is left free, so that its paths to every scan enable are timed
+# against the shift clock with the scan budget, along with both the shift and
+# the capture paths of the flops.
 
 # every data port against the shift clock
 set unit_budget 4500

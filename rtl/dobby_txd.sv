@@ -79,6 +79,7 @@ module dobby_txd (
   logic bist_active;
   logic bist_run_tck;
   logic bist_run;
+  logic bist_clear;
   logic bist_done;
   logic [MACROS-1:0] bist_fail;
 
@@ -244,6 +245,7 @@ module dobby_txd (
     .format        (format),
     .bist_run_tck  (bist_run_tck),
     .bist_run      (bist_run),
+    .bist_clear    (bist_clear),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
     .bist_active   (bist_active)
@@ -253,6 +255,7 @@ module dobby_txd (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .run                   (bist_run),
+    .clear                 (bist_clear),
     .bist_enable           (bist_enable),
     .bist_write            (bist_write),
     .bist_address          (bist_address),

@@ -2,6 +2,7 @@ module txd_bist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         run,
+  input  logic         clear,
 
   output logic         bist_enable,
   output logic         bist_write,
@@ -166,29 +167,21 @@ module txd_bist (
     assign tag_mismatch[c] = expected_late ? !all_ones : any_one;
   end
 
-  // The flags are cleared at the end of the first element rather than at the
-  // start, so that they do not change while the TAP may still sample the
-  // previous result behind its done synchronizer.
+  // result of the last run
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       done <= 1'b0;
       fail <= '0;
     end else begin
-      if (run && !started) begin
-        done <= 1'b0;
-      end else if (run && !sequencing && !bank_compare && !bank_compare_late) begin
+      if (run && started && !sequencing && !bank_compare && !bank_compare_late) begin
         done <= 1'b1;
       end
 
-      if (sequencing && element == ELEMENT_WRITE_ZERO && last_address) begin
-        fail <= '0;
-      end else begin
-        if (bank_compare_late) begin
-          fail[BANKS-1:0] <= fail[BANKS-1:0] | bank_mismatch;
-        end
-        if (tag_compare_late) begin
-          fail[MACROS-1:BANKS] <= fail[MACROS-1:BANKS] | tag_mismatch;
-        end
+      if (bank_compare_late) begin
+        fail[BANKS-1:0] <= fail[BANKS-1:0] | bank_mismatch;
+      end
+      if (tag_compare_late) begin
+        fail[MACROS-1:BANKS] <= fail[MACROS-1:BANKS] | tag_mismatch;
       end
     end
   end

@@ -22,6 +22,7 @@ module txd_control (
 
   input  logic        bist_run_tck,
   output logic        bist_run,
+  output logic        bist_clear,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
   output logic        bist_active
@@ -50,6 +51,7 @@ module txd_control (
   logic [2:0] settle_count;
   logic drained;
   logic run_seen;
+  logic run_seen_previous;
   logic bist_done_previous;
   logic bist_finished;
   logic bist_active_flop;
@@ -63,6 +65,10 @@ module txd_control (
     .d  (bist_run_tck),
     .q  (run_seen)
   );
+
+  // A rising run bit clears the previous result at once, not when the run
+  // starts after the drain, so that STATUS never shows it for the new run.
+  assign bist_clear = run_seen && !run_seen_previous;
 
   // register decode
   assign access_drains = access_write && (access_address == REG_FORMAT || access_address == REG_INVALIDATE);
@@ -105,11 +111,13 @@ module txd_control (
       format <= FORMAT_RGB8;
       bist_active_flop <= 1'b0;
       bist_done_previous <= 1'b0;
+      run_seen_previous <= 1'b0;
       stray_seen <= 1'b0;
     end else begin
       access_finish <= 1'b0;
       clear_slots <= 1'b0;
       bist_done_previous <= bist_done;
+      run_seen_previous <= run_seen;
 
       // A stray return in the cycle of a clearing write leaves the bit set,
       // so that a return taken after the STATUS read is never lost.

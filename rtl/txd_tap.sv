@@ -49,6 +49,7 @@ module txd_tap (
   logic reset_pin_seen_n;
   logic bist_done_seen;
   logic test_mode_flop;
+  logic bist_clearing;
 
   // state machine
   always_comb begin
@@ -84,15 +85,23 @@ module txd_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= INSTRUCTION_IDCODE;
-      instruction <= INSTRUCTION_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= INSTRUCTION_IDCODE;
         CAPTURE_IR: instruction_shift <= INSTRUCTION_IDCODE;
         SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
-        UPDATE_IR: instruction <= instruction_shift;
         default: ;
       endcase
+    end
+  end
+
+  // IEEE 1149.1 latches the instruction on the falling edge in Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -135,8 +144,8 @@ module txd_tap (
         data_shift[0] <= test_mode_flop;
       end else if (select_bist) begin
         data_shift[0] <= bist_run;
-        data_shift[1] <= bist_done_seen;
-        data_shift[13:2] <= bist_done_seen ? bist_fail : 12'd0;
+        data_shift[1] <= bist_done_seen && !bist_clearing;
+        data_shift[13:2] <= (bist_done_seen && !bist_clearing) ? bist_fail : 12'd0;
       end
     end else if (state == SHIFT_DR) begin
       data_shift <= {1'b0, data_shift[31:1]};
@@ -151,8 +160,9 @@ module txd_tap (
   end
 
   // Test mode changes only while the core reset pin is low, so that the
-  // multiplexers it steers never switch under a running core.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // multiplexers it steers never switch under a running core. Both bits are
+  // updated on the falling edge in Update-DR, as IEEE 1149.1 has it.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode_flop <= 1'b0;
       bist_run <= 1'b0;
@@ -170,6 +180,19 @@ module txd_tap (
           bist_run <= data_shift[0];
         end
       end
+    end
+  end
+
+  // The core clears done when run rises, but the done synchronizer shows
+  // the old value for two more edges. Done therefore reads 0 from the update
+  // that sets run until the synchronizer has passed the cleared done.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_clearing <= 1'b0;
+    end else if (state == UPDATE_DR && select_bist && data_shift[0] && !bist_run) begin
+      bist_clearing <= 1'b1;
+    end else if (!bist_done_seen) begin
+      bist_clearing <= 1'b0;
     end
   end
 
