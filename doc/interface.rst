@@ -153,7 +153,9 @@ The block reads at most one way of each tag array and one word of each bank
 in a cycle. A request whose quads fall into different tag arrays and different
 banks is served in one pass, so a stream of such hits runs at one request, or
 8 texels, a clock. A request whose quads share a tag array or a bank takes one
-pass for each quad, which gives 4 texels a clock. A quad that needs two blocks
+pass for each quad, which gives 4 texels a clock. Quads that share a tag
+array or a bank only through a block that both name are served in one pass.
+A quad that needs two blocks
 of one tag array, or two words of one bank, takes one pass for each of its
 blocks. This happens when wrap or clamp joins blocks across an odd block
 count.
@@ -197,6 +199,9 @@ address  name            access  fields
 3 to 15  reserved        R       read 0, writes ignored
 =======  ==============  ======  ==============================================
 
+FORMAT bits 31:1 and the STATUS bits without a field read 0, and writes to
+them are ignored.
+
 A write to FORMAT or INVALIDATE stops the block taking requests, waits until
 every request already taken has been delivered and every fetch has returned,
 and then invalidates every slot. A FORMAT write changes the format at that
@@ -211,6 +216,10 @@ core has already started completes.
 A write to STATUS with bit 3 set clears the stray return bit. A write with bit
 3 clear changes nothing, and no other STATUS bit is writable. A STATUS write
 does not drain and is acknowledged like a read.
+
+Reads and STATUS writes are acknowledged at once, also during a drain or a
+BIST, so STATUS bits 0 and 1 can be watched. A FORMAT or INVALIDATE write
+that arrives during a BIST is carried out after run is written as 0.
 
 Stray returns
 ~~~~~~~~~~~~~
@@ -232,10 +241,11 @@ to the bit.
   for the decoders the fill ends later and the first window grows with it.
 * A return for an id that is allocated but whose fetch has not been
   transferred, for example one offered while ``l1_req_valid`` waits for
-  ``l1_req_ready`` with that id. The allocation takes effect in the cycle
-  after the request that misses is taken, or later when the request waits for
-  a way. The fetch that follows is still made, and its own return is then
-  stray.
+  ``l1_req_ready`` with that id. The allocation takes effect at the third
+  edge after the request that misses is taken, so a return taken then or
+  later is the fill and one taken earlier is stray. It is later when the
+  request waits for a way or behind an earlier request's passes. The fetch
+  that follows is still made, and its own return is then stray.
 
 A clearing write and a stray return can meet. Since the write crosses into the
 core clock domain, its clearing edge moves with the phase of ``reg_clk``, and
@@ -259,10 +269,16 @@ Requests that meet
 Each block has at most one slot, so it is fetched once however many requests
 name it while it stays in the cache. When a block misses, its tag array's set
 gives one of two ways to it. A way is free when no waiting request reads it
-and its fetch is not outstanding, and when both ways are free the one used
-less recently is taken. After A and B are delivered from one set and A is
+and its fetch is not outstanding. When both ways are free the one used less
+recently is taken, and way 0 when neither has been used since the slots were
+cleared (by ``rst_n``, an invalidate, a FORMAT write or BIST). After A and B are delivered from one set and A is
 read again, a miss C in that set therefore replaces B, and a later A is not
 fetched again.
+
+The passes of one request look up their blocks in a fixed order, which
+decides the way that each of two misses in one set takes. Quad 0's passes
+come first, and a quad that takes one pass for each block looks up the block
+of its lowest-numbered texel first.
 
 =====================================================  ===============================================
 case                                                   outcome
@@ -280,7 +296,7 @@ invalidate or format write during traffic              requests taken before it 
                                                        old contents and format, later ones see the new
 BIST started through the TAP during traffic            drains as for an invalidate, then runs; every
                                                        slot is invalid afterwards
-a register access and a BIST start together            served one after the other, in either order
+a FORMAT or INVALIDATE write and a BIST start          served one after the other, in either order
 =====================================================  ===============================================
 
 Resets
@@ -317,8 +333,8 @@ Each reset acts on its own domain.
 
 ``trst_n``
     Resets the TAP and its test-control register at once, even with ``tck``
-    stopped. Test mode is cleared and a running BIST stops. The slots are then
-    invalid.
+    stopped. Test mode is cleared, and a running BIST stops, after which
+    every slot is invalid. With no BIST running the core is not affected.
 
 A reset pin must stay low for at least three rising edges of its clock, so
 that the synchronized reset is asserted before the pin rises again. In the
@@ -356,6 +372,10 @@ after that update, reads done and the flags as 0 until that BIST has ended. A ba
 writes each word five times, so a BIST started from an idle core makes 1,280
 reads and 1,280 writes in each bank and 160 of each in each tag array, and no
 other macro access until done. Writing run as 0 ends the BIST, or aborts it.
+When run is written as 0, or Test-Logic-Reset or ``trst_n`` acts, while the
+core is still draining for the BIST, the drain completes, STATUS bit 0 stays
+1 until it has, and then every slot is cleared. No request is taken until
+then.
 No request is taken from the start of the drain until run is written as 0,
 and every slot is invalid afterwards. Run crosses into the core through a
 synchronizer, so requests are taken at no more than the first five rising
