@@ -288,15 +288,18 @@ read through the TAP. The core must be out of reset, with ``clk`` at speed
 and ``scan_en`` low. The BIST data register is 14 bits. A capture gives
 run in bit 0, done in bit 1 and the fail flags in bits 13:2, banks 0 to 7 in
 bits 2 to 9 and tag arrays 0 to 3 in bits 10 to 13. A flag of 1 marks a
-failing macro, and the flags read 0 until done is set.
+failing macro, and the flags read 0 until done is set. Writing run as 1
+clears done and the flags, so no capture after the update of step 2 shows
+the result of an earlier BIST.
 
 ==  ===========================================================================
     step
 ==  ===========================================================================
 1   Shift the instruction BIST.
-2   Shift the data register with bit 0 set and pass Update-DR. The block stops taking requests, waits until every request
-    taken has been delivered and every L1 fetch has returned, and starts
-    March C-.
+2   Shift the data register with bit 0 set and pass Update-DR. Run is set
+    on the falling ``tck`` edge there. The block stops taking requests
+    within five ``clk`` edges, waits until every request taken has been
+    delivered and every L1 fetch has returned, and starts March C-.
 3   Shift the data register again with bit 0 set, until the captured bit 1
     (done) is 1. Bits 13:2 then hold the fail flags.
 4   Shift the data register with bit 0 clear. The block takes requests again,

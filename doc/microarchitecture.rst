@@ -322,11 +322,11 @@ unit                   choice
                        a lost write is retried and the decoders see only a
                        registered stall
 ``txd_fill``           a stray return is reported one cycle after the north
-(release 1.1)          register, as ``north_seen`` set and ``north_valid``
+                       register, as ``north_seen`` set and ``north_valid``
                        clear, so no second read of ``slot_pending`` joins the
                        pin register's path
 ``txd_control``        STATUS bit 3 is set by a stray return and cleared by
-(release 1.1)          a STATUS write with bit 3 set; a set and a clear in
+                       a STATUS write with bit 3 set; a set and a clear in
                        the same cycle leave the bit set
 ``txd_decoder``        latency 2: row 0 of a block started at edge 0 is on
                        the outputs after edge 2; a new block every 4 cycles
@@ -336,8 +336,15 @@ unit                   choice
 ``txd_control``        the drain waits for the three idle inputs to hold for
                        four cycles in a row, which covers the two cycles by
                        which they lag ``hold_requests``
+``txd_control``        the rising edge of the synchronized run bit clears
+                       BIST done and the fail flags at once, before the
+                       drain, so STATUS never shows the previous result
 ``txd_bist``           the tag arrays run on addresses 0 to 31 of the banks'
                        sequence; 2,564 core cycles from BIST active to done
+``txd_tap``            the instruction, the test-mode bit and run change on
+                       the falling ``tck`` edge; done is captured as 0 from
+                       the update that sets run until the done synchronizer
+                       passes the cleared value, which it shows two edges late
 =====================  ======================================================
 
 ``pipeline_idle`` also requires ``req_ready`` to be low, because

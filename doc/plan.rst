@@ -200,7 +200,7 @@ Clocks, modes and constraints
 mode     clk     reg_clk   tck    case analysis
 =======  ======  ========  =====  ==========================================
 func     0.938   4         10     scan_en 0, test mode 0, BIST active 0
-shift    10      10        10     scan_en 1, test mode 1
+shift    10      10        10     test mode 1; scan_en free
 capture  0.938   4         10     scan_en 0, test mode 1
 bist     0.938   4         10     scan_en 0, BIST active 1
 tap      0.938   4         10     scan_en 0, test mode 0; TAP and BIST free
