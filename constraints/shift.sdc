@@ -20,6 +20,11 @@ source constraints/interfaces.tcl
 set tester_clock 1
 source constraints/crossings.tcl
 
+# scan_en also reaches one clock gate on tck, the TAP's data register gate.
+# TCK is asynchronous to the shift clock, so that path is a crossing, bounded
+# by the scan budget outside the block and the crossing bound inside it.
+set_max_delay [expr {$scan_budget + $test_bound}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks tck]
+
 # scan chains
 set_input_delay {*}$core -max 4500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
