@@ -364,23 +364,27 @@ BYPASS       ``1111``    1       bypass; every other code selects it too
 Writing run as 1 makes the core drain as for an invalidate and then run March
 C- ({w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0} {r0}) on all twelve
 macros in parallel at the core clock. Done is then set with one fail flag for
-each macro. Writing run as 1 clears done and the fail flags. They then hold,
-also after run is written as 0, until run is next written as 1 or ``rst_n``.
-A write of 1 while run is already 1 changes nothing. Every capture after the
-update that writes run as 1, and every STATUS read whose ``reg_req`` rises
-after that update, reads done and the flags as 0 until that BIST has ended. A bank holds 256 words and a tag array 32, and March C- reads and
+each macro. A bank holds 256 words and a tag array 32, and March C- reads and
 writes each word five times, so a BIST started from an idle core makes 1,280
 reads and 1,280 writes in each bank and 160 of each in each tag array, and no
-other macro access until done. Writing run as 0 ends the BIST, or aborts it.
-When run is written as 0, or Test-Logic-Reset or ``trst_n`` acts, while the
-core is still draining for the BIST, the drain completes, STATUS bit 0 stays
-1 until it has, and then every slot is cleared. No request is taken until
-then.
-No request is taken from the start of the drain until run is written as 0,
-and every slot is invalid afterwards. Run crosses into the core through a
+other macro access until done. Run crosses into the core through a
 synchronizer, so requests are taken at no more than the first five rising
-``clk`` edges after the falling ``tck`` edge that writes run as 1. Run is a TAP register, so it survives ``rst_n``. If run is
-still 1 when ``rst_n`` ends, the BIST runs again.
+``clk`` edges after the falling ``tck`` edge that writes run as 1. No request
+is taken from the start of the drain until run is written as 0, and every slot
+is invalid afterwards.
+
+Writing run as 1 clears done and the fail flags. They then hold, also after
+run is written as 0, until run is next written as 1 or ``rst_n``. A write of 1
+while run is already 1 changes nothing. Every capture after the update that
+writes run as 1, and every STATUS read whose ``reg_req`` rises after that
+update, reads done and the flags as 0 until that BIST has ended.
+
+Writing run as 0 ends the BIST, or aborts it. When run is written as 0, or
+Test-Logic-Reset or ``trst_n`` acts, while the core is still draining for the
+BIST, the drain completes, STATUS bit 0 stays 1 until it has, and then every
+slot is cleared. No request is taken until then. Run is a TAP register, so it
+survives ``rst_n``. If run is still 1 when ``rst_n`` ends, the BIST runs
+again.
 
 Test mode
 ~~~~~~~~~

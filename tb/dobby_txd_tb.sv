@@ -84,13 +84,16 @@ module dobby_txd_tb;
     end
   end
 
+  // A test may slow tck for a while, so its half period is a variable.
+  real tck_half_ns = 5.0;
+
   initial begin
     #3.141;
     forever begin
       tck = 1'b1;
-      #5.0;
+      #(tck_half_ns);
       tck = 1'b0;
-      #5.0;
+      #(tck_half_ns);
     end
   end
 

@@ -147,11 +147,16 @@
 
   longint tap_capture_cycle = 0;
   longint tap_update_cycle = 0;
+  real    tap_update_ns = 0.0;
 
-  task automatic tap_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+  // A scan normally runs from run-test/idle back to it. With chained set it leaves update-dr for select-dr-scan,
+  // and the next scan, called with from_update set, captures two tck cycles later.
+  task automatic tap_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
+                          input bit from_update = 1'b0, input bit chained = 1'b0);
     bit out_bit;
     data_out = '0;
-    tap_clock(1'b1, 1'b0, out_bit);
+    if (!from_update)
+      tap_clock(1'b1, 1'b0, out_bit);
     tap_clock(1'b0, 1'b0, out_bit);
     tap_clock(1'b0, 1'b0, out_bit);
     tap_capture_cycle = cycle;
@@ -164,7 +169,8 @@
     // the update happens on this falling edge
     @(negedge tck);
     tap_update_cycle = cycle;
-    tms = 1'b0;
+    tap_update_ns = $realtime;
+    tms = chained;
     @(posedge tck);
   endtask
 

@@ -15,6 +15,8 @@
   longint   first_accept_after_reset = 0;
   bit       watch_accept = 1'b0;
   longint   watched_accept_cycle = 0;
+  bit       intake_logging = 1'b0;
+  longint   intake_cycles [$];
 
   function automatic void name_blocks(request_t request, int change);
     /* verilator no_inline_task */
@@ -42,6 +44,8 @@
       first_accept_after_reset = cycle + 1;
     if (watch_accept && watched_accept_cycle == 0)
       watched_accept_cycle = cycle + 1;
+    if (intake_logging)
+      intake_cycles.push_back(cycle + 1);
 
     entry.request = request;
     entry.data = expected_data(request, current_format, current_upload);

@@ -1621,6 +1621,186 @@
     for (int i = 0; i < 100; i++)
       send(mixed_request(10));
     wait_idle("traffic after leaving test mode");
+
+    second_bist_result();
+    bist_start_intake();
+  endtask
+
+  function automatic void check_cleared_capture(logic [31:0] data, longint offset, string what);
+    /* verilator no_inline_task */
+    $display("%s: BIST capture %0d core clocks after run was written as 1 reads %04h", what, offset, data[13:0]);
+    if (data[0] !== 1'b1 || data[13:1] !== '0)
+      fail($sformatf("%s: BIST capture %0d core clocks after run was written as 1 reads run %b, done %b, fail flags %03h, expected run 1 with done and the flags 0",
+                     what, offset, data[0], data[1], data[13:2]));
+  endfunction
+
+  function automatic void check_cleared_status(logic [31:0] status, real request_ns, real update_ns, string what);
+    /* verilator no_inline_task */
+    $display("%s: STATUS read %0.1f ns after run was written as 1 gives %08h", what, request_ns - update_ns, status);
+    if (request_ns <= update_ns)
+      fail($sformatf("%s: bench setup: STATUS read requested before the update of run", what));
+    if ((status & 32'h0FFF_0004) !== 32'd0)
+      fail($sformatf("%s: STATUS %08h read during the drain shows done %b and fail flags %03h, expected 0", what, status,
+                     status[2], status[27:16]));
+  endfunction
+
+  // A second BIST must not show the result of the first before it has ended. Its drain waits for beats held at the
+  // filter unit, and done and the flags are read in it, first at the earliest capture that the TAP allows.
+  task automatic second_bist_result();
+    logic [31:0] data;
+    logic [31:0] early_status;
+    logic [31:0] status;
+    real early_request_ns = 0.0;
+    bit early_done = 1'b0;
+    bit drain_seen = 1'b0;
+    logic [11:0] flags;
+    longint cycles;
+    longint start;
+    real start_ns;
+    longint held_from;
+    int polls = 0;
+
+    // first run from idle leaves done set, also after run is written as 0
+    wait_idle("before the first of two BIST runs");
+    bist_once(1'b0, 12'h000, cycles, flags);
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0004, 32'h0000_0004, "STATUS once run of the first BIST is 0");
+
+    // beats held, so that the next drain waits
+    tex_hold = 1'b1;
+    held_from = cycle;
+    for (int i = 0; i < 40; i++)
+      send(mixed_request(10));
+    wait_cycles(300);
+    if (expect_queue.size() == 0)
+      fail("bench setup: no request outstanding at the second BIST start");
+
+    // run written as 1, then a capture straight from update-dr
+    request_pause = 1'b1;
+    next_format = current_format;
+    next_upload = current_upload;
+    switch_pending = 1'b1;
+    switch_armed = 1'b0;
+    tap_data(14, 32'd1, data, 1'b0, 1'b1);
+    start = tap_update_cycle;
+    start_ns = tap_update_ns;
+    fork
+      begin
+        register_read(STATUS_ADDRESS, early_status);
+        early_request_ns = register_request_ns;
+        early_done = 1'b1;
+      end
+    join_none
+    tap_data(14, 32'd1, data, 1'b1, 1'b0);
+    check_cleared_capture(data, tap_capture_cycle - start, "second BIST");
+
+    // a capture and a read about 200 core clocks later
+    tap_data(14, 32'd1, data);
+    check_cleared_capture(data, tap_capture_cycle - start, "second BIST");
+    while (!early_done)
+      @(negedge clk);
+    check_cleared_status(early_status, early_request_ns, start_ns, "second BIST");
+    drain_seen = early_status[0];
+    register_read(STATUS_ADDRESS, status);
+    check_cleared_status(status, register_request_ns, start_ns, "second BIST");
+    drain_seen |= status[0];
+    if (!drain_seen)
+      fail("second BIST: STATUS never showed the drain in progress");
+
+    // beats released, then the drain and the BIST end
+    while (cycle < held_from + 4000)
+      @(negedge clk);
+    if (expect_queue.size() == 0)
+      fail("bench setup: the second BIST drain had no beat left to wait for");
+    tex_hold = 1'b0;
+    switch_armed = 1'b1;
+    request_pause = 1'b0;
+    do begin
+      tap_data(14, 32'd1, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    if (data[1] !== 1'b1)
+      fail("second BIST not done after 200 polls");
+    if (data[13:2] !== 12'h000)
+      fail($sformatf("second BIST fail flags %03h, expected 000", data[13:2]));
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0004, 32'h0000_0004, "STATUS after the second BIST");
+    tap_data(14, 32'd0, data);
+    wait_idle("traffic held over the second BIST");
+    if (switch_pending)
+      switch_epoch();
+  endtask
+
+  // Run written as 1 with tck slowed to 200 ns, so that half a tck period is about 107 core clocks. Hits are
+  // offered every clock, and the block may take them at no more than five rising clk edges after the falling tck
+  // edge in update-dr.
+  task automatic bist_start_intake();
+    request_t pairs [$];
+    logic [31:0] data;
+    longint start;
+    longint last_taken;
+    int taken = 0;
+    int taken_before = 0;
+    int polls = 0;
+
+    // resident blocks, in different tag arrays and banks
+    for (int k = 0; k < 8; k++)
+      pairs.push_back(make_request(2'b11, block_quad(4, 40 + 2 * k, 40, 2 * (k % 2), 0),
+                                   block_quad(4, 41 + 2 * k, 40, 2 * ((k + 1) % 2), 2)));
+    set_traffic(100, 100, 100, 100, 4, 4);
+    foreach (pairs[i])
+      send(pairs[i]);
+    wait_idle("hit warm-up before a slow BIST start");
+    tap_instruction(IR_BIST);
+
+    // The scan at 200 ns takes about 4,050 core clocks, and the queue must not run dry before the update.
+    for (int i = 0; i < 4400; i++)
+      send(pairs[random_below(8)]);
+    next_format = current_format;
+    next_upload = current_upload;
+    switch_pending = 1'b1;
+    switch_armed = 1'b0;
+    intake_cycles.delete();
+    intake_logging = 1'b1;
+    tck_half_ns = 100.0;
+    tap_data(14, 32'd1, data);
+    start = tap_update_cycle;
+    wait_cycles(50);
+    intake_logging = 1'b0;
+    if (request_queue.size() == 0)
+      fail("bench setup: the hit stream ran dry before the end of the intake window");
+    request_queue.delete();
+    tck_half_ns = 5.0;
+
+    last_taken = start;
+    foreach (intake_cycles[i])
+      if (intake_cycles[i] > start) begin
+        taken++;
+        last_taken = intake_cycles[i];
+      end
+      else if (intake_cycles[i] > start - 100)
+        taken_before++;
+    if (taken_before < 100)
+      fail($sformatf("bench setup: %0d requests taken in the 100 core clocks before the update, a hit stream gives 100",
+                     taken_before));
+    $display("BIST start with tck at 200 ns: %0d requests taken after the falling tck edge of update-dr, the last at %0d core clocks",
+             taken, last_taken - start);
+    if (taken > 5)
+      fail($sformatf("%0d requests taken at the rising clk edges after the falling tck edge that wrote run as 1, 5 allowed",
+                     taken));
+
+    // the BIST ends, then run written as 0 and the traffic delivered
+    switch_armed = 1'b1;
+    do begin
+      tap_data(14, 32'd1, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    if (data[1] !== 1'b1)
+      fail("BIST started with tck at 200 ns not done after 200 polls");
+    if (data[13:2] !== 12'h000)
+      fail($sformatf("BIST started with tck at 200 ns: fail flags %03h, expected 000", data[13:2]));
+    tap_data(14, 32'd0, data);
+    wait_idle("hits after a BIST started with tck at 200 ns");
+    if (switch_pending)
+      switch_epoch();
   endtask
 
   // TEST_SETUP written while rst_n is low, then read back
