@@ -680,6 +680,11 @@ check compares later runs against it.
      - ``make ci`` through ``.ci/run`` in a fresh clone with an empty HOME, CI's flow placing without the timing-driven mode
      - pass, 6 of 6, 15.4 minutes, the flow and the early check ending last
      - ``ci_time.rst``
+   * - ci-landing-3
+     - ``c91d06a``
+     - the CI service's run of the landing, with CI's own placement
+     - pass, 768 s, 12.8 minutes
+     - ``ci_time.rst``
    * - gate-sims-3r
      - ``1e63e42``, eco-3r's release 1.0 database
      - ``make gate-sims``: scan shift, the command's gatesim on 4 jobs with its BIST and TAP lines quoted, BIST with each macro faulted

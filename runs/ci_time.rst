@@ -239,9 +239,12 @@ ci-compile     8df1105    bench out of line, both benches     22.6 min
 ci-landing-2   1e63e42    as ci-compile, on the CI service    26.5 min
 ci-place       76e692c    as ci-compile, CI's own placement   15.4 min
                           without the timing-driven mode
+ci-landing-3   c91d06a    as ci-place, on the CI service      12.8 min
 =============  =========  ==================================  ==========
 
 The flow through global placement and the early check still end last, at
 922 s, with synthesis at 277 s, and the function checks end at about 700 s.
-The service's time for this arrangement is known only after it has run
-there.
+The CI service passed commit ``c91d06a``, the first landing with CI's own
+placement, in 768 s, 12.8 minutes, within the aim of 20 (ci-landing-3). From
+the next release on, CI no longer runs release 1.1's bench beside the main
+one, since the main bench is then release 1.1's.
