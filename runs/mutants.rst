@@ -415,3 +415,25 @@ control logic  14/20         17/20
 All four survivors are among those recorded above for release 1.0: slot 232 made valid when pending,
 ``assembling`` stuck at 0 (twice) and ``any_pending`` stuck at 0, with one
 control mutant set aside by the command.
+
+Release 1.2
+-----------
+
+The sign-off command's coverage and mutants checks ran on the RTL of release
+1.2 with its bench (``make function`` at commit ``8e7f062`` on 4 jobs, run
+function-1_2). The new code, the clear of the BIST result on the rising run
+bit and the TAP's falling-edge registers, drew no mutant.
+
+=============  ============  ===================
+check          bar           ``function-1_2``
+=============  ============  ===================
+lines          90%           100% (894 of 894)
+branches       90%           99.1% (433 of 437)
+all modules    26/30         29/30
+control logic  14/20         17/20
+=============  ============  ===================
+
+The four branches left uncovered are in the TAP's state decode, as before. The
+survivors are the four of release 1.1, slot 232 made valid when pending,
+``assembling`` stuck at 0 (twice) and ``any_pending`` stuck at 0, with one
+control mutant set aside by the command.
