@@ -356,7 +356,9 @@ scan-shift: $(FLOW_DIR)/6_final.odb
 
 SIGNOFF_CHECKS = signoff-run own-checks scan-shift gatesim-quote bist-faults reset-xcheck
 
-signoff:
+# The flow is built first, so that a failing stage stops the run instead of
+# being tried again by every check that reads the final database.
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/6_final.timing
 	$(call run_checks,$(SIGNOFF_CHECKS))
 
 clean-flow:

@@ -50,9 +50,14 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
+# An incremental route takes the router's default of 50 congestion iterations
+# unless given its own count. The first route of r12-1 needed 69 to clear
+# its overflow, and the incremental route after the first repair stopped on
+# two overflowing tracks, so both incremental routes take the first route's
+# count.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
 report_stage "after the first repair"
 
@@ -66,7 +71,7 @@ repair_timing -hold -hold_margin 15
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion_repair.rpt
 puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
 # antennas

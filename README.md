@@ -130,16 +130,17 @@ make ci
 ```
 
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`
-and the bench of release 1.1 on its patched RTL in the background, each on
-4 jobs, and beside them the reference model's tests, the four-state reset
+in the background on 4 jobs, and beside it the reference model's tests, the four-state reset
 check, the flow through global placement on 8 threads, `signoff run --early`
 on the placed database and the floorplan and scan check. CI's flow runs in
 `build/ci/flow` and places without the timing-driven mode, which the release
 flow keeps, since none of CI's checks depends on it. The whole took 15.4
 minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 (commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
-placement (run ci-compile). The CI service took 26.5 minutes for the
-arrangement of ci-compile, over the aim of 20.
+placement (run ci-compile). The CI service took 12.8 minutes for commit
+c91d06a with CI's own placement (ci-landing-3), within the aim of 20. That
+arrangement still ran release 1.1's bench beside the main one, which CI no
+longer runs.
 
 | target | what it does |
 |---|---|
@@ -151,12 +152,11 @@ arrangement of ci-compile, over the aim of 20.
 | `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps, then resizing, buffering and a detailed route for what they leave; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
-| `make drc-windows` | the kit's DRC deck on every window of the final GDS, or on those in `DRC_WINDOWS`, judged as the sign-off command judges, with ACTIVE.LUP.1 and M4.W.3 over the macros left out (`signoff/drc_window_rules.txt`); `make eco-drc-windows` on release 1.1 |
+| `make drc-windows` | the kit's DRC deck on every window of the final GDS, or on those in `DRC_WINDOWS`, judged as the sign-off command judges, with ACTIVE.LUP.1 and M4.W.3 over the macros left out (`signoff/drc_window_rules.txt`) |
 | `make signoff` | the flow, then `signoff run signoff/dobby_txd.toml --record` on the final database (`RECORD=0` compares with `runs/signoff.csv` instead), the own checks, the scan shift simulation, the gate-level BIST and TAP runs, BIST with each macro faulted alone at each stuck value and the four-state reset check |
 | `make gate-sims` | the scan shift simulation, a gatesim run of the sign-off command with its BIST and TAP lines quoted, and BIST with each macro faulted alone, on the final netlist |
 | `make seed-sweep` | every bench run at seeds 1 to 20 (`SWEEP_SEEDS`) on the RTL and on the final netlist, outside sign-off and CI |
 | `make model` | the protocol models and their variants (not in CI) |
-| `make eco` | release 1.1: the ECO on release 1.0's database, its sign-off run and the project's checks |
 | `make ci` | the CI checks above |
 
 `make signoff` ran to the end in one command from an empty build folder in
