@@ -50,14 +50,15 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
-# An incremental route takes the router's default of 50 congestion iterations
-# unless given its own count. The first route of r12-1 needed 69 to clear
-# its overflow, and the incremental route after the first repair stopped on
-# two overflowing tracks, so both incremental routes take the first route's
-# count.
+# An incremental route reroutes only the nets that repair touched. In r12-1
+# and r12-2 the one after the first repair stopped on two overflowing tracks
+# at (104.9, 52.4) um in the pass queue, with 50 and with 100 iterations,
+# since the nets that hold them were not among those. Both incremental routes
+# may therefore end with overflow, and when any is left after the second
+# repair the whole design is routed again below.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 100
+global_route -end_incremental -allow_congestion -congestion_iterations 100
 estimate_parasitics -global_routing
 report_stage "after the first repair"
 
@@ -69,9 +70,25 @@ report_stage "after the first repair"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 repair_design -slew_margin 20 -cap_margin 20
+set repair_report $reports/global_route_congestion_repair.rpt
+file delete -force $repair_report
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 100 -congestion_report_file $repair_report
+
+# full route when overflow is left
+# This route allows no congestion, so overflow that it cannot clear stops the
+# stage.
+set overflow_left 0
+if {[file exists $repair_report]} {
+    set stream [open $repair_report]
+    set overflow_left [regexp {violation type} [read $stream]]
+    close $stream
+}
+if {$overflow_left} {
+    puts "global route: overflow left after the incremental route, routing the design again"
+    global_route -congestion_iterations 100 -congestion_report_file $repair_report -verbose
+}
 puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
 # antennas
