@@ -11,9 +11,15 @@ Every figure names the run that made it. The runs are recorded in ``runs/``.
 Release 1.1 is a functional ECO on release 1.0's database, which adds STATUS
 bit 3 (stray L1 return) and reads IDCODE ``32'h2D7B_0001``. It keeps release
 1.0's pins, pin order, outline and the placement of every unchanged cell, so
-everything below holds for both releases unless a figure says otherwise. Its
-database is ``build/eco/flow/6_final.odb`` and ``make eco-views`` writes its
-views into ``build/eco/flow/views/`` (runs/eco_1_1.rst).
+everything below holds for both releases unless a figure says otherwise. It
+is built at commit ``c91d06a`` (runs/eco_1_1.rst).
+
+Release 1.2 has release 1.1's function and pins, clears the BIST result when
+run is written as 1, updates the TAP's registers on the falling ``tck`` edge
+and times ``scan_en`` in shift mode. It is laid out anew by ``make signoff``
+into ``build/flow/``, with the same outline and pin order. Its layout has not
+yet run to the end, so it has no figures here, and its hand-off views have
+not been written (runs/release_1_2.rst).
 
 The figures come from release 1.0, the run drt-8 that one ``make signoff``
 built on the outline below, and its sign-off runs signoff-drt8 and

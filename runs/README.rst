@@ -521,7 +521,27 @@ the cause and fix of each run that decided something.
      - 0 (router)
      - as drt-9
      - ``eco_1_1.rst``
-
+   * - r12-1
+     - RTL ``d9e2325`` (release 1.2), flow ``d9e2325``, ``make signoff`` in a fresh clone with an empty build folder
+     - global route, stopped by GRT-0116 in the incremental route after the first repair
+     - -429.9 at global route before repair, -7.2 after the setup repair
+     - -150,974.2 before repair
+     - -107.1 before repair
+     - 0 after 69 extra iterations (756,204 um); 2 gcells one track over after the first repair
+     - not reached
+     - 61,686 cells synthesized
+     - ``release_1_2.rst``
+   * - r12-2
+     - as r12-1, incremental routes with 100 congestion iterations (``a193402``), from r12-1's clock tree database
+     - global route, stopped as r12-1 on the same two gcells
+     - as r12-1
+     - as r12-1
+     - as r12-1
+     - as r12-1
+     - not reached
+     - 
+     - ``release_1_2.rst``
+@@R123ROW@@
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
 again (409 rerouted in all), setup +3.8 ps at SS, hold +10.1 ps at FF, no
@@ -685,6 +705,16 @@ check compares later runs against it.
      - the CI service's run of the landing, with CI's own placement
      - pass, 768 s, 12.8 minutes
      - ``ci_time.rst``
+   * - function-1_2
+     - ``8e7f062``
+     - ``make function``: lock, design, bench, coverage and mutants on release 1.2's RTL and bench, 4 jobs
+     - pass; 100% of lines, 99.1% of branches, 29 of 30 and 17 of 20 mutants caught
+     - ``mutants.rst``
+   * - gatesim-cts-1_2
+     - ``69d9834``, r12-2's synthesized netlist and clock tree database
+     - the command's gatesim on the synthesized netlist and the clock tree database in place of a final one, 6 jobs
+     - pass, 24 of 24 items in 235 s; reset_tap with the new cases passes on both
+     - ``release_1_2.rst``
    * - gate-sims-3r
      - ``1e63e42``, eco-3r's release 1.0 database
      - ``make gate-sims``: scan shift, the command's gatesim on 4 jobs with its BIST and TAP lines quoted, BIST with each macro faulted

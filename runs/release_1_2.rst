@@ -1,0 +1,124 @@
+Release 1.2 (r12-1, r12-2)
+==========================
+
+Release 1.2 folds release 1.1's ECO patches into the sources and mends three
+faults of release 1.1, and it is laid out anew by ``make signoff``.
+
+The faults and their mends
+--------------------------
+
+A second BIST showed the previous run's done and fail flags during its drain.
+``txd_bist`` cleared done only when its run input, BIST active, rose after the
+drain, so until then STATUS and the TAP capture showed the old result. The
+core now clears done and the flags at the rising edge of its synchronized run
+bit, before the drain. The TAP's done synchronizer shows the old value for two
+more ``tck`` edges, so the TAP also reads done as 0 from the update that sets
+run until the synchronizer has passed the cleared value.
+
+The TAP wrote its instruction, the test-mode bit and the BIST run bit at the
+rising ``tck`` edge that leaves Update-IR or Update-DR, half a TCK period
+after IEEE 1149.1 has them change. They are now written on the falling edge
+in those states and in Test-Logic-Reset.
+
+Shift mode held ``scan_en`` at 1 by case analysis, and every other mode at 0,
+so no sign-off mode timed it. It is now free in shift mode. Its one path into
+the ``tck`` domain, the enable of the TAP's data register clock gate, then
+fell under the crossing bound of 4 ns, which its own 4.5 ns input delay
+already exceeds. On the synthesized netlist with ideal clocks::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_tap.u_data_gate.u_cell
+   4000.0 4000.0   max_delay
+          -736.9   slack (VIOLATED)
+
+That path is now bounded by the scan budget plus the crossing bound, 8.5 ns,
+and met it there with 3,763.1 ps to spare. The paths to the core's clock gates
+met the shift clock with 4,963.1 ps to spare, and their hold with 125.5 ps,
+before any clock tree.
+
+The bench cases
+---------------
+
+Both cases run at the end of ``reset_tap``. On release 1.1's RTL (commit
+``7b6ea28``) they fail::
+
+   BENCH FAIL at 11793.141 ns, cycle 12573: second BIST: BIST capture 26 core clocks after run was written as 1 reads run 1, done 1, fail flags 000, expected run 1 with done and the flags 0
+   BENCH FAIL at 11983.141 ns, cycle 12775: second BIST: STATUS 00000005 read during the drain shows done 1 and fail flags 000, expected 0
+   BENCH FAIL at 19314.200 ns, cycle 20591: 111 requests taken at the rising clk edges after the falling tck edge that wrote run as 1, 5 allowed
+
+=========================================================  ============  ============
+check                                                      ``7b6ea28``   ``d9e2325``
+=========================================================  ============  ============
+TAP capture 26 core clocks after the update                done 1        done 0
+STATUS read with ``reg_req`` 7.6 ns after the update       00000005      00000001
+requests taken after the falling edge, TCK at 200 ns       111           4
+bench runs passing                                         11 of 12      12 of 12
+=========================================================  ============  ============
+
+The sign-off command's gatesim check, pointed at r12-2's synthesized netlist
+and its clock tree database in place of a final one (run gatesim-cts-1_2),
+passed every run on both, 24 of 24 items in 235 s on 6 jobs. Its report
+quotes the intake case on the clock tree netlist::
+
+   PASS gatesim final/test=reset_tap: passes from seed1, seed2, seed3, ones; BIST start with tck at 200 ns: 4 requests taken after the falling tck edge of update-dr, the last at 4 core clocks
+
+Neither case has run on a routed netlist.
+
+The layout runs
+---------------
+
+Each run is ``make signoff RECORD=1`` in a fresh clone with an empty build
+folder, on 8 threads (detailed routing on 14). r12-1 started at commit
+``d9e2325``. The clone was moved forward to ``890bbe3`` during global
+placement and to ``8e7f062`` during the clock tree stage. Those commits
+changed the shift mode's constraints, the bench and the documents, which no
+stage before sign-off reads. The stages took these times.
+
+==============================================  =========
+stage                                           minutes
+==============================================  =========
+synthesis                                       3.3
+floorplan, scan replacement, power grid         2
+global placement and scan stitching             11
+detailed placement                              2.5
+clock tree and its repair                       15.5
+==============================================  =========
+
+Synthesis gave 61,686 cells, against 61,633 for release 1.0, and the stitch
+stage made 16 chains of 750 or 751 flops from 12,002 scan flops in 102
+branches. The first global route cleared its overflow only after 69 extra
+iterations (32 to 35 minutes), with 756,204 um of wire and no overflow left::
+
+   Total          3386255       1045056           30.86%             0 /  0 /  0
+
+It read setup -429.9 ps and hold -107.1 ps before repair. Repair took setup to
+-7.2 ps and added 315 buffers for slew and 31 hold buffers. The incremental
+route that follows the first repair then stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 55 GRT-0116
+
+Its congestion report named two gcells, each one track over, at (104.3 to
+105.5, 52.4 to 53.0) um in the pass queue, among the gated clocks of its
+entries::
+
+   comment: capacity:17 usage:18 overflow:1
+   comment: capacity:19 usage:20 overflow:1
+
+``make signoff`` went on to its checks, and the first of them that reads the
+final database started the failed stage again. The run was stopped there.
+The signoff target now builds the flow before its checks, so that a failing
+stage ends the run.
+
+An incremental route took the router's default of 50 congestion iterations,
+fewer than the first route needed, so r12-2 gave both incremental routes 100
+(commit ``a193402``) and went on from the clock tree database. Its first
+route and repair were those of r12-1, line for line, and its incremental
+route stopped with the same error on the same two gcells. The incremental
+route reroutes only the nets that repair touched, and more iterations do not
+reach the nets that hold those tracks. r12-3 (commit ``69d9834``) lets both
+incremental routes end with overflow and routes the whole design again when
+any is left after the second repair. That full route allows no congestion,
+so the stage still stops on overflow that it cannot clear.
+
+@@R123@@
