@@ -52,10 +52,9 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 # An incremental route reroutes only the nets that repair touched. In r12-1
 # and r12-2 the one after the first repair stopped on two overflowing tracks
-# at (104.9, 52.4) um in the pass queue, with 50 and with 100 iterations,
-# since the nets that hold them were not among those. Both incremental routes
-# may therefore end with overflow, and when any is left after the second
-# repair the whole design is routed again below.
+# at (104.9, 52.4) um in the pass queue, with 50 and with 100 iterations. It
+# may therefore end with overflow here, and the design is routed again in
+# full after the second repair.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 100
@@ -70,25 +69,13 @@ report_stage "after the first repair"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 repair_design -slew_margin 20 -cap_margin 20
-set repair_report $reports/global_route_congestion_repair.rpt
-file delete -force $repair_report
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 100 -congestion_report_file $repair_report
 
-# full route when overflow is left
-# This route allows no congestion, so overflow that it cannot clear stops the
-# stage.
-set overflow_left 0
-if {[file exists $repair_report]} {
-    set stream [open $repair_report]
-    set overflow_left [regexp {violation type} [read $stream]]
-    close $stream
-}
-if {$overflow_left} {
-    puts "global route: overflow left after the incremental route, routing the design again"
-    global_route -congestion_iterations 100 -congestion_report_file $repair_report -verbose
-}
+# full route
+# The incremental route after the second repair also kept the overflow in
+# r12-3, so the whole design is routed again. This route allows no
+# congestion, so overflow that it cannot clear stops the stage.
+detailed_placement
+global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion_repair.rpt -verbose
 puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
 # antennas
