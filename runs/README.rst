@@ -541,7 +541,17 @@ the cause and fix of each run that decided something.
      - not reached
      - 
      - ``release_1_2.rst``
-@@R123ROW@@
+   * - r12-3
+     - as r12-1, incremental routes allowed to end with overflow and a full route when a report shows overflow left (``69d9834``), from r12-1's clock tree database
+     - global route, stopped by EST-0005 after both incremental routes kept the overflow and the report that was to start the full route was not written
+     - -78.5 after the first repair
+     - -1,997.5 after the first repair
+     - -33.8 after the first repair
+     - 2 gcells one track over after each incremental route
+     - not reached
+     - 1,613 cells added by repair
+     - ``release_1_2.rst``
+@@R124ROW@@
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
 again (409 rerouted in all), setup +3.8 ps at SS, hold +10.1 ps at FF, no
@@ -710,6 +720,11 @@ check compares later runs against it.
      - ``make function``: lock, design, bench, coverage and mutants on release 1.2's RTL and bench, 4 jobs
      - pass; 100% of lines, 99.1% of branches, 29 of 30 and 17 of 20 mutants caught
      - ``mutants.rst``
+   * - shift-probe
+     - ``890bbe3``, r12-1's synthesized netlist
+     - OpenSTA in shift mode with ideal clocks at SS, paths from ``scan_en``, before and after the crossing bound for the TAP's data register clock gate
+     - -736.9 ps to the TAP's gate under the 4 ns crossing bound, +3,763.1 ps under 8.5 ns; +4,963.1 ps setup and +125.5 ps hold to the core's clock gates
+     - ``release_1_2.rst``
    * - gatesim-cts-1_2
      - ``69d9834``, r12-2's synthesized netlist and clock tree database
      - the command's gatesim on the synthesized netlist and the clock tree database in place of a final one, 6 jobs

@@ -24,7 +24,8 @@ Shift mode held ``scan_en`` at 1 by case analysis, and every other mode at 0,
 so no sign-off mode timed it. It is now free in shift mode. Its one path into
 the ``tck`` domain, the enable of the TAP's data register clock gate, then
 fell under the crossing bound of 4 ns, which its own 4.5 ns input delay
-already exceeds. On the synthesized netlist with ideal clocks::
+already exceeds. On r12-1's synthesized netlist with ideal clocks at SS (run
+shift-probe)::
 
    Startpoint: scan_en (input port clocked by clk)
    Endpoint: u_tap.u_data_gate.u_cell
@@ -118,7 +119,28 @@ route stopped with the same error on the same two gcells. The incremental
 route reroutes only the nets that repair touched, and more iterations do not
 reach the nets that hold those tracks. r12-3 (commit ``69d9834``) lets both
 incremental routes end with overflow and routes the whole design again when
-any is left after the second repair. That full route allows no congestion,
-so the stage still stops on overflow that it cannot clear.
+any is left after the second repair, judged by the congestion report that
+the second incremental route was to write.
 
-@@R123@@
+In r12-3 the first repair and its incremental route went as before, now
+ending with a warning in place of the error::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   global route: after the first repair
+   worst slack max -78.5
+   worst slack min -33.8
+
+The second repair added one hold buffer, 1,613 cells in all, and its
+incremental route ended with the same warning. The incremental route had
+kept the first route's report file and wrote the overflow there, so the
+report that the script read did not exist, and no full route ran. The check
+took a missing report for a clean route, which is wrong: a report that is
+not there proves nothing. The stage then stopped on its last estimate::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+r12-4 (commit ``302753d``) drops the check and the second incremental route.
+After the second repair the whole design is routed again with 100
+iterations, and that route allows no congestion.
+
+@@R124@@

@@ -11,35 +11,46 @@ BIST on every macro and an IEEE 1149.1 TAP.
 
 ![Floorplan of release 1.1, run eco-2 (eco-1 drew the same picture): the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_1_floorplan.png)
 
+## Release 1.2
+
+Release 1.2 mends three faults of release 1.1. Writing the BIST run bit as 1
+now clears done and the fail flags at once, so a second BIST no longer shows
+the first one's result during its drain. The TAP updates its instruction,
+test-mode bit and run bit on the falling TCK edge in Update-IR, Update-DR and
+Test-Logic-Reset, as IEEE 1149.1 has it. `scan_en` is free in shift mode, so
+its paths to every scan enable are timed against the shift clock with the
+4.5 ns scan budget. The function is otherwise release 1.1's. Release 1.2 is
+laid out anew from `rtl/` by `make signoff`, not as an ECO, and its RTL is
+that of commit d9e2325. The bench has a case for each of the first two
+faults. Both fail on release 1.1's RTL (commit 7b6ea28) and pass on release
+1.2's, where every bench run passes, with 100% of lines, 99.1% of branches
+and 29 of 30 and 17 of 20 mutants caught (run function-1_2).
+
+Release 1.2 has not yet been laid out to the end, so it has no database,
+sign-off verdict, gate-level run on a routed netlist or hand-off views, and
+the figures below are still those of releases 1.0 and 1.1. Four runs of
+`make signoff` from the same clone reached global routing. Each first route
+cleared its overflow after 69 extra iterations, and then the incremental
+route after repair kept two gcells one track over in the pass queue. r12-1
+and r12-2 stopped there, and r12-3 went on without the full route that its
+script was meant to start. r12-4 routes the whole design again after the
+second repair, @@R124STATE@@. `scan_en` has therefore not been timed on a
+routed database. The command's gatesim passed every bench run, the new cases
+included, on the synthesized netlist and the clock tree database of r12-2.
+The record is `runs/release_1_2.rst`, and the design is **not signed off**.
+
 ## Release 1.1
 
 Release 1.1 adds STATUS bit 3, set by a stray L1 return and cleared by a
 write of one, and reads IDCODE `32'h2D7B_0001`. It is a functional ECO on
-release 1.0's final database: the patches in `eco/` are applied to a copy of
-the sources, `scripts/eco_cones.py` finds the changed cones, and
-`flow/eco_function.tcl` adds 53 cells (5 scan flops, 16 logic cells, a port
-buffer and 31 hold buffers), removes 4 and routes 103 nets again. The sign-off
-command on `signoff/dobby_txd_1_1.toml` ended SIGNOFF PASS (29 passed, 5 not
-applicable) with equiv, frozen and the goals on the ECO's size passing, setup
-+3.8 ps at SS and hold +10.1 ps at FF. Release 1.1 is the database of run
-eco-2, `make eco RECORD=1` in a fresh clone with an empty build folder. It
-rebuilt release 1.0 exactly as drt-9 did, stopped once on a missing make rule
-for the chain file, fixed in commit 18304ae, and the same command at that
-commit built the ECO and ran every check. Every project check passed but the
-standing stitching miss (7.80%). eco-2's figures equal those of the earlier
-run eco-1, though seven nets differ in a few wire segments, and the record is
-`runs/eco_1_1.rst`. The design is **not signed off** for the stitching miss,
-and the one-command run from an empty folder has not gone through in one go.
-A third run, eco-3, was stopped during release 1.0's detailed route, because
-on its machine, at about half the speed of eco-2's, `make eco` takes about
-10 hours. Its build folder, resumed at commit 1e63e42 (eco-3r), gave release
-1.0's final DEF with drt-9's checksum, and `make gate-sims` passed on that
-netlist with the current bench.
-
-`make signoff` rebuilds release 1.0 from `rtl/` as before. `make eco` builds
-release 1.0's final database if it is absent, then the ECO database in
-`build/eco/flow`, and runs the sign-off command and the project's checks on
-it. `make eco-views` writes release 1.1's views.
+release 1.0's final database, which adds 53 cells, removes 4 and routes 103
+nets again. The sign-off command ended SIGNOFF PASS (29 passed, 5 not
+applicable) with setup +3.8 ps at SS and hold +10.1 ps at FF, and every
+project check passed but the standing stitching miss (7.80%), in run eco-2
+(record `runs/eco_1_1.rst`). Its files, the patches in `eco/`, its make rules
+in `eco/release_1_1.mk`, `flow/eco_function.tcl`, `scripts/eco_cones.py` and
+`signoff/dobby_txd_1_1.toml`, stay in the tree outside the build and CI. They
+run at commit c91d06a, where `make eco` builds release 1.0 and then the ECO.
 
 ## Release 1.0
 
@@ -55,7 +66,7 @@ passed. drt-9 rebuilt the database of the earlier release run drt-8 (commit
 3e41e68) exactly, since no flow input changed between the two commits. The
 DEF is the same, and every stage's log differs only in its times. `make ci`
 passed in 17.3 minutes in a fresh clone of commit ca45a36 with an empty HOME
-(ci-release).
+(ci-release). Release 1.0 is rebuilt by `make signoff` at commit f6969cb.
 
 ## Targets
 
@@ -69,6 +80,7 @@ are from the same run. Run records are in `runs/`.
 |---|---|---|---|
 | setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-9 |
 | hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-9 |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps to the core's clock gates, +3,763.1 ps to the TAP's gate against its 8.5 ns crossing bound, hold +125.5 ps | shift-probe |
 | die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-9 |
 | utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-9 |
 | placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-9 |
@@ -95,11 +107,13 @@ are from the same run. Run records are in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4a7d46a; nothing under `rtl/` has changed since.
-One change after freeze, the pass queue's entries on one clock gate, was
-reviewed and tried for the stitching target and not adopted
-(`runs/scan_stitching.rst`). The die outline, 223.560 x 149.040 um, stands in
-the sign-off limits, and `flow/floorplan.tcl` builds it.
+The RTL of release 1.0 was frozen at commit 4a7d46a, and release 1.1 changed
+it only by the patches of its ECO. The RTL of release 1.2, commit d9e2325,
+folds those patches in and mends the three faults above. One change after the
+first freeze, the pass queue's entries on one clock gate, was tried for the
+stitching target and not adopted (`runs/scan_stitching.rst`). The die
+outline, 223.560 x 149.040 um, stands in the sign-off limits, and
+`flow/floorplan.tcl` builds it.
 
 ## Documents
 
