@@ -212,8 +212,9 @@ and hold uncertainty 8 ps, with 5% OCV at SS 0.63 V 100 C and at FF. The
 macros have only a typical Liberty view and are derated by 10%. In shift mode
 ``clk`` and ``reg_clk`` are one tester clock on two pins, timed together.
 ``scan_en`` is free in shift mode, so its paths to every scan enable are timed
-against the shift clock with the 4.5 ns scan budget. Its one path to a ``tck``
-register, the enable of the TAP's data register clock gate, is a crossing.
+against the shift clock with the 4.5 ns scan budget. Its one path into the
+``tck`` domain, the enable of the TAP's data register clock gate, is held at 1
+in shift mode, since TCK is held while the chains shift.
 
 The port budgets are the external delays of the neighbours, counted from the
 mean clock arrival at the port registers.

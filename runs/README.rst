@@ -722,8 +722,8 @@ check compares later runs against it.
      - ``mutants.rst``
    * - shift-probe
      - ``890bbe3``, r12-1's synthesized netlist
-     - OpenSTA in shift mode with ideal clocks at SS, paths from ``scan_en``, before and after the crossing bound for the TAP's data register clock gate
-     - -736.9 ps to the TAP's gate under the 4 ns crossing bound, +3,763.1 ps under 8.5 ns; +4,963.1 ps setup and +125.5 ps hold to the core's clock gates
+     - OpenSTA in shift mode with ideal clocks at SS, paths from ``scan_en``
+     - -736.9 ps to the TAP's gate under the 4 ns crossing bound; +4,963.1 ps setup and +125.5 ps hold to the core's clock gates
      - ``release_1_2.rst``
    * - gatesim-cts-1_2
      - ``69d9834``, r12-2's synthesized netlist and clock tree database

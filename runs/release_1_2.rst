@@ -32,10 +32,20 @@ shift-probe)::
    4000.0 4000.0   max_delay
           -736.9   slack (VIOLATED)
 
-That path is now bounded by the scan budget plus the crossing bound, 8.5 ns,
-and met it there with 3,763.1 ps to spare. The paths to the core's clock gates
-met the shift clock with 4,963.1 ps to spare, and their hold with 125.5 ps,
-before any clock tree.
+A bound of 8.5 ns, the scan budget plus the crossing bound, met that path,
+but the sign-off command's early run on CI's placed database failed it
+against the locked limit of 4 ns for a bound::
+
+   FAIL  sdc          53 of 54 items passed, 112 s
+           fail limits/shift: set_max_delay: 8.5 (at most 4)
+
+Timing the path against ``tck`` with a second input delay, and cutting the
+two cross-clock arrivals with false paths, failed the constrained check
+instead, as crossings without a bound. TCK is held while the chains shift and
+the TAP is not on them, so shift mode now holds that one gate's enable at 1
+by case analysis, and the early run passed exceptions, constrained and sdc.
+The paths to the core's clock gates met the shift clock with 4,963.1 ps to
+spare, and their hold with 125.5 ps, before any clock tree.
 
 The bench cases
 ---------------

@@ -80,7 +80,7 @@ are from the same run. Run records are in `runs/`.
 |---|---|---|---|
 | setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-9 |
 | hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-9 |
-| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps to the core's clock gates, +3,763.1 ps to the TAP's gate against its 8.5 ns crossing bound, hold +125.5 ps | shift-probe |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps and hold +125.5 ps to the core's clock gates | shift-probe |
 | die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-9 |
 | utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-9 |
 | placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-9 |
