@@ -551,7 +551,17 @@ the cause and fix of each run that decided something.
      - not reached
      - 1,613 cells added by repair
      - ``release_1_2.rst``
-@@R124ROW@@
+   * - r12-4
+     - as r12-1, a full route after the second repair (``302753d``), from r12-1's clock tree database
+     - global route, stopped with the session before the full route had ended
+     - -429.9 before repair, as r12-1
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - ``release_1_2.rst``
+
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
 again (409 rerouted in all), setup +3.8 ps at SS, hold +10.1 ps at FF, no
@@ -715,6 +725,11 @@ check compares later runs against it.
      - the CI service's run of the landing, with CI's own placement
      - pass, 768 s, 12.8 minutes
      - ``ci_time.rst``
+   * - ci-1_2
+     - ``82ff864``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside a global route
+     - pass, 5 of 5, 627 s
+     - ``release_1_2.rst``
    * - function-1_2
      - ``8e7f062``
      - ``make function``: lock, design, bench, coverage and mutants on release 1.2's RTL and bench, 4 jobs

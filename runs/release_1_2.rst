@@ -153,4 +153,28 @@ r12-4 (commit ``302753d``) drops the check and the second incremental route.
 After the second repair the whole design is routed again with 100
 iterations, and that route allows no congestion.
 
-@@R124@@
+r12-4 repeated r12-1's first route, line for line, and was stopped with the
+session during its global route stage, before the full route after the second
+repair had ended. From the times of r12-1 to r12-3 the stage takes about 95
+minutes on this machine, of which each full route with its 69 extra iterations
+takes about 35. The detailed route, the ECO stage, sign-off, the project's
+checks and the views of release 1.2 have therefore not run, and ``scan_en``
+has not been timed on a routed database.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``82ff864`` with an empty HOME, beside r12-4's
+global route, passed ``5 passed, 0 failed`` in 627 s (run ci-1_2), with the
+early check on CI's placed database passing exceptions, constrained and sdc
+under the new shift constraints.
+
+What was not run
+----------------
+
+No release 1.2 database was routed, so the sign-off command, the own checks,
+the scan shift simulation, the gate-level BIST and TAP runs on a routed
+netlist, the BIST fault runs, the four-state reset check on a netlist, the
+views and the DRC windows have not run on release 1.2. The congestion around
+the pass queue's entry clocks, which needs 69 extra iterations in every first
+route, has not been treated at its cause.

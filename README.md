@@ -18,8 +18,8 @@ now clears done and the fail flags at once, so a second BIST no longer shows
 the first one's result during its drain. The TAP updates its instruction,
 test-mode bit and run bit on the falling TCK edge in Update-IR, Update-DR and
 Test-Logic-Reset, as IEEE 1149.1 has it. `scan_en` is free in shift mode, so
-its paths to every scan enable are timed against the shift clock with the
-4.5 ns scan budget. The function is otherwise release 1.1's. Release 1.2 is
+its paths to the scan enables of the core and the register port are timed
+against the shift clock with the 4.5 ns scan budget. The function is otherwise release 1.1's. Release 1.2 is
 laid out anew from `rtl/` by `make signoff`, not as an ECO, and its RTL is
 that of commit d9e2325. The bench has a case for each of the first two
 faults. Both fail on release 1.1's RTL (commit 7b6ea28) and pass on release
@@ -28,16 +28,17 @@ and 29 of 30 and 17 of 20 mutants caught (run function-1_2).
 
 Release 1.2 has not yet been laid out to the end, so it has no database,
 sign-off verdict, gate-level run on a routed netlist or hand-off views, and
-the figures below are still those of releases 1.0 and 1.1. Four runs of
-`make signoff` from the same clone reached global routing. Each first route
-cleared its overflow after 69 extra iterations, and then the incremental
-route after repair kept two gcells one track over in the pass queue. r12-1
-and r12-2 stopped there, and r12-3 went on without the full route that its
-script was meant to start. r12-4 routes the whole design again after the
-second repair, @@R124STATE@@. `scan_en` has therefore not been timed on a
-routed database. The command's gatesim passed every bench run, the new cases
-included, on the synthesized netlist and the clock tree database of r12-2.
-The record is `runs/release_1_2.rst`, and the design is **not signed off**.
+the figures below are still those of releases 1.0 and 1.1. Four runs of `make
+signoff` from the same clone reached global routing. Each first route cleared
+its overflow after 69 extra iterations, and then the incremental route after
+repair kept two gcells one track over in the pass queue. r12-1 and r12-2
+stopped there, and r12-3 went on without the full route that its script was
+meant to start. r12-4 routes the whole design again after the second repair,
+and was stopped in that stage, before the full route had ended. `scan_en` has
+therefore not been timed on a routed database. The command's gatesim passed
+every bench run, the new cases included, on the synthesized netlist and the
+clock tree database of r12-2. The record is `runs/release_1_2.rst`, and the
+design is **not signed off**.
 
 ## Release 1.1
 
@@ -144,14 +145,17 @@ make ci
 ```
 
 It runs `signoff run signoff/dobby_txd.toml --only lock,design,bench,coverage,mutants`
-in the background on 4 jobs, and beside it the reference model's tests, the four-state reset
+in the background on 4 jobs, and beside it the reference model's tests, the
+four-state reset
 check, the flow through global placement on 8 threads, `signoff run --early`
 on the placed database and the floorplan and scan check. CI's flow runs in
 `build/ci/flow` and places without the timing-driven mode, which the release
 flow keeps, since none of CI's checks depends on it. The whole took 15.4
 minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 (commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
-placement (run ci-compile). The CI service took 12.8 minutes for commit
+placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
+through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route. The CI
+service took 12.8 minutes for commit
 c91d06a with CI's own placement (ci-landing-3), within the aim of 20. That
 arrangement still ran release 1.1's bench beside the main one, which CI no
 longer runs.
