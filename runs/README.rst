@@ -553,11 +553,11 @@ the cause and fix of each run that decided something.
      - ``release_1_2.rst``
    * - r12-4
      - as r12-1, a full route after the second repair (``302753d``), from r12-1's clock tree database
-     - global route, stopped with the session before the full route had ended
-     - -429.9 before repair, as r12-1
-     - 
-     - 
-     - 
+     - global route; stopped before the detailed route, since the full route lost the repairs' slack
+     - -297.8 after repair (-78.5 after the first repair)
+     - -151,474.0 after repair
+     - -41.7 (FF) after repair
+     - 0 after the full route's 30 extra iterations (757,164 um)
      - not reached
      - 
      - ``release_1_2.rst``

@@ -153,13 +153,34 @@ r12-4 (commit ``302753d``) drops the check and the second incremental route.
 After the second repair the whole design is routed again with 100
 iterations, and that route allows no congestion.
 
-r12-4 repeated r12-1's first route, line for line, and was stopped with the
-session during its global route stage, before the full route after the second
-repair had ended. From the times of r12-1 to r12-3 the stage takes about 95
-minutes on this machine, of which each full route with its 69 extra iterations
-takes about 35. The detailed route, the ECO stage, sign-off, the project's
-checks and the views of release 1.2 have therefore not run, and ``scan_en``
-has not been timed on a routed database.
+r12-4 repeated r12-1's first route and r12-3's first repair, line for line.
+The full route after the second repair cleared the overflow after 30 extra
+iterations, in 10 minutes, but the slack that the repairs had reached was
+lost on the new routes::
+
+   Total          3386257       1072210           31.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 757164 um
+   global route: after repair
+   worst slack max -297.8
+   worst slack min -41.7
+
+The timing reports of the stage, at global-route parasitics::
+
+   func     5_global_route   SS setup WNS   -297.8 TNS  -150270.1  hold WNS   -20.7 TNS     -31.4  worst u_pipeline.u_pass_queue.head[5]$_SDFFE_PN0P_ -> u_fill.gen_row[3].u_write_clock_gate.u_cell
+   shift    5_global_route   SS setup WNS     20.6 TNS        0.0  hold WNS   -20.7 TNS     -31.4  worst u_tap.tdo$_DFF_NN0_ -> tdo
+   func     5_global_route   FF setup WNS     28.8 TNS        0.0  hold WNS   -41.7 TNS    -707.1  worst u_pipeline.u_pass_queue.head[5]$_SDFFE_PN0P_ -> gen_bank[7].u_bank.u_ram
+
+Setup TNS is back at the level before any repair, so the full route undid
+what the repairs had gained, on paths from the pass queue's head to the clock
+gate enables of the fill rows and to the banks. The cause has not been looked
+into. A detailed route from a setup slack of -297.8 ps was not started, and
+the run was stopped. In shift mode the worst path from ``scan_en`` had
++1,832.9 ps of setup at SS on these parasitics, and no path from it was
+among the worst hold paths.
+
+The detailed route, the ECO stage, sign-off, the project's checks and the
+views of release 1.2 have therefore not run, and ``scan_en`` has not been
+timed on a routed database.
 
 CI
 --

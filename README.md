@@ -33,9 +33,11 @@ signoff` from the same clone reached global routing. Each first route cleared
 its overflow after 69 extra iterations, and then the incremental route after
 repair kept two gcells one track over in the pass queue. r12-1 and r12-2
 stopped there, and r12-3 went on without the full route that its script was
-meant to start. r12-4 routes the whole design again after the second repair,
-and was stopped in that stage, before the full route had ended. `scan_en` has
-therefore not been timed on a routed database. The command's gatesim passed
+meant to start. r12-4 routed the whole design again after the second repair,
+which cleared the overflow, but setup fell back from -78.5 to -297.8 ps, so
+its detailed route was not started. `scan_en` has therefore not been timed on
+a routed database. Its worst shift-mode setup at r12-4's global route was
++1,832.9 ps at SS. The command's gatesim passed
 every bench run, the new cases included, on the synthesized netlist and the
 clock tree database of r12-2. The record is `runs/release_1_2.rst`, and the
 design is **not signed off**.
@@ -81,7 +83,7 @@ are from the same run. Run records are in `runs/`.
 |---|---|---|---|
 | setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-9 |
 | hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-9 |
-| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps and hold +125.5 ps to the core's clock gates | shift-probe |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps and hold +125.5 ps to the core's clock gates; at r12-4's global route, setup +1,832.9 ps at SS | shift-probe, r12-4 |
 | die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-9 |
 | utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-9 |
 | placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-9 |
