@@ -178,6 +178,15 @@ the run was stopped. In shift mode the worst path from ``scan_en`` had
 +1,832.9 ps of setup at SS on these parasitics, and no path from it was
 among the worst hold paths.
 
+The picture shows r12-4's global-route database, with cell outlines only
+(``flow/picture.py`` with ``PICTURE_LAYERS=OUTLINE`` on its DEF). The bank
+pairs stand in the middle row, and the standard cells fill the bands above
+and below them and the pair channels. The two gcells that overflowed in
+r12-1 to r12-3 lie at the north edge of the south band, near the middle of
+the die.
+
+.. image:: r12_4_global_route.png
+
 The detailed route, the ECO stage, sign-off, the project's checks and the
 views of release 1.2 have therefore not run, and ``scan_en`` has not been
 timed on a routed database.
