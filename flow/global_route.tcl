@@ -12,9 +12,12 @@ set_propagated_clock [all_clocks]
 # routing layers
 # Signals use M2 to M7, clocks M4 to M7. M8 and M9 carry only the grid.
 # Detailed routing of grt-1 left most of its violations on M2 and M3, so the
-# global router leaves more of their tracks free.
+# global router leaves more of their tracks free. On M4 to M7 it keeps 15% of
+# the tracks free. At 25% the release 1.2 placement needed 124 extra
+# iterations, and the router's detours took setup to -429.9 ps before repair,
+# against -157.4 ps at 15%.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 
@@ -50,14 +53,9 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
-# An incremental route reroutes only the nets that repair touched. In r12-1
-# and r12-2 the one after the first repair stopped on two overflowing tracks
-# at (104.9, 52.4) um in the pass queue, with 50 and with 100 iterations. It
-# may therefore end with overflow here, and the design is routed again in
-# full after the second repair.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 100
+global_route -end_incremental -congestion_iterations 100
 estimate_parasitics -global_routing
 report_stage "after the first repair"
 
@@ -69,13 +67,9 @@ report_stage "after the first repair"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 repair_design -slew_margin 20 -cap_margin 20
-
-# full route
-# The incremental route after the second repair also kept the overflow in
-# r12-3, so the whole design is routed again. This route allows no
-# congestion, so overflow that it cannot clear stops the stage.
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_iterations 100
 puts "global route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
 # antennas
