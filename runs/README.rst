@@ -561,6 +561,26 @@ the cause and fix of each run that decided something.
      - not reached
      - 
      - ``release_1_2.rst``
+   * - r12-5
+     - as r12-4, with 15% of the M4 to M7 tracks kept free in place of 25%, a full route favouring the worst 10% of nets and a third repair, from r12-1's clock tree database
+     - global route; stopped on EST-0005 after the third repair's incremental route kept overflow
+     - -157.4 before repair, -27.0 after the first repair, -161.0 after the full route
+     - -44,807.3 after the full route
+     - -62.4 (FF) after the full route
+     - 0 after 21 extra iterations of the first route (722,058 um); overflow kept after the third repair
+     - not reached
+     - 
+     - ``release_1_2.rst``
+   * - r12-6
+     - 15% of the M4 to M7 tracks kept free, incremental routes after both repairs (``c9608ca``), from r12-1's clock tree database
+     - global route, 26 minutes
+     - -25.6 after repair (-157.4 before)
+     - -26.8 after repair
+     - +15.0 (FF) after repair
+     - 0 (21 extra iterations of the first route, 722,058 um)
+     - not reached
+     - 16,815 with macros
+     - ``release_1_2.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
@@ -724,6 +744,11 @@ check compares later runs against it.
      - ``c91d06a``
      - the CI service's run of the landing, with CI's own placement
      - pass, 768 s, 12.8 minutes
+     - ``ci_time.rst``
+   * - ci-landing-4
+     - ``5fd96e2``
+     - the CI service's run of the landing, with the main bench only
+     - pass, 487 s, 8.1 minutes
      - ``ci_time.rst``
    * - ci-1_2
      - ``82ff864``

@@ -240,6 +240,7 @@ ci-landing-2   1e63e42    as ci-compile, on the CI service    26.5 min
 ci-place       76e692c    as ci-compile, CI's own placement   15.4 min
                           without the timing-driven mode
 ci-landing-3   c91d06a    as ci-place, on the CI service      12.8 min
+ci-landing-4   5fd96e2    as ci-landing-3, main bench only    8.1 min
 =============  =========  ==================================  ==========
 
 The flow through global placement and the early check still end last, at
@@ -248,3 +249,5 @@ The CI service passed commit ``c91d06a``, the first landing with CI's own
 placement, in 768 s, 12.8 minutes, within the aim of 20 (ci-landing-3). From
 the next release on, CI no longer runs release 1.1's bench beside the main
 one, since the main bench is then release 1.1's.
+The first landing without it, ``5fd96e2``, passed on the CI service in
+487 s, 8.1 minutes (ci-landing-4).

@@ -1,5 +1,5 @@
-Release 1.2 (r12-1, r12-2)
-==========================
+Release 1.2 (r12-1 to r12-7)
+============================
 
 Release 1.2 folds release 1.1's ECO patches into the sources and mends three
 faults of release 1.1, and it is laid out anew by ``make signoff``.
@@ -187,9 +187,63 @@ the die.
 
 .. image:: r12_4_global_route.png
 
-The detailed route, the ECO stage, sign-off, the project's checks and the
-views of release 1.2 have therefore not run, and ``scan_en`` has not been
-timed on a routed database.
+Detours at the first route (r12-5, r12-6)
+-----------------------------------------
+
+The worst path of r12-4 shows where the slack went. A placement buffer drives
+the pass queue's head index to eight loads that lie within 76 by 12 um, yet
+the net carried 57.5 fF of wire, and its far pins saw 739 ps of slew against
+the limit of 320 ps::
+
+     8   62.0   94.4   47.5  616.7 ^ place4279/Y (BUFx5_ASAP7_75t_L)
+               738.9  246.8  863.5 ^ _057830_/B2 (OA22x2_ASAP7_75t_R)
+                           -297.8   slack (VIOLATED)
+
+Its route guides covered about 250 um of the vertical layers M3 and M5 for a
+net 12 um tall. The router had detoured it around the crowded band, and every
+route of the stage did the same to other nets. That is also why the first
+route needed 124 extra iterations in all (55, then 69). The global router
+kept 25% of the tracks free on M4 to M7, besides 65% on M2 and 50% on M3, and
+that left too little capacity over the pass queue, although those layers
+were only 14% to 38% used over the die after the first route.
+
+Four copies of the stage started together from r12-1's clock tree database.
+Three kept 25% and changed only what follows the second repair. They were
+stopped during the first route, which is r12-4's, once the fourth had shown
+the cause. The fourth, r12-5, kept 15% free on M4 to M7, with a full route
+after the second repair that favoured the worst 10% of nets and a third
+repair after it. Its first route cleared the overflow after 21 extra
+iterations, in 5.5 minutes, with 722,058 um of wire against 756,204 um, and
+read -157.4 ps before repair, against -429.9 ps. After the first repair it
+read -27.0 ps, and the incremental route kept no overflow. The full route
+after the second repair again lost the slack (-161.0 ps), the incremental
+route after the third repair kept some overflow, and the stage stopped on
+EST-0005 as r12-3 had.
+
+r12-6 (commit ``c9608ca``) keeps 15% on M4 to M7 and routes incrementally
+after both repairs, with no congestion allowed. Its first route and first
+repair were those of r12-5, line for line, and both incremental routes ended
+without overflow. It took 26 minutes.
+
+============================================  ===========  ===========
+figure                                        r12-4        r12-6
+============================================  ===========  ===========
+extra iterations of the first route           124          21
+wire after the first route (um)               756,204      722,058
+setup before repair (ps)                      -429.9       -157.4
+setup TNS before repair (ps)                  -150,974.2   -17,893.8
+setup after the first repair (ps)             -78.5        -27.0
+setup at the end of the stage (ps)            -297.8       -25.6
+setup TNS at the end of the stage (ps)        -151,474.0   -26.8
+hold at the end of the stage (ps)             -41.7        +15.0
+cells added by repair                         1,613        960
+overflow at the end of the stage              0            0
+time of the stage (min)                       about 95     26
+============================================  ===========  ===========
+
+The worst path left at r12-6 ends on a crossbar register
+(``u_pipeline.u_crossbar.gen_channel[2].gather_data[26]``), for the ECO stage
+to take after extraction.
 
 CI
 --
