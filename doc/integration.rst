@@ -17,15 +17,11 @@ is built at commit ``c91d06a`` (runs/eco_1_1.rst).
 Release 1.2 has release 1.1's function and pins, clears the BIST result when
 run is written as 1, updates the TAP's registers on the falling ``tck`` edge
 and times ``scan_en`` in shift mode. It is laid out anew by ``make signoff``
-into ``build/flow/``, with the same outline and pin order. Its layout has not
-yet run to the end, so it has no figures here, and its hand-off views have
-not been written (runs/release_1_2.rst).
+into ``build/flow/``, with the same outline and pin order, and it is the
+release to integrate.
 
-The figures come from release 1.0, the run drt-8 that one ``make signoff``
-built on the outline below, and its sign-off runs signoff-drt8 and
-signoff-drt8-record. The release run drt-9 rebuilt the same database from a
-later commit with the same flow inputs, and its sign-off run gave the same
-figures.
+The figures come from release 1.2, the run r12-7 of ``make signoff`` and the
+sign-off command's run in it (runs/release_1_2.rst).
 
 Outline
 -------
@@ -140,11 +136,11 @@ its bump sites, so the chip's package and bumps have what is left of the 3%.
 =========================================  ======  ======  ======  ============
 figure                                     VDD     VSS     limit   run
 =========================================  ======  ======  ======  ============
-own check, 1.25 times the heaviest load    2.79%   2.89%   3%      drt-8
-the same at the heaviest load              2.23%   2.31%   2.4%    drt-8
-sign-off command, workload power           1.72%   1.79%   2.4%    drt-8
-share of the 3% taken by the block         93%     96%             drt-8
-left for the chip at 1.25 times the load   0.21%   0.11%           drt-8
+own check, 1.25 times the heaviest load    2.86%   2.93%   3%      r12-7
+the same at the heaviest load              2.29%   2.34%   2.4%    r12-7
+sign-off command, workload power           1.72%   1.78%   2.4%    r12-7
+share of the 3% taken by the block         95%     98%             r12-7
+left for the chip at 1.25 times the load   0.14%   0.07%           r12-7
 =========================================  ======  ======  ======  ============
 
 The own check (``flow/ir_final.tcl``, run by ``make own-checks``) draws each
@@ -152,9 +148,9 @@ instance's power at its place, the macros at the figures above and the logic at
 OpenSTA's typical-corner power with every input toggling at 0.2 a cycle, all
 times 1.25. The figures at the heaviest load are those at 1.25 times divided by
 1.25, since static drop is linear in current. The sign-off command's ``ir``
-reads the power of the bench workload, which the power check puts at 106.7 mW
-at TT (drt-8). At 0.7 V the chip's share at 1.25 times the load is 1.5
-mV on VDD and 0.8 mV on VSS. The block takes most of the budget, so the chip's
+reads the power of the bench workload, which the power check puts at 106.0 mW
+at TT (r12-7). At 0.7 V the chip's share at 1.25 times the load is 1.0
+mV on VDD and 0.5 mV on VSS. The block takes most of the budget, so the chip's
 bumps over it must add little drop.
 
 Clocks
@@ -273,18 +269,18 @@ on the chains.
 =====================================  ======================  ==============
 item                                   figure                  run
 =====================================  ======================  ==============
-chains                                 16                      drt-8
-flops in each chain                    749 to 750 (0.13%)      drt-8
-shift simulation of the final netlist  all 16 chains flushed,  drt-8
+chains                                 16                      r12-7
+flops in each chain                    750 to 751 (0.13%)      r12-7
+shift simulation of the final netlist  all 16 chains flushed,  r12-7
                                        812 bits each
-flops on chains, not on chains         11,996 and 55           drt-8
-gated branches                         102                     drt-8
-lockup latches                         101                     drt-8
+flops on chains, not on chains         12,002 and 56           r12-7
+gated branches                         102                     r12-7
+lockup latches                         100                     r12-7
 =====================================  ======================  ==============
 
 A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain passes from
 one clock or gated branch to another. The counts are those of the stitching
-stage of drt-8.
+stage of r12-1, whose placement r12-7 carries.
 
 BIST
 ----
@@ -312,9 +308,9 @@ the result of an earlier BIST.
     and every slot is invalid.
 ==  ===========================================================================
 
-BIST took 2,671 core clocks from the update of step 2 to the capture that
+BIST took 2,670 core clocks from the update of step 2 to the capture that
 showed done, against the specification's 10,000 (bench figure ``bist_cycles``,
-drt-8, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval
+r12-7, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval
 between polls of step 3. The drain adds the time that the requests and fetches
 in flight take. The same result can be read at the register port, in STATUS
 (see "Registers" in the interface document). Writing run as 0 before done
@@ -326,8 +322,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final database into
 ``build/flow/views/``. It needs the final database, its SPEF and GDS, which
-``make route`` builds from a clean checkout. For drt-8 the views took
-11 minutes, beside a run of the sign-off command.
+``make route`` builds from a clean checkout. For r12-7 the views took
+15 minutes, beside a run of the sign-off command.
 
 ===============================  ============================================
 file                             content
@@ -372,7 +368,7 @@ reads that view, with 10% derate instead of the cells' 5%. Every figure that
 rests on a macro arc at SS or FF is therefore an estimate. That covers the
 block's internal setup and hold slack on paths that start or end at a macro,
 the hit path's tag and bank reads and the BIST compares. The worst setup and
-hold paths of drt-8 (+3.0 ps at SS and +8.8 ps at FF) pass no macro,
+hold paths of r12-7 (+6.5 ps at SS and +1.8 ps at FF) pass no macro,
 so those two figures are not estimates, but the slack of every path through a
 macro is. The IR figures rest on the specification's macro power, not on the
 views.
@@ -380,17 +376,15 @@ views.
 Open misses
 -----------
 
-The block is not signed off. The release run drt-8 ended SIGNOFF FAIL on
-three items of the configuration, which were then corrected, and the
-sign-off command's run with ``--record`` on the same database
-(signoff-drt8-record) ended SIGNOFF PASS, with 28 checks passed and 6 not
-applicable. This miss stands in
+The block is not signed off. The sign-off command's run on release 1.2
+(r12-7) ended SIGNOFF PASS, with 28 checks passed and 6 not applicable, but
+the project's stitching check fails, and the miss stands in
 ``signoff/pending``.
 
 ==============================  =================================  ============
 miss                            figure against the limit           run
 ==============================  =================================  ============
-scan stitching wirelength       7.80% (47,569 um of 609,946 um)    drt-8
+scan stitching wirelength       7.64% (44,120 um of 577,460 um)    r12-7
                                 against 4%
 ==============================  =================================  ============
 

@@ -97,17 +97,17 @@ a fair guide. The split therefore also gives one part buffer to a leaf net
 whose registers fit but which spans more than 40 um with its leaf buffer
 (cts-10).
 
-=============================  ==========  ==========  ==========
-figure                         cts-7       cts-9       cts-10
-=============================  ==========  ==========  ==========
-leaf nets split                358         358         363
-part and group buffers         919, 0      1,277, 308  1,282, 308
-worst clock pin slew at TT,    71.6        72.6        27.5
+=============================  ============  ============  ============
+figure                         cts-7         cts-9         cts-10
+=============================  ============  ============  ============
+leaf nets split                358           358           363
+part and group buffers         919, 0        1,277, 308    1,282, 308
+worst clock pin slew at TT,    71.6          72.6          27.5
 placement estimate (ps)
-clock pins over 60 ps          19          19          0
-tree stage setup, hold (ps)    -4.3, +11.7 -3.5, +11.5 -3.5, +11.5
-hold cells of the tree stage   5,543       5,366       5,374
-=============================  ==========  ==========  ==========
+clock pins over 60 ps          19            19            0
+tree stage setup, hold (ps)    -4.3, +11.7   -3.5, +11.5   -3.5, +11.5
+hold cells of the tree stage   5,543         5,366         5,374
+=============================  ============  ============  ============
 
 cts-7 is the tree stage of the drt-5 build. The estimate reads the
 placement with the tree's wires on M5, as the tree stage does. It saw

@@ -245,6 +245,132 @@ The worst path left at r12-6 ends on a crossbar register
 (``u_pipeline.u_crossbar.gen_channel[2].gather_data[26]``), for the ECO stage
 to take after extraction.
 
+The release run (r12-7)
+-----------------------
+
+r12-7 is ``make signoff RECORD=1`` at commit ``c9608ca`` in the same clone.
+Make found every stage up to the clock tree unchanged. The global-route
+database is r12-6's, which the committed stage script wrote from the same
+clock tree database on the same 8 threads, so make found that stage up to
+date too and started at the detailed route. Release 1.2 has therefore not
+been built from an empty build folder in one run.
+
+The detailed route began with 21,841 violations after its first iteration
+and ended with none, in 68 minutes on 14 threads, with 576,567 um of wire::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:13:01, elapsed time = 01:05:09, memory = 28418.32 (MB), peak = 33356.97 (MB)
+
+The ECO stage read -17.5 ps of setup and -9.3 ps of hold on the extracted
+database and closed both with threshold voltage swaps alone, so nothing was
+routed again::
+
+   eco: 110 threshold voltage swaps, 7868 SLVT cells
+   eco: after threshold voltage swaps
+   worst slack max 6.5
+   worst slack min 0.4
+   eco: nothing left to repair by rerouting
+
+The sign-off command then passed every check, in 1,530 s on 8 jobs::
+
+   PASS  slack        105 of 105 items passed, 537 s
+   PASS  mutants      2 of 2 items passed, 1468 s
+   PASS  rtl          7 of 7 items passed, 1480 s
+         note: not a full proof: 74 of 40112 compare points rest on 20000 random cycles
+   SIGNOFF PASS dobby_txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst slack per mode, from its timing of the final database:
+
+=======  ==============  ==============  ==============  ==============
+mode     setup SS (ps)   hold SS (ps)    setup FF (ps)   hold FF (ps)
+=======  ==============  ==============  ==============  ==============
+func     +6.5            +21.7           +120.0          +6.1
+shift    +34.1           +5.9            +120.0          +1.8
+capture  +6.5            +21.7           +120.0          +6.1
+bist     +6.5            +21.7           +120.0          +6.1
+tap      +6.5            +21.7           +120.0          +6.1
+=======  ==============  ==============  ==============  ==============
+
+The project's checks passed but the standing stitching miss::
+
+   slvt_share 10.95% limit 28% PASS
+   utilization 53.00% limit 52 +/- 2 points PASS
+   scan_chain_balance 0.13% limit 1% PASS
+   scan_stitching_wirelength 7.64% limit 4% FAIL
+   ir_drop_VDD 2.86% limit 3.00% PASS
+   ir_drop_VSS 2.93% limit 3.00% PASS
+   PASS scan shift: 16 chains, longest 751 flops, 812 bits each
+   PASS gatesim final/test=reset_tap: passes from seed1, seed2, seed3, ones; BIST start with tck at 200 ns: 4 requests taken after the falling tck edge of update-dr, the last at 4 core clocks
+   XCHECK PASS 2106 samples of 6 control outputs
+   5 passed, 1 failed
+
+The BIST fault runs set exactly the faulted macro's flag for each of the 12
+macros at each stuck value, and both new bench cases passed on the final
+netlist.
+
+``scan_en`` on the final database (scan-en-r12-7)
+-------------------------------------------------
+
+The sign-off command's slack check covers every path of shift mode, but it
+reports only the worst paths, which do not start at ``scan_en``. Its own
+timing scripts for shift mode at SS and FF, with its parasitics, constraints
+and derates, were run again with a report of the paths from ``scan_en``
+added at the end::
+
+   u_fill.pin_data[7]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L) 10034.5 8033.8 2000.7 (MET)
+   u_regs.u_capture_gate.u_cell/SE (ICGx1_ASAP7_75t_R) 9937.3 5262.6 4674.7 (MET)
+   u_regs.core_rdata[25]$_SDFF_PP0_/SE (SDFHx1_ASAP7_75t_L)  466.7  560.9   94.3 (MET)
+   u_regs.reg_rdata[21]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  444.7  513.5   68.7 (MET)
+
+======  ==============  =============
+corner  setup (ps)      hold (ps)
+======  ==============  =============
+SS      +2,000.7        +68.7
+FF      +3,467.9        +18.4
+======  ==============  =============
+
+The worst setup path ends on a fill register's scan enable, and the worst
+hold path on a register of the register port's read data. The paths start at
+the 4.5 ns input delay that the constraints give the port in shift mode.
+
+Views (views-r12-7)
+-------------------
+
+``make views`` wrote every view of r12-7's database in 15 minutes, beside
+the sign-off command, and the pin order file matched the interface document
+(673 pins). The shift mode's SDC keeps the port's input delays and no case
+analysis on it::
+
+   set_input_delay 4500.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_pipeline.u_slots.gen_slot[111].valid$_SDFFE_PP0P_/CLK}] [get_ports {scan_en}]
+   set_case_analysis 1 [get_pins {u_tap.u_data_gate.u_cell/SE}]
+   set_case_analysis 1 [get_pins {u_tap.u_test_mode_buffer.u_cell/Y}]
+
+Each of the shift mode's three models gives ``scan_en`` setup and hold arcs
+against ``clk`` and ``reg_clk``. At SS the arcs to ``clk`` ask for up to
+2,664.2 ps of setup and 177.9 ps of hold.
+
+Release 1.0 against release 1.2
+-------------------------------
+
+============================================  ===============  ===============
+figure                                        drt-9 (1.0)      r12-7 (1.2)
+============================================  ===============  ===============
+setup, SS (ps)                                +3.0             +6.5
+hold, FF (ps)                                 +8.8             +1.8
+placed cells                                  72,672           71,832
+SLVT share of logic cells                     11.57%           10.95%
+routed signal wire (um)                       609,946          577,460
+scan stitching                                7.80%            7.64%
+IR drop, own check, VDD and VSS               2.79%, 2.89%     2.86%, 2.93%
+worst slew (ps)                               302.3            289.2
+clock-pin slew at TT (ps)                     55.9             49.0
+power on the workload at TT (mW)              106.7            106.0
+============================================  ===============  ===============
+
+The picture shows the final database of r12-7 (``flow/picture.py``).
+
+.. image:: release_1_2_floorplan.png
+
 CI
 --
 
@@ -256,9 +382,8 @@ under the new shift constraints.
 What was not run
 ----------------
 
-No release 1.2 database was routed, so the sign-off command, the own checks,
-the scan shift simulation, the gate-level BIST and TAP runs on a routed
-netlist, the BIST fault runs, the four-state reset check on a netlist, the
-views and the DRC windows have not run on release 1.2. The congestion around
-the pass queue's entry clocks, which needs 69 extra iterations in every first
-route, has not been treated at its cause.
+Release 1.2 has not been rebuilt from an empty build folder in one
+``make signoff``. ``make drc-windows`` and the sign-off command's other DRC
+seeds have not run on it, so 276 of the 345 windows were checked on release
+1.1's layout only. The intake bound of five edges holds in simulation with
+one edge of margin (4 taken). The stitching miss stands.

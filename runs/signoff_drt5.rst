@@ -23,39 +23,39 @@ electrical.
 Verdicts
 --------
 
-==========  =======  ====================================================
-check       verdict  figure or note
-==========  =======  ====================================================
-lock        pass     limits equal to the locked copy
-placement   pass     4 of 4
-size        pass     61,822 synthesized cells
-design      pass     14 of 14
-structure   pass     101 listed latches, 17 constant outputs, 31 unread inputs
-grid        pass     7 of 7
-lvs         pass     metal and vias traced to the cells' pins, macros as LEF pins
-equiv       pass     scan_en = 0
-power       pass     105.9 mW on the workload at TT
-crossings   pass     17 of 17
-ir          pass     96 supply points per rail from ``power.sources``
-macros      pass     11 of 11
-coverage    pass     3 of 3
-parasitics  pass     3 of 3
-electrical  open     slew 54 pins over at SS, 48 at TT, 85 at FF, worst 481 ps
-slack       open     setup -17.7 ps at SS, hold -22.9 ps at FF
-corners     pass     20 of 20
-bench       pass     17 of 17
-routing     pass     6 of 6
-gatesim     pass     24 of 24, the bench's BIST and TAP runs on the final netlist
-drc         pass     66 of 330 windows, no marker outside the stock blocks' rules
-rtl         pass     231 of 39,947 points on random cycles
-mutants     pass     26 of 30 and 17 of 20
-exceptions  pass     3 of 3
-constrained pass     40 of 40
-clocks      open     clock-pin slew 149.94 ps at TT, 33 of 12,179 pins over 60 ps
-sdc         pass     54 of 54
-goals       pass     5 of 5
-record      fail     stale pending row, removed
-==========  =======  ====================================================
+===========  =======  ====================================================
+check        verdict  figure or note
+===========  =======  ====================================================
+lock         pass     limits equal to the locked copy
+placement    pass     4 of 4
+size         pass     61,822 synthesized cells
+design       pass     14 of 14
+structure    pass     101 listed latches, 17 constant outputs, 31 unread inputs
+grid         pass     7 of 7
+lvs          pass     metal and vias traced to the cells' pins, macros as LEF pins
+equiv        pass     scan_en = 0
+power        pass     105.9 mW on the workload at TT
+crossings    pass     17 of 17
+ir           pass     96 supply points per rail from ``power.sources``
+macros       pass     11 of 11
+coverage     pass     3 of 3
+parasitics   pass     3 of 3
+electrical   open     slew 54 pins over at SS, 48 at TT, 85 at FF, worst 481 ps
+slack        open     setup -17.7 ps at SS, hold -22.9 ps at FF
+corners      pass     20 of 20
+bench        pass     17 of 17
+routing      pass     6 of 6
+gatesim      pass     24 of 24, the bench's BIST and TAP runs on the final netlist
+drc          pass     66 of 330 windows, no marker outside the stock blocks' rules
+rtl          pass     231 of 39,947 points on random cycles
+mutants      pass     26 of 30 and 17 of 20
+exceptions   pass     3 of 3
+constrained  pass     40 of 40
+clocks       open     clock-pin slew 149.94 ps at TT, 33 of 12,179 pins over 60 ps
+sdc          pass     54 of 54
+goals        pass     5 of 5
+record       fail     stale pending row, removed
+===========  =======  ====================================================
 
 Frozen, rebuilt, antenna, levels and faults are N/A.
 

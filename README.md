@@ -9,7 +9,7 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.1, run eco-2 (eco-1 drew the same picture): the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_1_floorplan.png)
+![Floorplan of release 1.2, run r12-7: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_2_floorplan.png)
 
 ## Release 1.2
 
@@ -26,21 +26,25 @@ faults. Both fail on release 1.1's RTL (commit 7b6ea28) and pass on release
 1.2's, where every bench run passes, with 100% of lines, 99.1% of branches
 and 29 of 30 and 17 of 20 mutants caught (run function-1_2).
 
-Release 1.2 has not yet been laid out to the end, so it has no database,
-sign-off verdict, gate-level run on a routed netlist or hand-off views, and
-the figures below are still those of releases 1.0 and 1.1. Four runs of `make
-signoff` from the same clone reached global routing. Each first route cleared
-its overflow after 69 extra iterations, and then the incremental route after
-repair kept two gcells one track over in the pass queue. r12-1 and r12-2
-stopped there, and r12-3 went on without the full route that its script was
-meant to start. r12-4 routed the whole design again after the second repair,
-which cleared the overflow, but setup fell back from -78.5 to -297.8 ps, so
-its detailed route was not started. `scan_en` has therefore not been timed on
-a routed database. Its worst shift-mode setup at r12-4's global route was
-+1,832.9 ps at SS. The command's gatesim passed
-every bench run, the new cases included, on the synthesized netlist and the
-clock tree database of r12-2. The record is `runs/release_1_2.rst`, and the
-design is **not signed off**.
+Release 1.2 is the database of run r12-7, one `make signoff RECORD=1` at
+commit c9608ca in the clone of the earlier layout runs. It went on from
+r12-1's clock tree database and from r12-6's global-route database, which the
+committed stage script had written from the same inputs on the same thread
+count, and it has not yet been rebuilt from an empty build folder in one run.
+The global
+route stage keeps 15% of the M4 to M7 tracks free in place of 25%, which
+took the first route from 124 extra iterations to 21 and ended the stage at
+-25.6 ps with no overflow. Detailed routing ended with no violation, and the
+ECO needed only 110 threshold voltage swaps. The sign-off command ended
+SIGNOFF PASS, with 28 checks passed and 6 not applicable, setup +6.5 ps at SS
+and hold +1.8 ps at FF. `scan_en` is timed in shift mode on the final
+database, with setup +2,000.7 ps and hold +68.7 ps at SS and +3,467.9 ps and
++18.4 ps at FF (run scan-en-r12-7). The scan shift simulation, the quoted
+gate-level runs, the BIST fault runs and the four-state reset check passed.
+The design is **not signed off**, because the project's scan stitching check
+still fails, 7.64% against 4%, and stands in `signoff/pending`. `make views`
+wrote every hand-off view, and the shift mode's SDC and timing models carry
+`scan_en`. The record is `runs/release_1_2.rst`.
 
 ## Release 1.1
 
@@ -73,40 +77,40 @@ passed in 17.3 minutes in a fresh clone of commit ca45a36 with an empty HOME
 
 ## Targets
 
-Figures are from the sign-off command's run on the drt-9 final database
-(RTL of commit 4a7d46a, flow of commit f6969cb), timed in each mode at SS,
-TT and FF with extracted parasitics and 5% OCV, and from the project's own
-checks and gate-level simulations in the same `make signoff`. Bench figures
-are from the same run. Run records are in `runs/`.
+Figures are from the sign-off command's run on the release 1.2 final
+database of run r12-7 (RTL of commit d9e2325, flow of commit c9608ca), timed
+in each mode at SS, TT and FF with extracted parasitics and 5% OCV, and from
+the project's own checks and gate-level simulations in the same `make
+signoff`. Bench figures are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack | +3.0 ps (func, capture, bist, tap), +8.7 ps (shift) | drt-9 |
-| hold slack | no negative slack at SS and FF | +8.8 ps (FF), +26.3 ps (SS) | drt-9 |
-| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | not timed on a routed database yet; on release 1.2's synthesized netlist with ideal clocks at SS, setup +4,963.1 ps and hold +125.5 ps to the core's clock gates; at r12-4's global route, setup +1,832.9 ps at SS | shift-probe, r12-4 |
-| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | drt-9 |
-| utilization | 52%, within 2 points | 53.20% of a 219.240 x 144.720 um core | drt-9 |
-| placed cells | about 52,000 (bound 104,000) | 72,672 placed, 57,417 logic; 61,633 synthesized | drt-9 |
-| SLVT share of cells | at most 28% | 11.57% of logic cells | drt-9 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.79% VDD and 2.89% VSS; the sign-off command 1.72% VDD and 1.79% VSS against 2.4% at the workload's power | drt-9 |
-| power | (reported) | 106.7 mW on the workload at TT | drt-9 |
-| scan chain lengths | within 1% | 749 to 750 flops in 16 chains (0.13%), 101 lockup latches | drt-9 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (47,569 um in 609,946 um) | drt-9 |
-| global-route overflow | none | 0 | drt-9 |
-| detailed-route violations | none | 0 | drt-9 |
-| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 18 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; on release 1.1 the default draw and 11 seeds covered 230 windows, and the own `make drc-windows` ran the deck on the other 115 with no judged marker, so every window has been checked by one of the two | drt-9, eco-1, drc-eco-1, drc-windows-1 |
-| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 302.3 ps against 320 ps; capacitance at most 13.4 fF against 23.0 fF | drt-9 |
-| clock-pin slew | at most 60 ps at TT | 55.9 ps, 0 of 12,152 clock pins over | drt-9 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | drt-9 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | drt-9 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | drt-9 |
-| hit latency | at most 7 cycles | 7 | drt-9 |
-| BIST time | at most 10,000 core clocks | 2,671 | drt-9 |
-| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value (bist-faults-3) | drt-9 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | drt-9 |
-| coverage | 90% of lines and branches | 100% of lines, 99.07% of branches | drt-9 |
-| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | drt-9 |
-| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 238 of 40,052 points on random cycles | drt-9 |
+| setup slack, every mode, SS with 5% OCV | no negative slack | +6.5 ps (func, capture, bist, tap), +34.1 ps (shift) | r12-7 |
+| hold slack | no negative slack at SS and FF | +1.8 ps (FF, shift), +5.9 ps (SS, shift) | r12-7 |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | setup +2,000.7 ps and hold +68.7 ps at SS, setup +3,467.9 ps and hold +18.4 ps at FF | scan-en-r12-7 |
+| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | r12-7 |
+| utilization | 52%, within 2 points | 53.00% of a 219.240 x 144.720 um core | r12-7 |
+| placed cells | about 52,000 (bound 104,000) | 71,832 placed, 57,411 logic; 61,674 synthesized | r12-7 |
+| SLVT share of cells | at most 28% | 10.95% of logic cells | r12-7 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.86% VDD and 2.93% VSS; the sign-off command 1.72% VDD and 1.78% VSS against 2.4% at the workload's power | r12-7 |
+| power | (reported) | 106.0 mW on the workload at TT | r12-7 |
+| scan chain lengths | within 1% | 750 to 751 flops in 16 chains (0.13%), 100 lockup latches | r12-7 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 7.64% (44,120 um in 577,460 um) | r12-7 |
+| global-route overflow | none | 0 | r12-6 |
+| detailed-route violations | none | 0 | r12-7 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 17 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; the other windows were checked on release 1.1 (11 seeds of the command and the own `make drc-windows`) and have not been checked on release 1.2 | r12-7, drc-eco-1, drc-windows-1 |
+| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 289.2 ps against 320 ps; capacitance at most 17.0 fF against 23.0 fF | r12-7 |
+| clock-pin slew | at most 60 ps at TT | 49.0 ps, 0 of 12,158 clock pins over | r12-7 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | r12-7 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | r12-7 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | r12-7 |
+| hit latency | at most 7 cycles | 7 | r12-7 |
+| BIST time | at most 10,000 core clocks | 2,670 | r12-7 |
+| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value | r12-7 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r12-7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.08% of branches | r12-7 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | r12-7 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 74 of 40,112 points on random cycles | r12-7 |
 
 ## RTL freeze
 
@@ -156,11 +160,9 @@ flow keeps, since none of CI's checks depends on it. The whole took 15.4
 minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 (commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
 placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
-through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route. The CI
-service took 12.8 minutes for commit
-c91d06a with CI's own placement (ci-landing-3), within the aim of 20. That
-arrangement still ran release 1.1's bench beside the main one, which CI no
-longer runs.
+through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route, and the
+CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4), within the
+aim of 20.
 
 | target | what it does |
 |---|---|
@@ -180,9 +182,12 @@ longer runs.
 | `make ci` | the CI checks above |
 
 `make signoff` ran to the end in one command from an empty build folder in
-3 h 44 min (drt-9), of which the detailed route took 70 minutes, the ECO's
-reroute about 45 and the sign-off command 40. `make views` wrote every view
-of the same database (drt-8) in 11 minutes, beside a run of the sign-off
-command, and the pin order file matched the interface document.
+3 h 44 min for release 1.0 (drt-9). For release 1.2 (r12-7), on a machine
+with 2.45 GHz cores, the stages from synthesis to the clock tree took about
+35 minutes, the global route stage 26, the detailed route 68, the ECO (swaps
+only), final database and GDS 3, the sign-off command 26 and the project's
+checks and gate-level runs 8.
+`make views` wrote every view of r12-7's database in 15 minutes, beside the
+sign-off command, and the pin order file matched the interface document.
 
 `build/` holds every result and is rebuilt from the committed files.
