@@ -765,6 +765,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``make signoff RECORD=1``: every check of the sign-off command on the release 1.2 final database, 8 jobs
      - SIGNOFF PASS, 28 passed, 6 not applicable, 1,530 s; own checks fail only stitching (7.64%)
      - ``release_1_2.rst``
+   * - r12-8
+     - ``d930ad1``
+     - ``make signoff RECORD=1`` in a fresh clone with an empty build folder, 2 h 37 min
+     - SIGNOFF PASS, 28 passed, 6 not applicable; final DEF identical to r12-7's; own checks fail only stitching (7.64%)
+     - ``release_1_2.rst``
    * - scan-en-r12-7
      - ``c9608ca``
      - the command's shift-mode timing scripts at SS and FF on r12-7, with a report of the paths from ``scan_en``
@@ -779,6 +784,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``82ff864``
      - ``.ci/run`` in a fresh clone with an empty HOME, beside a global route
      - pass, 5 of 5, 627 s
+     - ``release_1_2.rst``
+   * - ci-1_2b
+     - ``d930ad1``
+     - ``.ci/run`` in a fresh clone with an empty HOME, beside a rebuild's placement
+     - pass, 5 of 5, 473 s
      - ``release_1_2.rst``
    * - function-1_2
      - ``8e7f062``

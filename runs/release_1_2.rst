@@ -252,8 +252,8 @@ r12-7 is ``make signoff RECORD=1`` at commit ``c9608ca`` in the same clone.
 Make found every stage up to the clock tree unchanged. The global-route
 database is r12-6's, which the committed stage script wrote from the same
 clock tree database on the same 8 threads, so make found that stage up to
-date too and started at the detailed route. Release 1.2 has therefore not
-been built from an empty build folder in one run.
+date too and started at the detailed route. The rebuild r12-8 below then
+built the same database from an empty build folder in one run.
 
 The detailed route began with 21,841 violations after its first iteration
 and ended with none, in 68 minutes on 14 threads, with 576,567 um of wire::
@@ -377,13 +377,27 @@ CI
 ``.ci/run`` in a fresh clone of ``82ff864`` with an empty HOME, beside r12-4's
 global route, passed ``5 passed, 0 failed`` in 627 s (run ci-1_2), with the
 early check on CI's placed database passing exceptions, constrained and sdc
-under the new shift constraints.
+under the new shift constraints. At ``d930ad1``, the commit that records
+r12-7, it passed again in 473 s, beside the first stages of a rebuild (run
+ci-1_2b).
+
+The rebuild (r12-8)
+-------------------
+
+r12-8 is ``make signoff RECORD=1`` in a fresh clone of ``d930ad1`` with an
+empty build folder, on the same machine, from 02:12 to 04:50. The global
+placement and clock tree databases are byte for byte those of r12-1, every
+stage's figures repeat r12-7's, and the final DEF is identical to r12-7's.
+The sign-off command ended ``SIGNOFF PASS dobby_txd: 28 passed``, the project's
+checks failed only stitching at 7.64%, and ``--record`` wrote the same
+``signoff.csv``. The global-route database differs from r12-6's in its bytes
+(first at byte 38,551,233) with the same figures, and the detailed route
+took it to the same DEF.
 
 What was not run
 ----------------
 
-Release 1.2 has not been rebuilt from an empty build folder in one
-``make signoff``. ``make drc-windows`` and the sign-off command's other DRC
+``make drc-windows`` and the sign-off command's other DRC
 seeds have not run on it, so 276 of the 345 windows were checked on release
 1.1's layout only. The intake bound of five edges holds in simulation with
 one edge of margin (4 taken). The stitching miss stands.

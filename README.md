@@ -30,7 +30,9 @@ Release 1.2 is the database of run r12-7, one `make signoff RECORD=1` at
 commit c9608ca in the clone of the earlier layout runs. It went on from
 r12-1's clock tree database and from r12-6's global-route database, which the
 committed stage script had written from the same inputs on the same thread
-count, and it has not yet been rebuilt from an empty build folder in one run.
+count. One `make signoff RECORD=1` in a fresh clone of commit d930ad1 with an
+empty build folder (run r12-8, 2 h 37 min) then rebuilt it. Its final DEF is
+identical to r12-7's, and every verdict and figure of its checks is the same.
 The global
 route stage keeps 15% of the M4 to M7 tracks free in place of 25%, which
 took the first route from 124 extra iterations to 21 and ended the stage at
@@ -182,7 +184,8 @@ aim of 20.
 | `make ci` | the CI checks above |
 
 `make signoff` ran to the end in one command from an empty build folder in
-3 h 44 min for release 1.0 (drt-9). For release 1.2 (r12-7), on a machine
+3 h 44 min for release 1.0 (drt-9) and in 2 h 37 min for release 1.2 (r12-8).
+For release 1.2 (r12-7), on a machine
 with 2.45 GHz cores, the stages from synthesis to the clock tree took about
 35 minutes, the global route stage 26, the detailed route 68, the ECO (swaps
 only), final database and GDS 3, the sign-off command 26 and the project's
