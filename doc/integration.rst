@@ -308,6 +308,11 @@ the result of an earlier BIST.
     and every slot is invalid.
 ==  ===========================================================================
 
+``tck`` may stop at 0 at any point of these steps. ``rst_n`` and ``trst_n``
+must stay high from step 2 until the result has been read, because either
+can otherwise leave a capture that mixes two results (see the interface
+document, section "Test access port").
+
 BIST took 2,670 core clocks from the update of step 2 to the capture that
 showed done, against the specification's 10,000 (bench figure ``bist_cycles``,
 r12-7, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval

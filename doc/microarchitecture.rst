@@ -343,8 +343,13 @@ unit                   choice
                        sequence; 2,564 core cycles from BIST active to done
 ``txd_tap``            the instruction, the test-mode bit and run change on
                        the falling ``tck`` edge; done is captured as 0 from
-                       the update that sets run until the done synchronizer
-                       passes the cleared value, which it shows two edges late
+                       the update that sets run until the core's acknowledge
+                       of run, raised six ``clk`` edges after the clear
+                       and held while run is 1, has passed a ``tck``
+                       synchronizer, so a stopped ``tck`` cannot keep it
+                       masked; six edges exceed the 4 ns bound on both
+                       crossings, so the acknowledge never overtakes the
+                       cleared done
 =====================  ======================================================
 
 ``pipeline_idle`` also requires ``req_ready`` to be low, because

@@ -184,6 +184,9 @@ bit crosses to the core through a synchronizer. The core drains as for an
 invalidate, then sets a core-clock flop, BIST active, which drives the twelve
 BIST multiplexer selects, and clears it after the last BIST access or on an
 abort. That flop's output buffer is the case-analysis point of the bist mode.
+BIST done and the core's acknowledge of the run bit cross back to the TAP
+through synchronizers. The TAP reads done as 0 from the update that sets run
+until the acknowledge has arrived, which holds however long ``tck`` stops.
 
 March C- runs on all twelve macros in parallel at the core clock. It makes ten
 accesses to each word, so the 256-word banks take 2,560 accesses, about 2,600

@@ -80,6 +80,7 @@ module dobby_txd (
   logic bist_run_tck;
   logic bist_run;
   logic bist_clear;
+  logic bist_run_acknowledge;
   logic bist_done;
   logic [MACROS-1:0] bist_fail;
 
@@ -228,27 +229,28 @@ module dobby_txd (
   );
 
   txd_control u_control (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .access_start  (access_start),
-    .access_write  (access_write),
-    .access_address(access_address),
-    .access_wdata  (access_wdata),
-    .access_finish (access_finish),
-    .access_rdata  (access_rdata),
-    .hold_requests (hold_requests),
-    .pipeline_idle (pipeline_idle),
-    .fill_idle     (fill_idle),
-    .stray_return  (stray_return),
-    .any_pending   (any_pending),
-    .clear_slots   (clear_slots),
-    .format        (format),
-    .bist_run_tck  (bist_run_tck),
-    .bist_run      (bist_run),
-    .bist_clear    (bist_clear),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
-    .bist_active   (bist_active)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .access_start        (access_start),
+    .access_write        (access_write),
+    .access_address      (access_address),
+    .access_wdata        (access_wdata),
+    .access_finish       (access_finish),
+    .access_rdata        (access_rdata),
+    .hold_requests       (hold_requests),
+    .pipeline_idle       (pipeline_idle),
+    .fill_idle           (fill_idle),
+    .stray_return        (stray_return),
+    .any_pending         (any_pending),
+    .clear_slots         (clear_slots),
+    .format              (format),
+    .bist_run_tck        (bist_run_tck),
+    .bist_run            (bist_run),
+    .bist_clear          (bist_clear),
+    .bist_run_acknowledge(bist_run_acknowledge),
+    .bist_done           (bist_done),
+    .bist_fail           (bist_fail),
+    .bist_active         (bist_active)
   );
 
   txd_bist u_bist (
@@ -272,17 +274,18 @@ module dobby_txd (
   );
 
   txd_tap u_tap (
-    .tck      (tck),
-    .trst_n   (trst_n),
-    .tms      (tms),
-    .tdi      (tdi),
-    .tdo      (tdo),
-    .rst_n_pin(rst_n),
-    .scan_en  (scan_en),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
-    .bist_run (bist_run_tck),
-    .test_mode(test_mode)
+    .tck                 (tck),
+    .trst_n              (trst_n),
+    .tms                 (tms),
+    .tdi                 (tdi),
+    .tdo                 (tdo),
+    .rst_n_pin           (rst_n),
+    .scan_en             (scan_en),
+    .bist_done           (bist_done),
+    .bist_fail           (bist_fail),
+    .bist_run_acknowledge(bist_run_acknowledge),
+    .bist_run            (bist_run_tck),
+    .test_mode           (test_mode)
   );
 
 endmodule

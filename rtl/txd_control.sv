@@ -23,6 +23,7 @@ module txd_control (
   input  logic        bist_run_tck,
   output logic        bist_run,
   output logic        bist_clear,
+  output logic        bist_run_acknowledge,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
   output logic        bist_active
@@ -52,6 +53,7 @@ module txd_control (
   logic drained;
   logic run_seen;
   logic run_seen_previous;
+  logic [5:0] run_acknowledge;
   logic bist_done_previous;
   logic bist_finished;
   logic bist_active_flop;
@@ -69,6 +71,11 @@ module txd_control (
   // A rising run bit clears the previous result at once, not when the run
   // starts after the drain, so that STATUS never shows it for the new run.
   assign bist_clear = run_seen && !run_seen_previous;
+
+  // The acknowledge of run rises six edges after the clear, more than the
+  // 4 ns bound on the two crossings into the TAP, so that the TAP never
+  // takes it before the cleared done.
+  assign bist_run_acknowledge = run_acknowledge[5];
 
   // register decode
   assign access_drains = access_write && (access_address == REG_FORMAT || access_address == REG_INVALIDATE);
@@ -112,12 +119,14 @@ module txd_control (
       bist_active_flop <= 1'b0;
       bist_done_previous <= 1'b0;
       run_seen_previous <= 1'b0;
+      run_acknowledge <= '0;
       stray_seen <= 1'b0;
     end else begin
       access_finish <= 1'b0;
       clear_slots <= 1'b0;
       bist_done_previous <= bist_done;
       run_seen_previous <= run_seen;
+      run_acknowledge <= {run_acknowledge[4:0], run_seen_previous};
 
       // A stray return in the cycle of a clearing write leaves the bit set,
       // so that a return taken after the STATUS read is never lost.

@@ -9,6 +9,7 @@ module txd_tap (
   input  logic        scan_en,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
+  input  logic        bist_run_acknowledge,
   output logic        bist_run,
   output logic        test_mode
 );
@@ -48,6 +49,7 @@ module txd_tap (
   logic select_bist;
   logic reset_pin_seen_n;
   logic bist_done_seen;
+  logic bist_acknowledge_seen;
   logic test_mode_flop;
   logic bist_clearing;
 
@@ -117,6 +119,12 @@ module txd_tap (
     .q  (bist_done_seen)
   );
 
+  txd_sync u_acknowledge_sync (
+    .clk(tck),
+    .d  (bist_run_acknowledge),
+    .q  (bist_acknowledge_seen)
+  );
+
   txd_sync u_reset_pin_sync (
     .clk(tck),
     .d  (rst_n_pin),
@@ -184,14 +192,16 @@ module txd_tap (
   end
 
   // The core clears done when run rises, but the done synchronizer shows
-  // the old value for two more edges. Done therefore reads 0 from the update
-  // that sets run until the synchronizer has passed the cleared done.
+  // the old value for two more edges, and tck may stop before it has sampled
+  // the cleared done. Done therefore reads 0 from the update that sets run
+  // until the core's acknowledge of run, raised six clk edges after the
+  // clear and held while run is 1, has come through its own synchronizer.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_clearing <= 1'b0;
     end else if (state == UPDATE_DR && select_bist && data_shift[0] && !bist_run) begin
       bist_clearing <= 1'b1;
-    end else if (!bist_done_seen) begin
+    end else if (bist_acknowledge_seen) begin
       bist_clearing <= 1'b0;
     end
   end

@@ -69,8 +69,8 @@ reason = "request fields and read data, held while the synchronized request or d
 # crossings: TAP and core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_run*", "u_bist.done*"]
-reason = "BIST run bit into the core and BIST done into the TAP"
+from = ["u_tap.bist_run*", "u_bist.done*", "u_control.run_acknowledge*"]
+reason = "BIST run bit into the core, and BIST done and the core's acknowledge of run into the TAP"
 
 [[crossing]]
 scheme = "qualified"
