@@ -760,6 +760,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - the CI service's run of the landing, with the main bench only
      - pass, 487 s, 8.1 minutes
      - ``ci_time.rst``
+   * - ci-landing-5
+     - ``a334933``
+     - the CI service's run of the landing of release 1.2's records
+     - pass, 566 s, 9.4 minutes
+     - ``ci_time.rst``
    * - r12-7
      - ``c9608ca``
      - ``make signoff RECORD=1``: every check of the sign-off command on the release 1.2 final database, 8 jobs
