@@ -273,3 +273,84 @@ read the release 1.0 RTL and documents against it.
        lists.
      - the ECO's sign-off run (structure and scan chains)
 
+
+Release 1.3 change
+------------------
+
+Release 1.3 changes how the TAP ends its mask of BIST done after the update
+that writes run as 1. The change was reviewed by a reader who had the
+requirements, the plan, the interface document and the change, and who
+simulated each case on the whole block. The first row is the fault that the
+change mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A BIST has ended and run is written 0, then 1. ``tck`` stops at 0
+       right after the falling edge in Update-DR for 20 us. The TAP's done
+       synchronizer goes from the earlier BIST's 1 straight to the new 1,
+       so the mask, which ended only when that synchronizer showed 0, never
+       ends and every capture reads done 0. ``tck`` slower than about
+       200 kHz does the same.
+     - serious
+     - The mask ends when the core's acknowledge of run, raised after the
+       clear and held while run is 1, has passed a ``tck`` synchronizer.
+     - ``bist`` (``bist_tck_stop``: the first capture after a stop of
+       10,000 core clocks must read done 1)
+   * - T2
+     - With the acknowledge raised one ``clk`` edge after the clear, a done
+       crossing 3.5 ns slower than the acknowledge's, within the 4 ns bound
+       on both, lets the mask end while the done synchronizer still holds
+       the earlier 1. The routed done crossing of release 1.2 is 0.170 ns
+       at SS, so it did not fail there.
+     - minor
+     - The acknowledge rises six ``clk`` edges (5.6 ns) after the clear,
+       more than the bound.
+     - the crossing bound, timed by the sign-off command in every mode
+   * - T3
+     - Done that rises just before the rising ``tck`` edge into
+       Select-DR-Scan can resolve one edge late in its synchronizer, so that
+       capture still reads 0, while the first draft of the interface
+       document promised 1.
+     - minor
+     - The interface document says such a BIST may show only at the next
+       capture.
+     - not tested, a synchronizer property
+   * - T4
+     - A failed BIST has ended and run is written 0. A data scan enters
+       Capture-DR and ``tck`` stops. ``rst_n`` then clears done and the
+       flags in the core, and the capture edge reads done 1 from the
+       synchronizer with the flags, sampled directly, already 0. The fault
+       was already in release 1.2.
+     - minor
+     - None in this release. The interface document states the window,
+       from the rising ``tck`` edge into Select-DR-Scan to the capture, and
+       the integration notes keep ``rst_n`` high
+       until the result has been read.
+     - open, not tested
+   * - T5
+     - ``trst_n`` falls within one ``clk`` period after the falling ``tck``
+       edge that writes run as 1. No ``clk`` edge samples run, so done is
+       never cleared, and ``trst_n`` has cleared the mask, so the earlier
+       BIST's done and flags read again. The fault was already in release
+       1.2.
+     - minor
+     - None in this release. The interface document states the window, and
+       the integration notes keep ``trst_n`` high until the result has been
+       read.
+     - open, not tested
+
+The reader also worked through ``tck`` stopped in Update-DR before a capture,
+the fastest ``tck`` with the capture two cycles after the update, run written
+0 before the acknowledge returns and 1 again soon after 0, run written 1 and 0
+while ``rst_n`` holds the core, Test-Logic-Reset right after the update,
+``rst_n`` during the drain, the BIST and with the acknowledge in flight,
+``trst_n`` at other points, test mode, STATUS bit 2, and the register port's
+request, done and idle levels. None of them failed.

@@ -385,11 +385,12 @@ done as 1 with the flags when that BIST ended before the rising ``tck`` edge
 that enters Select-DR-Scan, however long ``tck`` was stopped before it. A BIST
 that ends just before that edge may show only at the next capture.
 
-Two cases fall outside these rules. A capture within two rising ``tck`` edges
-after ``rst_n`` has cleared the result can read done as 1 with the flags
-already cleared. ``trst_n`` falling within one ``clk`` period after the update
-that writes run as 1 can clear run before the core has seen it, and the
-earlier BIST's done and flags then stay readable.
+Two cases fall outside these rules. When ``rst_n`` clears the result after the
+rising ``tck`` edge that enters Select-DR-Scan and before the capture, the
+capture can read done as 1 with the flags already cleared. ``trst_n`` falling
+within one ``clk`` period after the update that writes run as 1 can clear run
+before the core has seen it, and the earlier BIST's done and flags then stay
+readable.
 
 Writing run as 0 ends the BIST, or aborts it. When run is written as 0, or
 Test-Logic-Reset or ``trst_n`` acts, while the core is still draining for the

@@ -84,8 +84,10 @@ module dobby_txd_tb;
     end
   end
 
-  // A test may slow tck for a while, so its half period is a variable.
+  // A test may slow tck for a while, so its half period is a variable. It may also stop tck at 0, as IEEE 1149.1
+  // allows, by setting tck_stop_ns during a low phase, which is then longer by that time.
   real tck_half_ns = 5.0;
+  real tck_stop_ns = 0.0;
 
   initial begin
     #3.141;
@@ -94,6 +96,10 @@ module dobby_txd_tb;
       #(tck_half_ns);
       tck = 1'b0;
       #(tck_half_ns);
+      if (tck_stop_ns > 0.0) begin
+        #(tck_stop_ns);
+        tck_stop_ns = 0.0;
+      end
     end
   end
 

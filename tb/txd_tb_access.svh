@@ -150,9 +150,10 @@
   real    tap_update_ns = 0.0;
 
   // A scan normally runs from run-test/idle back to it. With chained set it leaves update-dr for select-dr-scan,
-  // and the next scan, called with from_update set, captures two tck cycles later.
+  // and the next scan, called with from_update set, captures two tck cycles later. A nonzero stop_ns holds tck
+  // at 0 for that long after the falling edge of the update.
   task automatic tap_data(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
-                          input bit from_update = 1'b0, input bit chained = 1'b0);
+                          input bit from_update = 1'b0, input bit chained = 1'b0, input real stop_ns = 0.0);
     bit out_bit;
     data_out = '0;
     if (!from_update)
@@ -171,6 +172,7 @@
     tap_update_cycle = cycle;
     tap_update_ns = $realtime;
     tms = chained;
+    tck_stop_ns = stop_ns;
     @(posedge tck);
   endtask
 

@@ -1442,6 +1442,55 @@
       switch_epoch();
   endtask
 
+  // Run is written as 1 twice more while done holds an earlier result. The first BIST is captured straight from
+  // update-dr, long before March C- can end. In the second, tck stops at 0 after the update for the 10,000 core
+  // clocks within which BIST must end, so the core clears done, runs and sets done again while the TAP sees no
+  // edge, and the first capture after the stop must show done.
+  task automatic bist_tck_stop();
+    logic [31:0] data;
+    longint start;
+    int polls = 0;
+    real stop_ns = 10000.0 * clk_period_ns;
+
+    wait_idle("before the BIST runs around a tck stop");
+    expect_register(STATUS_ADDRESS, 32'h0FFF_0004, 32'h0000_0004, "tck stop: bench setup, STATUS before the first run");
+    tap_instruction(IR_BIST);
+
+    // early capture, then done within the bound
+    tap_data(14, 32'd1, data, 1'b0, 1'b1);
+    start = tap_update_cycle;
+    tap_data(14, 32'd1, data, 1'b1, 1'b0);
+    check_cleared_capture(data, tap_capture_cycle - start, "tck stop, first BIST");
+    do begin
+      tap_data(14, 32'd1, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    if (data[1] !== 1'b1 || tap_capture_cycle - start > 10000)
+      fail($sformatf("tck stop, first BIST: done %b at the capture %0d core clocks after run was written as 1",
+                     data[1], tap_capture_cycle - start));
+    if (data[13:2] !== 12'h000)
+      fail($sformatf("tck stop, first BIST: fail flags %03h, expected 000", data[13:2]));
+    tap_data(14, 32'd0, data);
+    next_format = current_format;
+    next_upload = current_upload;
+    switch_epoch();
+
+    // tck stopped after the update
+    tap_data(14, 32'd1, data, 1'b0, 1'b0, stop_ns);
+    start = tap_update_cycle;
+    tap_data(14, 32'd1, data);
+    $display("tck stop: first capture, %0d core clocks after run was written as 1 and tck stopped for %0.0f ns, reads %04h",
+             tap_capture_cycle - start, stop_ns, data[13:0]);
+    if (data[1] !== 1'b1 || data[0] !== 1'b1)
+      fail($sformatf("tck stop: BIST capture %0d core clocks after run was written as 1, with tck stopped at 0 for %0.0f ns after the update, reads run %b, done %b, fail flags %03h, expected run 1 and done 1 at the first capture",
+                     tap_capture_cycle - start, stop_ns, data[0], data[1], data[13:2]));
+    if (data[13:2] !== 12'h000)
+      fail($sformatf("tck stop: fail flags %03h, expected 000", data[13:2]));
+    expect_register(STATUS_ADDRESS, 32'h0FFF_000E, 32'h0000_0004, "tck stop: STATUS after the BIST");
+    tap_data(14, 32'd0, data);
+    switch_epoch();
+  endtask
+
   // Without faults BIST runs during traffic and from idle. With faults it runs once from idle, and every_macro asks
   // for all twelve macros to be faulted.
   task automatic run_bist(bit faulty, bit every_macro);
@@ -1500,6 +1549,7 @@
         send(mixed_request(10));
       wait_idle("traffic after the second BIST");
       check_idcode("after BIST");
+      bist_tck_stop();
 
       // Run is written as 0 while the drain still waits. Whether the slots are then cleared is not specified,
       // and the fetch check holds either way because the epoch is kept.
