@@ -230,7 +230,7 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 # ECO on the routed database
 # It repairs what extraction shows and routes the changed nets again; on a
 # clean database it writes the database unchanged.
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_swap.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_ir.tcl flow/ir_load.tcl flow/eco_electrical.tcl flow/fill.tcl flow/corners.tcl flow/load.tcl signoff/dobby_txd.limits.toml $(PLACE_SDC) $(STAGE_TCL) FORCE
 	$(inputs)
 
 # The ECO repairs by threshold voltage swaps first. What they leave is
@@ -238,7 +238,10 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/ec
 # ECO_REROUTE = 0 stops after the swaps and reports what is left.
 ECO_REROUTE ?= 1
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_route.odb MOVES_OUTPUT=$(FLOW_DIR)/eco_ir_moves.txt $(OPENROAD) flow/eco_ir.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/eco_ir.log | grep "^eco"
 	ECO_REROUTE=$(ECO_REROUTE) STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_SPEF=$(FLOW_DIR)/5_route.spef STAGE_OUTPUT=$@ \
+	    STAGE_MOVES=$(FLOW_DIR)/eco_ir_moves.txt \
 	    $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
 
 # final database, DEF and netlist

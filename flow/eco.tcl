@@ -58,11 +58,21 @@ proc electrical_drivers {report} {
 source flow/eco_swap.tcl
 report_stage "after threshold voltage swaps"
 
+# port registers late on their clock, and cells on hot rail ends
+source flow/eco_skew.tcl
+set ir_moves {}
+set stream [open $::env(STAGE_MOVES)]
+foreach line [split [string trim [read $stream]] \n] {
+    if {$line ne ""} { dict set ir_moves [lindex $line 0] [lrange $line 1 2] }
+}
+close $stream
+puts "eco: [expr {[llength $skew_moves] / 2}] port registers to move up the clock tree, [dict size $ir_moves] cells to move off hot rail ends"
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set electrical [electrical_misses]
 puts "eco: $electrical slew and capacitance violations"
-if {$setup >= 0 && $hold >= 0 && !$electrical} {
+if {$setup >= 0 && $hold >= 0 && !$electrical && ![llength $skew_moves] && ![dict size $ir_moves]} {
     puts "eco: nothing left to repair by rerouting"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -103,16 +113,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+move_port_registers
+dict for {name place} $ir_moves {
+    set inst [$block findInst $name]
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
 if {$electrical} { source flow/eco_electrical.tcl }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that no routed net moves without cause.
+# Cells that the repair left as they were are locked while the new, resized
+# and moved ones are legalized, so that no routed net moves without cause.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} continue
+    if {[dict exists $ir_moves $name]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
