@@ -14,14 +14,8 @@ set heavy [expr {10 * $logic_power / [llength [dict keys $instance_power]]}]
 set pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 set moves {}
 foreach net {VDD VSS} {
-    set csv $reports/eco_ir_$net.csv
-    analyze_power_grid -net $net -voltage_file $csv
-    set stream [open $csv]
-    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
-    close $stream
-    foreach line $lines {
-        lassign [split $line ,] name terminal layer x y volts
-        set percent [expr {100 * ($net eq "VDD" ? $supply - $volts : $volts) / $supply}]
+    foreach node [rail_nodes $net $reports/eco_ir_$net.csv] {
+        lassign $node name terminal layer x y percent
         if {$percent <= $threshold || ![dict exists $instance_power $name]} continue
         if {[dict get $instance_power $name] <= $heavy || [dict exists $moves $name]} continue
 

@@ -2,15 +2,10 @@ source flow/ir_load.tcl
 
 set failed 0
 foreach net {VDD VSS} {
-    set csv $reports/ir_final_$net.csv
-    analyze_power_grid -net $net -voltage_file $csv
-    set stream [open $csv]
-    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
-    close $stream
-    set volts [lmap line $lines { lindex [split $line ,] 5 }]
-    set worst [expr {$net eq "VDD" ? [tcl::mathfunc::min {*}$volts] : [tcl::mathfunc::max {*}$volts]}]
-    set node [lrange [split [lindex $lines [lsearch -exact -real $volts $worst]] ,] 0 4]
-    set percent [expr {100 * ($net eq "VDD" ? $supply - $worst : $worst) / $supply}]
+    set nodes [rail_nodes $net $reports/ir_final_$net.csv]
+    set worst [lindex [lsort -real -decreasing -index 5 $nodes] 0]
+    set node [lrange $worst 0 4]
+    set percent [lindex $worst 5]
     set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
     puts "worst node of $net at $node"
     puts [format "ir_drop_%s %.2f%% limit %.2f%% %s" $net $percent $limit $verdict]

@@ -66,3 +66,16 @@ puts [format "load %.2f mW logic and %.2f mW macros, times %g: %.2f mW, %.1f mA"
 # static drop of each rail
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
+
+# Each node of a rail, from the solver's voltage file, with its drop in
+# percent of the supply.
+proc rail_nodes {net csv} {
+    analyze_power_grid -net $net -voltage_file $csv
+    set stream [open $csv]
+    set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+    close $stream
+    lmap line $lines {
+        lassign [split $line ,] name terminal layer x y volts
+        list $name $terminal $layer $x $y [expr {100 * ($net eq "VDD" ? $::supply - $volts : $volts) / $::supply}]
+    }
+}
