@@ -119,11 +119,10 @@ dict for {name place} $ir_moves {
     $inst setLocation {*}$place
     $inst setPlacementStatus PLACED
 }
-# The repairs run only for what the extracted timing shows. Once global
-# routing has started, the timer reads global-route estimates in place of the
-# extracted parasitics, and r13-2 repaired 16 hold misses that extraction
-# did not show, with buffers that left a pin of a neighbouring register
-# without access (DRT-1231) in the detailed route.
+# The repairs run only for a miss. The hold repair works to a margin of
+# 10 ps, and on r13-2, with hold met at +2.1 ps, it buffered 16 endpoints
+# inside that margin, which left a pin of a neighbouring register without
+# access (DRT-1231) in the detailed route.
 if {$electrical} { source flow/eco_electrical.tcl }
 if {$setup < 0} { repair_timing -setup -repair_tns 100 }
 if {$hold < 0} { repair_timing -hold -hold_margin 10 }
