@@ -142,17 +142,20 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
-# Every net whose pins changed or moved loses its wires and is routed again.
+# The changed nets are counted, and every net loses its wires and is routed
+# again from the global route's guides. With the other nets' wires kept,
+# r13-2 and r13-3 stopped at the end of the detailed route's first iteration
+# on DRT-1231, at a register pin that the ECO had not touched, whose access
+# point the database holds.
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[info exists before($name)] && $before($name) eq [net_pins $net]} continue
+    if {![info exists before($name)] || $before($name) ne [net_pins $net]} { incr changed }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed, every net routed again"
 global_route -end_incremental
 
 set_routing_layers -signal M2-M7 -clock M4-M7
