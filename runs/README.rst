@@ -591,6 +591,46 @@ the cause and fix of each run that decided something.
      - 0
      - 16,815 with macros
      - ``release_1_2.rst``
+   * - r13-1
+     - ``make signoff RECORD=1`` in a fresh clone of ``17b34d9`` (release 1.3's RTL), moved to ``0b692e8`` during the clock tree stage
+     - final database, sign-off command (SIGNOFF FAIL on port skew), own checks (IR on VSS 3.69%)
+     - +6.4 after the ECO's swaps (-143.2 before global-route repair, +0.1 after)
+     - 0.0
+     - +1.9 (FF, shift)
+     - 0 (9 extra iterations, 693,747 um)
+     - 0
+     - 16,691 with macros
+     - ``release_1_3.rst``
+   * - r13-2
+     - r13-1's clone at ``9c1d59c``: the ECO moves late port registers up the clock tree and heavy cells off hot rail ends
+     - ECO; stopped on DRT-1231 after 16 hold buffers
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - ``release_1_3.rst``
+   * - r13-3
+     - r13-1's clone at ``9635a34``: repairs only for a miss
+     - ECO; 10 nets changed, no cell added, stopped on the same DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - ``release_1_3.rst``
+   * - r13-4
+     - r13-1's clone at ``29bf90d``: every net routed again after an ECO change
+     - final database, sign-off command (SIGNOFF FAIL on slew at FF, 8 pins, worst 322.1 ps against 320), own checks (only stitching fails, 7.80%), gate-level runs
+     - +7.6 (func, capture, bist, tap), +41.1 (shift)
+     - 0.0
+     - +1.0 (FF, shift)
+     - 0 (r13-1)
+     - 0 (ECO route of 57 minutes)
+     - 16,689 with macros
+     - ``release_1_3.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
@@ -800,6 +840,26 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``make function``: lock, design, bench, coverage and mutants on release 1.2's RTL and bench, 4 jobs
      - pass; 100% of lines, 99.1% of branches, 29 of 30 and 17 of 20 mutants caught
      - ``mutants.rst``
+   * - function-1_3
+     - ``0b692e8``
+     - ``make function``: lock, design, bench, coverage and mutants on release 1.3's RTL and bench, 4 jobs
+     - pass; 100% of lines, 99.085% of branches, 29 of 30 and 17 of 20 mutants caught
+     - ``release_1_3.rst``
+   * - scan-en-r13-4
+     - ``29bf90d``
+     - the command's shift-mode timing scripts at SS and FF on r13-4, with a report of the paths from ``scan_en``
+     - setup +1,813.1 and hold +93.6 ps at SS, +3,370.8 and +18.6 ps at FF
+     - ``release_1_3.rst``
+   * - views-r13-4
+     - ``29bf90d``
+     - ``make views`` on r13-4's database, beside the sign-off command
+     - every view in 14 minutes, pin order matched
+     - ``release_1_3.rst``
+   * - bench-tck-stop
+     - ``a334933`` with the bench of ``0b692e8``
+     - lock, design and bench on release 1.2's RTL with the new case
+     - fail, 11 of 12 runs; ``bist`` fails in ``bist_tck_stop`` (done 0 at the first capture after the stop)
+     - ``release_1_3.rst``
    * - shift-probe
      - ``890bbe3``, r12-1's synthesized netlist
      - OpenSTA in shift mode with ideal clocks at SS, paths from ``scan_en``

@@ -9,44 +9,60 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.2, run r12-7: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_2_floorplan.png)
+![Floorplan of release 1.3, run r13-4: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_3_floorplan.png)
+
+## Release 1.3
+
+Release 1.3 mends one fault of release 1.2. The TAP masked BIST done from the
+update that writes run as 1 until its own done synchronizer showed done as 0,
+so with `tck` stopped through the BIST, or slower than about 200 kHz, no
+capture ever showed done. The mask now ends when the core's acknowledge of
+run, raised six `clk` edges after the clear, has passed a `tck`
+synchronizer. The function is otherwise release 1.2's. The bench case
+`bist_tck_stop` fails on release 1.2's RTL (commit a334933) and passes on
+release 1.3's (commit cf9e2f1), where every bench run passes, with 100% of
+lines, 99.1% of branches and 29 of 30 and 17 of 20 mutants caught (run
+function-1_3).
+
+Release 1.3 is laid out anew from `rtl/` by `make signoff`. Its database
+comes from one clone in which `make signoff RECORD=1` ran from an empty
+build folder at commit 17b34d9 (run r13-1) and again at commit 29bf90d (run
+r13-4), which kept every stage up to the detailed route and ran the ECO and
+everything after it. r13-1's ECO left two misses. Twelve port registers of
+the L1 request reached the sign-off command's port skew of 69.7 ps against
+46.9 ps, since the clock tree stage had put their leaf two buffers below its
+siblings, and the project's IR check read 3.69% on VSS, where repair buffers
+sat on a rail stub beside a tag array. The ECO now moves late port registers
+up the clock tree and heavy cells off hot rail ends, and after such a change
+routes every net again. In r13-4 the detailed route ended with no violation,
+and the sign-off command ended SIGNOFF FAIL, with 27 checks passed and only
+its electrical check failed. At FF, 8 pins reach 322.1 ps of slew against
+Liberty's 320 ps. The ECO checked slew after its swaps, at 266.1 ps on the
+worst of them with r13-1's routes, but the full reroute lengthened those nets
+and no slew check follows it. The miss stands in `signoff/pending`. Setup is
++7.6 ps at SS and hold +1.0 ps at FF, and the port skew of `clk` is 37.5 ps
+against 46.9 ps. `scan_en` is timed in shift mode on the final database, with
+setup +1,813.1 ps and hold +93.6 ps at SS and +3,370.8 ps and +18.6 ps at FF
+(run scan-en-r13-4). The project's checks pass but stitching, which fails
+at 7.80% against 4% and stands in `signoff/pending`. With the slew miss and
+the stitching miss, the design is **not signed off**. The scan shift
+simulation, the quoted gate-level runs (`bist_tck_stop` among them), the
+BIST fault runs and the four-state reset check passed. `make views` wrote
+every hand-off view in 14 minutes, and the pin order matched the interface
+document. The flow's files have not changed since commit 29bf90d, so `make
+signoff` at that commit or a later one of this release runs the same stages.
+A rebuild of release 1.3 from an empty build folder has not been run. The
+record is `runs/release_1_3.rst`.
 
 ## Release 1.2
 
-Release 1.2 mends three faults of release 1.1. Writing the BIST run bit as 1
-now clears done and the fail flags at once, so a second BIST no longer shows
-the first one's result during its drain. The TAP updates its instruction,
-test-mode bit and run bit on the falling TCK edge in Update-IR, Update-DR and
-Test-Logic-Reset, as IEEE 1149.1 has it. `scan_en` is free in shift mode, so
-its paths to the scan enables of the core and the register port are timed
-against the shift clock with the 4.5 ns scan budget. The function is otherwise release 1.1's. Release 1.2 is
-laid out anew from `rtl/` by `make signoff`, not as an ECO, and its RTL is
-that of commit d9e2325. The bench has a case for each of the first two
-faults. Both fail on release 1.1's RTL (commit 7b6ea28) and pass on release
-1.2's, where every bench run passes, with 100% of lines, 99.1% of branches
-and 29 of 30 and 17 of 20 mutants caught (run function-1_2).
-
-Release 1.2 is the database of run r12-7, one `make signoff RECORD=1` at
-commit c9608ca in the clone of the earlier layout runs. It went on from
-r12-1's clock tree database and from r12-6's global-route database, which the
-committed stage script had written from the same inputs on the same thread
-count. One `make signoff RECORD=1` in a fresh clone of commit d930ad1 with an
-empty build folder (run r12-8, 2 h 37 min) then rebuilt it. Its final DEF is
-identical to r12-7's, and every verdict and figure of its checks is the same.
-The global
-route stage keeps 15% of the M4 to M7 tracks free in place of 25%, which
-took the first route from 124 extra iterations to 21 and ended the stage at
--25.6 ps with no overflow. Detailed routing ended with no violation, and the
-ECO needed only 110 threshold voltage swaps. The sign-off command ended
-SIGNOFF PASS, with 28 checks passed and 6 not applicable, setup +6.5 ps at SS
-and hold +1.8 ps at FF. `scan_en` is timed in shift mode on the final
-database, with setup +2,000.7 ps and hold +68.7 ps at SS and +3,467.9 ps and
-+18.4 ps at FF (run scan-en-r12-7). The scan shift simulation, the quoted
-gate-level runs, the BIST fault runs and the four-state reset check passed.
-The design is **not signed off**, because the project's scan stitching check
-still fails, 7.64% against 4%, and stands in `signoff/pending`. `make views`
-wrote every hand-off view, and the shift mode's SDC and timing models carry
-`scan_en`. The record is `runs/release_1_2.rst`.
+Release 1.2 mended three faults of release 1.1. Writing run as 1 clears the
+BIST result at once, the TAP updates its registers on the falling `tck` edge
+as IEEE 1149.1 has it, and `scan_en` is timed in shift mode. It was laid out
+anew by `make signoff` at commit c9608ca (run r12-7, rebuilt from an empty
+build folder at d930ad1 as r12-8). The sign-off command ended SIGNOFF PASS
+with setup +6.5 ps and hold +1.8 ps, and the project's stitching check
+failed at 7.64%. The record is `runs/release_1_2.rst`.
 
 ## Release 1.1
 
@@ -79,46 +95,48 @@ passed in 17.3 minutes in a fresh clone of commit ca45a36 with an empty HOME
 
 ## Targets
 
-Figures are from the sign-off command's run on the release 1.2 final
-database of run r12-7 (RTL of commit d9e2325, flow of commit c9608ca), timed
+Figures are from the sign-off command's run on the release 1.3 final
+database of run r13-4 (RTL of commit cf9e2f1, flow of commit 29bf90d), timed
 in each mode at SS, TT and FF with extracted parasitics and 5% OCV, and from
 the project's own checks and gate-level simulations in the same `make
 signoff`. Bench figures are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack | +6.5 ps (func, capture, bist, tap), +34.1 ps (shift) | r12-7 |
-| hold slack | no negative slack at SS and FF | +1.8 ps (FF, shift), +5.9 ps (SS, shift) | r12-7 |
-| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | setup +2,000.7 ps and hold +68.7 ps at SS, setup +3,467.9 ps and hold +18.4 ps at FF | scan-en-r12-7 |
-| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | r12-7 |
-| utilization | 52%, within 2 points | 53.00% of a 219.240 x 144.720 um core | r12-7 |
-| placed cells | about 52,000 (bound 104,000) | 71,832 placed, 57,411 logic; 61,674 synthesized | r12-7 |
-| SLVT share of cells | at most 28% | 10.95% of logic cells | r12-7 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.86% VDD and 2.93% VSS; the sign-off command 1.72% VDD and 1.78% VSS against 2.4% at the workload's power | r12-7 |
-| power | (reported) | 106.0 mW on the workload at TT | r12-7 |
-| scan chain lengths | within 1% | 750 to 751 flops in 16 chains (0.13%), 100 lockup latches | r12-7 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 7.64% (44,120 um in 577,460 um) | r12-7 |
-| global-route overflow | none | 0 | r12-6 |
-| detailed-route violations | none | 0 | r12-7 |
-| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 17 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; the other windows were checked on release 1.1 (11 seeds of the command and the own `make drc-windows`) and have not been checked on release 1.2 | r12-7, drc-eco-1, drc-windows-1 |
-| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 289.2 ps against 320 ps; capacitance at most 17.0 fF against 23.0 fF | r12-7 |
-| clock-pin slew | at most 60 ps at TT | 49.0 ps, 0 of 12,158 clock pins over | r12-7 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | r12-7 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | r12-7 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | r12-7 |
-| hit latency | at most 7 cycles | 7 | r12-7 |
-| BIST time | at most 10,000 core clocks | 2,670 | r12-7 |
-| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value | r12-7 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r12-7 |
-| coverage | 90% of lines and branches | 100% of lines, 99.08% of branches | r12-7 |
-| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included | r12-7 |
-| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 74 of 40,112 points on random cycles | r12-7 |
+| setup slack, every mode, SS with 5% OCV | no negative slack | +7.6 ps (func, capture, bist, tap), +41.1 ps (shift) | r13-4 |
+| hold slack | no negative slack at SS and FF | +1.0 ps (FF, shift), +6.8 ps (SS, shift) | r13-4 |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | setup +1,813.1 ps and hold +93.6 ps at SS, setup +3,370.8 ps and hold +18.6 ps at FF | scan-en-r13-4 |
+| port skew of `clk` | 5% of the period, 46.9 ps | 37.5 ps at SS, 0 of 735 port registers over | r13-4 |
+| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | r13-4 |
+| utilization | 52%, within 2 points | 52.97% of a 219.240 x 144.720 um core | r13-4 |
+| placed cells | about 52,000 (bound 104,000) | 71,572 placed, 57,143 logic; 61,357 synthesized | r13-4 |
+| SLVT share of cells | at most 28% | 12.23% of logic cells | r13-4 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.67% VDD and 2.61% VSS; the sign-off command 1.72% VDD and 1.78% VSS against 2.4% at the workload's power | r13-4 |
+| power | (reported) | 105.9 mW on the workload at TT | r13-4 |
+| scan chain lengths | within 1% | 750 to 751 flops in 16 chains (0.13%), 101 lockup latches | r13-4 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (43,417 um in 556,727 um), **miss** | r13-4 |
+| global-route overflow | none | 0 | r13-1 |
+| detailed-route violations | none | 0 | r13-4 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 17 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; the own `make drc-windows` was started on the release 1.3 GDS and stopped unfinished, so the other 276 windows have been checked on release 1.1's layout only | r13-4 |
+| slew, capacitance | Liberty's limits | **miss** at FF, 8 pins over, worst 322.1 ps against 320 ps; 0 over at SS and TT (worst 307.7 ps); capacitance at most 16.0 fF against 23.0 fF | r13-4 |
+| clock-pin slew | at most 60 ps at TT | 48.2 ps, 0 of 12,167 clock pins over | r13-4 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | r13-4 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | r13-4 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | r13-4 |
+| hit latency | at most 7 cycles | 7 | r13-4 |
+| BIST time | at most 10,000 core clocks | 2,670 | r13-4 |
+| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value | r13-4 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r13-4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.08% of branches | r13-4 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included, `bist_tck_stop` among them | r13-4 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 109 of 40,131 points on random cycles | r13-4 |
 
 ## RTL freeze
 
 The RTL of release 1.0 was frozen at commit 4a7d46a, and release 1.1 changed
 it only by the patches of its ECO. The RTL of release 1.2, commit d9e2325,
-folds those patches in and mends the three faults above. One change after the
+folds those patches in and mends three faults of release 1.1, and the RTL of
+release 1.3, commit cf9e2f1, mends the TAP's done mask. One change after the
 first freeze, the pass queue's entries on one clock gate, was tried for the
 stitching target and not adopted (`runs/scan_stitching.rst`). The die
 outline, 223.560 x 149.040 um, stands in the sign-off limits, and
@@ -163,8 +181,8 @@ minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 (commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
 placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
 through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route, and the
-CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4), within the
-aim of 20.
+CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4) and 9.4
+minutes for commit a334933 (ci-landing-5), within the aim of 20.
 
 | target | what it does |
 |---|---|
@@ -173,7 +191,7 @@ aim of 20.
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
 | `make cts` | clock tree, its repair at SS and FF, and every mode's timing at SS and FF |
-| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps, then resizing, buffering and a detailed route for what they leave; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
+| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps; port registers late on their clock moved up the tree and heavy cells moved off rail ends that the project's IR load finds hot; resizing and buffering for what the swaps leave; after any such change a detailed route of every net from the global route's guides; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
 | `make drc-windows` | the kit's DRC deck on every window of the final GDS, or on those in `DRC_WINDOWS`, judged as the sign-off command judges, with ACTIVE.LUP.1 and M4.W.3 over the macros left out (`signoff/drc_window_rules.txt`) |
@@ -190,7 +208,9 @@ with 2.45 GHz cores, the stages from synthesis to the clock tree took about
 35 minutes, the global route stage 26, the detailed route 68, the ECO (swaps
 only), final database and GDS 3, the sign-off command 26 and the project's
 checks and gate-level runs 8.
-`make views` wrote every view of r12-7's database in 15 minutes, beside the
-sign-off command, and the pin order file matched the interface document.
+For release 1.3 (r13-1 and r13-4), on the same machine, the stages from
+synthesis to the clock tree took about 22 minutes, the global route stage
+12, the detailed route 48, the ECO with its route of every net 64 and the
+sign-off command 27, beside the views (14) and the DRC windows.
 
 `build/` holds every result and is rebuilt from the committed files.
