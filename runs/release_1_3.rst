@@ -259,7 +259,7 @@ document::
    PASS: the 673 pins of build/flow/views/dobby_txd.pins (south 560, north 113) are in the order of doc/interface.rst
 
 The project's ``make drc-windows`` was started on r13-4's GDS with 4 jobs
-beside the sign-off command. It had run the deck on 128 of the 345 windows
+beside the sign-off command. It had run the deck on 161 of the 345 windows
 when it was stopped for the landing, before its summary, so it judged
 nothing. The 276 windows that the command's draw leaves out have therefore
 been checked on release 1.1's layout only.
