@@ -855,6 +855,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``make views`` on r13-4's database, beside the sign-off command
      - every view in 14 minutes, pin order matched
      - ``release_1_3.rst``
+   * - drc-windows-r13-4
+     - ``29bf90d``
+     - ``make drc-windows`` on r13-4's GDS, 4 jobs, beside the sign-off command
+     - stopped for the landing after 161 of 345 windows, before its summary; judged nothing
+     - ``release_1_3.rst``
    * - bench-tck-stop
      - ``a334933`` with the bench of ``0b692e8``
      - lock, design and bench on release 1.2's RTL with the new case
