@@ -244,12 +244,21 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.inputs
 	    STAGE_MOVES=$(FLOW_DIR)/eco_ir_moves.txt \
 	    $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | sed "/^\[INFO DRT/d"
 
+# drivers of the slew misses that the ECO's route leaves, moved and routed
+# again; on a clean database the stage writes it unchanged
+$(FLOW_DIR)/drivers.inputs: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef flow/eco_drivers.tcl flow/fill.tcl flow/corners.tcl $(PLACE_SDC) $(STAGE_TCL) FORCE
+	$(inputs)
+
+$(FLOW_DIR)/5_drivers.odb: $(FLOW_DIR)/drivers.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_eco.odb STAGE_SPEF=$(FLOW_DIR)/5_eco.spef STAGE_OUTPUT=$@ \
+	    $(ROUTE_OPENROAD) flow/eco_drivers.tcl 2>&1 | tee $(FLOW_DIR)/eco_drivers.log | sed "/^\[INFO DRT/d"
+
 # final database, DEF and netlist
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_eco.odb flow/final.tcl FORCE
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/5_drivers.odb flow/final.tcl FORCE
 	$(inputs)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
-	STAGE_INPUT=$(FLOW_DIR)/5_eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+	STAGE_INPUT=$(FLOW_DIR)/5_drivers.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
 
 # GDS
 # The flow's stream-out finds the cells' LEF files relative to the DEF's
