@@ -224,8 +224,11 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/fill.inputs
 	    $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(FLOW_DIR)/fill.log
 
 # parasitics of the routed database
+# The date line is blanked, so that a stage reading the file reruns only
+# when the parasitics change.
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
 	STAGE_INPUT=$< SPEF_OUTPUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/extract_$*.log | tail -3
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
 # ECO on the routed database
 # It repairs what extraction shows and routes the changed nets again; on a
