@@ -106,7 +106,12 @@ detailed_route -output_drc $flow_dir/reports/eco_drivers_drc.rpt -droute_end_ite
 if {![design_is_routed]} { error "the design has unrouted nets after the driver moves" }
 check_antennas -report_file $flow_dir/reports/eco_drivers_antennas.rpt
 
-# the repaired nets, extracted again
+source flow/fill.tcl
+write_db $::env(STAGE_OUTPUT)
+
+# The repaired nets are extracted again for the report only. The extraction
+# rewrites the routed wires of the database in memory, and a database written
+# after it lost the detailed route's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $flow_dir/eco_drivers.spef
@@ -114,6 +119,3 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_stage "after the driver moves"
-
-source flow/fill.tcl
-write_db $::env(STAGE_OUTPUT)
