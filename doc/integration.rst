@@ -21,7 +21,7 @@ done, which a stopped or slow ``tck`` could keep at 0 (runs/release_1_3.rst).
 It is laid out anew by ``make signoff`` into ``build/flow/``, with the same
 outline and pin order, and it is the release to integrate.
 
-The figures come from release 1.3, the run r13-4 of ``make signoff`` and the
+The figures come from release 1.3, the run r13-6 of ``make signoff`` and the
 sign-off command's run in it (runs/release_1_3.rst).
 
 Outline
@@ -137,11 +137,11 @@ its bump sites, so the chip's package and bumps have what is left of the 3%.
 =========================================  ======  ======  ======  ============
 figure                                     VDD     VSS     limit   run
 =========================================  ======  ======  ======  ============
-own check, 1.25 times the heaviest load    2.67%   2.61%   3%      r13-4
-the same at the heaviest load              2.14%   2.09%   2.4%    r13-4
-sign-off command, workload power           1.72%   1.78%   2.4%    r13-4
-share of the 3% taken by the block         89%     87%             r13-4
-left for the chip at 1.25 times the load   0.33%   0.39%           r13-4
+own check, 1.25 times the heaviest load    2.67%   2.61%   3%      r13-6
+the same at the heaviest load              2.14%   2.09%   2.4%    r13-6
+sign-off command, workload power           1.72%   1.78%   2.4%    r13-6
+share of the 3% taken by the block         89%     87%             r13-6
+left for the chip at 1.25 times the load   0.33%   0.39%           r13-6
 =========================================  ======  ======  ======  ============
 
 The own check (``flow/ir_final.tcl``, run by ``make own-checks``) draws each
@@ -150,7 +150,7 @@ OpenSTA's typical-corner power with every input toggling at 0.2 a cycle, all
 times 1.25. The figures at the heaviest load are those at 1.25 times divided by
 1.25, since static drop is linear in current. The sign-off command's ``ir``
 reads the power of the bench workload, which the power check puts at 105.9 mW
-at TT (r13-4). At 0.7 V the chip's share at 1.25 times the load is 2.3
+at TT (r13-6). At 0.7 V the chip's share at 1.25 times the load is 2.3
 mV on VDD and 2.7 mV on VSS. The block takes most of the budget, so the chip's
 bumps over it must add little drop.
 
@@ -270,18 +270,18 @@ on the chains.
 =====================================  ======================  ==============
 item                                   figure                  run
 =====================================  ======================  ==============
-chains                                 16                      r13-4
-flops in each chain                    750 to 751 (0.13%)      r13-4
-shift simulation of the final netlist  all 16 chains flushed,  r13-4
+chains                                 16                      r13-6
+flops in each chain                    750 to 751 (0.13%)      r13-6
+shift simulation of the final netlist  all 16 chains flushed,  r13-6
                                        812 bits each
-flops on chains, not on chains         12,008 and 58           r13-4
-gated branches                         102                     r13-4
-lockup latches                         101                     r13-4
+flops on chains, not on chains         12,008 and 58           r13-6
+gated branches                         102                     r13-6
+lockup latches                         101                     r13-6
 =====================================  ======================  ==============
 
 A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain passes from
 one clock or gated branch to another. The counts are those of the stitching
-stage of r13-1, whose placement r13-4 carries.
+stage of r13-1, whose placement r13-6 carries.
 
 BIST
 ----
@@ -316,7 +316,7 @@ document, section "Test access port").
 
 BIST took 2,670 core clocks from the update of step 2 to the capture that
 showed done, against the specification's 10,000 (bench figure ``bist_cycles``,
-r13-4, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval
+r13-6, the same on the RTL and on the final netlist). The run had no traffic, and the figure includes the interval
 between polls of step 3. The drain adds the time that the requests and fetches
 in flight take. The same result can be read at the register port, in STATUS
 (see "Registers" in the interface document). Writing run as 0 before done
@@ -328,8 +328,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final database into
 ``build/flow/views/``. It needs the final database, its SPEF and GDS, which
-``make route`` builds from a clean checkout. For r13-4 the views took
-14 minutes, beside a run of the sign-off command.
+``make route`` builds from a clean checkout. For r13-6 the views took
+13 minutes, beside a run of the sign-off command.
 
 ===============================  ============================================
 file                             content
@@ -374,7 +374,7 @@ reads that view, with 10% derate instead of the cells' 5%. Every figure that
 rests on a macro arc at SS or FF is therefore an estimate. That covers the
 block's internal setup and hold slack on paths that start or end at a macro,
 the hit path's tag and bank reads and the BIST compares. The worst setup and
-hold paths of r13-4 (+7.6 ps at SS and +1.0 ps at FF) pass no macro,
+hold paths of r13-6 (+6.3 ps at SS and +1.5 ps at FF) pass no macro,
 so those two figures are not estimates, but the slack of every path through a
 macro is. The IR figures rest on the specification's macro power, not on the
 views.
@@ -383,19 +383,15 @@ Open misses
 -----------
 
 The block is not signed off. The sign-off command's run on release 1.3
-(r13-4) ended SIGNOFF FAIL, with 27 checks passed and its electrical check
-failed on slew at FF, and the project's stitching check fails. Both misses
-stand in ``signoff/pending``.
+(r13-6) ended SIGNOFF PASS, and the project's stitching check fails. The
+miss stands in ``signoff/pending``.
 
 ==============================  =================================  ============
 miss                            figure against the limit           run
 ==============================  =================================  ============
-slew at FF                      8 pins over, worst 322.1 ps        r13-4
-                                against 320 ps
-scan stitching wirelength       7.80% (43,417 um of 556,727 um)    r13-4
+scan stitching wirelength       7.79% (43,371 um of 556,677 um)    r13-6
                                 against 4%
 ==============================  =================================  ============
 
 The stitching miss costs wire, not function, and the chains shift on the
-final netlist. The slew miss is at most 2.1 ps, on 8 pins at FF only, and
-every setup and hold path meets its timing with it.
+final netlist.

@@ -631,6 +631,36 @@ the cause and fix of each run that decided something.
      - 0 (ECO route of 57 minutes)
      - 16,689 with macros
      - ``release_1_3.rst``
+   * - drivers-keep
+     - r13-4's ECO database, by hand, a first draft of the driver stage that kept every other net's wires
+     - driver stage; place3660 moved, stopped on DRT-1231 at the end of the first iteration
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - ``release_1_3.rst``
+   * - r13-5
+     - r13-4's clone at ``236c02e``: the driver stage, every net routed again
+     - sign-off command: SIGNOFF FAIL on routing, DRC and LVS, since the stage wrote its database after an extraction that had rewritten the wires; slew passes
+     - +6.3 (the flow's report of the final database)
+     - 0.0
+     - +1.5 (FF, shift, the flow's report)
+     - 0 (r13-1)
+     - 0 in the stage's route; 21,639 M2 minimum-area faults in the written database
+     - 16,689 with macros
+     - ``release_1_3.rst``
+   * - r13-6
+     - r13-4's clone at ``189c48b``, sign-off command again at ``edd4236``
+     - final database, sign-off command (SIGNOFF PASS), own checks (only stitching fails, 7.79%), gate-level runs
+     - +6.3 (func, capture, bist, tap), +41.0 (shift)
+     - 0.0
+     - +1.5 (FF, shift)
+     - 0 (r13-1)
+     - 0 (driver stage route of 54 minutes)
+     - 16,689 with macros
+     - ``release_1_3.rst``
 
 The release 1.1 ECO, run eco-1 (``eco_1_1.rst``), started from the drt-9
 database at commit ``d6ea68c``: 53 cells added, 4 removed, 103 nets routed
@@ -805,6 +835,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - the CI service's run of the landing of release 1.2's records
      - pass, 566 s, 9.4 minutes
      - ``ci_time.rst``
+   * - ci-landing-6
+     - ``0190114``
+     - the CI service's run of the landing of release 1.3's first records
+     - pass, 643 s, 10.7 minutes
+     - ``ci_time.rst``
    * - r12-7
      - ``c9608ca``
      - ``make signoff RECORD=1``: every check of the sign-off command on the release 1.2 final database, 8 jobs
@@ -859,6 +894,21 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``29bf90d``
      - ``make drc-windows`` on r13-4's GDS, 4 jobs, beside the sign-off command
      - stopped for the landing after 161 of 345 windows, before its summary; judged nothing
+     - ``release_1_3.rst``
+   * - scan-en-r13-6
+     - ``189c48b``
+     - the command's shift-mode timing scripts at SS and FF on r13-6, with a report of the paths from ``scan_en``
+     - setup +1,813.8 and hold +95.6 ps at SS, +3,372.5 and +18.4 ps at FF
+     - ``release_1_3.rst``
+   * - views-r13-6
+     - ``189c48b``
+     - ``make views`` on r13-6's database, beside the sign-off command
+     - every view in 13 minutes, pin order matched
+     - ``release_1_3.rst``
+   * - drc-windows-r13-6
+     - ``189c48b``
+     - ``make drc-windows`` on r13-6's GDS, 4 jobs, beside the sign-off command
+     - pass, 345 of 345 windows in 63 minutes, no judged marker; 600,304 markers in rules that are not judged
      - ``release_1_3.rst``
    * - bench-tck-stop
      - ``a334933`` with the bench of ``0b692e8``

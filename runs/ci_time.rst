@@ -242,6 +242,7 @@ ci-place       76e692c    as ci-compile, CI's own placement   15.4 min
 ci-landing-3   c91d06a    as ci-place, on the CI service      12.8 min
 ci-landing-4   5fd96e2    as ci-landing-3, main bench only    8.1 min
 ci-landing-5   a334933    as ci-landing-4                     9.4 min
+ci-landing-6   0190114    as ci-landing-4                     10.7 min
 =============  =========  ==================================  ==========
 
 The flow through global placement and the early check still end last, at
@@ -254,3 +255,5 @@ The first landing without it, ``5fd96e2``, passed on the CI service in
 487 s, 8.1 minutes (ci-landing-4).
 The landing of release 1.2's records, ``a334933``, passed in 566 s, 9.4
 minutes (ci-landing-5).
+The landing of release 1.3's first records, ``0190114``, passed in 643 s,
+10.7 minutes (ci-landing-6).

@@ -1,5 +1,5 @@
-Release 1.3 (r13-1)
-===================
+Release 1.3 (r13-1 to r13-6)
+============================
 
 Release 1.3 mends one fault of release 1.2 in the TAP's view of BIST done,
 and it is laid out anew by ``make signoff``.
@@ -182,8 +182,8 @@ change. That pin's access point is in the routed database. After an ECO
 change every net now loses its wires and is routed again from the global
 route's guides, as in the route stage.
 
-The release run (r13-4)
------------------------
+The first release run (r13-4)
+-----------------------------
 
 r13-4 is ``make signoff RECORD=1`` in the same clone at ``29bf90d``. The ECO
 made the same swaps and moves as r13-3 and routed every net again in 57
@@ -213,9 +213,7 @@ The port skew of ``clk`` is now 37.5 ps, 0 of 735 port registers over. The
 slew miss is new. The ECO checks slew and capacitance after its swaps and
 before the reroute, where the worst of these pins read 266.1 ps at FF with
 r13-1's routes. The reroute of every net lengthened those nets, and the
-stage reads no parasitics after it. The miss stands in ``signoff/pending``.
-Its fix is a threshold voltage swap of the drivers on an extraction of the
-ECO's own database, which has not been run.
+stage reads no parasitics after it. The miss stood in ``signoff/pending`` until r13-6.
 
 The project's checks passed but stitching, and the IR hot spot is gone::
 
@@ -236,61 +234,189 @@ and the four-state reset check passed on the final netlist::
 The ``bist`` run on the final netlist holds ``bist_tck_stop``. Each of the 12
 macros faulted alone at each stuck value set exactly its own flag.
 
-``scan_en`` on the final database (scan-en-r13-4)
+The driver stage (r13-5, r13-6)
+-------------------------------
+
+The eight pins are loads of one net, ``net3660``, which the buffer
+``place3660`` (BUFx8, LVT) drives to 90 OA22 inputs of the decoder rows'
+texel registers. The buffer stood at (118, 106) um, at the west end of its
+loads, which spread from x = 121 to 144 um. On the extracted database the
+wire to the farthest load is 3.4 kOhm, with an Elmore delay of 97 ps, and at
+FF the load pins read 283 to 322 ps of slew where the buffer's output reads
+20 ps. A faster threshold voltage or a larger buffer changes only those
+20 ps, so no swap could clear the miss.
+
+A new stage, ``flow/eco_drivers.tcl``, runs on the ECO's database and its
+extraction. For each net that misses slew or capacitance, it moves the
+driver to the median of its loads, legalizes it with every other cell
+locked, and routes again. A first draft, run by hand on a copy of r13-4's
+ECO database (run drivers-keep), kept every other net's wires. It moved the buffer 0.4 um from
+the median, and its detailed route stopped at the end of the first
+iteration on the same DRT-1231 as r13-2 and r13-3::
+
+   eco_drivers: place3660 (BUFx8_ASAP7_75t_L) of net3660 with 90 loads moves to (134.46, 101.925)
+   [ERROR DRT-1231] Pin u_fill.gen_decoder\[0\].u_decoder.param_vertical_step\[0\]\[9\]$_DFF_P_/SE does not have access point
+
+The stage therefore routes every net again, as the ECO does. r13-5 is
+``make signoff RECORD=1`` in r13-4's clone at ``236c02e``. The stage's
+detailed route went from 20,953 violations after the first iteration to
+none in 54 minutes, and its own extraction read no slew or capacitance miss,
+with setup +4.7 ps and hold +3.0 ps. The sign-off command then passed slew
+everywhere but failed routing, DRC and LVS::
+
+   FAIL  lvs          6 of 7 items passed, 281 s
+           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS
+   FAIL  routing      5 of 18 items passed, 1416 s
+           fail rules/Min_Area/M2: 21639 in .../routing/violations.txt
+   FAIL  drc          2 of 8 items passed, 1195 s
+           fail rule/V1.M2.EN.2: 22004 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The stage had written its database after the extraction for its report.
+``extract_parasitics`` rewrites the routed wires in memory. A DEF written
+from r13-4's ECO database before and after an extraction showed it, with
+1,541,559 wire segments and 132,291 patches before and 210,962 and 680
+after. The stage now writes its database before it extracts.
+
+Starting the stage in r13-4's clone also started the ECO again. A fresh
+checkout gives ``flow/extract.tcl`` a new date, so make extracted the routed
+database again, and the new SPEF differed from the old only in its date
+line, which changed the checksum of the ECO's inputs. The ECO was stopped
+within a minute, before it wrote a database, but after it had emptied the
+log of r13-4's IR pre-run. The flow now blanks the SPEF's date line. The ECO's database of r13-4 was kept, since its inputs differ
+from those at ``29bf90d`` only in that line.
+
+The release run (r13-6)
+-----------------------
+
+r13-6 is ``make signoff RECORD=1`` in the same clone at ``189c48b``, which
+ran the driver stage and everything after it. The stage repeated r13-5's
+move, the violation count of every iteration of its detailed route, its wire
+length (555,806 um) and its via count (775,866), and the final database has
+no slew or capacitance miss. The sign-off command failed only on the
+pending slew row, which no longer had a miss under it::
+
+   FAIL  electrical   31 of 32 items passed, 628 s
+           fail pending/slew/*/FF: nothing fails under the pending row dobby_txd:electrical:slew/*/FF: remove the row
+   SIGNOFF FAIL dobby_txd (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the row removed (commit ``edd4236``), the command ran once more on the
+same database, with ``--record``, on 8 jobs beside the project's checks and
+the DRC windows. It ended in 1,654 s with SIGNOFF PASS and the same figures
+as the run before::
+
+   PASS  electrical   31 of 31 items passed, 666 s
+   PASS  routing      6 of 6 items passed, 1186 s
+   PASS  drc          3 of 3 items passed, 1434 s
+   PASS  clocks       55 of 55 items passed, 1653 s
+   SIGNOFF PASS dobby_txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================================  ===============  ===============
+figure                              r13-4            r13-6
+==================================  ===============  ===============
+pins over the slew limit at FF      8                0
+worst slew at FF (ps)               322.1            274.4
+worst slew, every corner (ps)       322.1 (FF)       294.8 (SS)
+setup, SS (ps)                      +7.6             +6.3
+hold, FF (ps)                       +1.0             +1.5
+port skew of ``clk``, SS (ps)       37.5             37.1
+routed wire, sign-off command (um)  555,858          555,807
+DRC, routing and LVS checks         pass             pass
+==================================  ===============  ===============
+
+The project's checks passed but stitching::
+
+   slvt_share 12.23% limit 28% PASS
+   utilization 52.97% limit 52 +/- 2 points PASS
+   scan_chain_balance 0.13% limit 1% PASS
+   scan_stitching_wirelength 7.79% limit 4% FAIL
+   ir_drop_VDD 2.67% limit 3.00% PASS
+   ir_drop_VSS 2.61% limit 3.00% PASS
+
+The scan shift simulation, the quoted gate-level runs, the BIST fault runs
+and the four-state reset check passed on the final netlist::
+
+   PASS scan shift: 16 chains, longest 751 flops, 812 bits each
+   PASS gatesim final/test=bist: passes from seed1, seed2, seed3, ones; BIST started during traffic took 2969 core clocks; FIGURE bist_cycles 2670
+   XCHECK PASS 2106 samples of 6 control outputs
+
+The ``bist`` run on the final netlist holds ``bist_tck_stop``, and each of
+the 12 macros faulted alone at each stuck value set exactly its own flag.
+
+``scan_en`` on the final database (scan-en-r13-6)
 -------------------------------------------------
 
 The sign-off command's own shift-mode timing scripts at SS and FF were run
-again with a report of the paths from ``scan_en`` added, as for release 1.2.
+again with a report of the paths from ``scan_en`` added, as for release 1.2,
+on r13-4 and on r13-6.
 
-======  ==============  =============
-corner  setup (ps)      hold (ps)
-======  ==============  =============
-SS      +1,813.1        +93.6
-FF      +3,370.8        +18.6
-======  ==============  =============
+======  ==================  ==================
+corner  setup, r13-4 (ps)   setup, r13-6 (ps)
+======  ==================  ==================
+SS      +1,813.1            +1,813.8
+FF      +3,370.8            +3,372.5
+======  ==================  ==================
+
+======  ==================  ==================
+corner  hold, r13-4 (ps)    hold, r13-6 (ps)
+======  ==================  ==================
+SS      +93.6               +95.6
+FF      +18.6               +18.4
+======  ==================  ==================
 
 Views and DRC windows
 ---------------------
 
-``make views`` wrote every view of r13-4's database in 14 minutes, beside
-the sign-off command, and the pin order file matched the interface
-document::
+``make views`` wrote every view of r13-4's database in 14 minutes and of
+r13-6's in 13 minutes, each beside the sign-off command, and both times the
+pin order file matched the interface document::
 
    PASS: the 673 pins of build/flow/views/dobby_txd.pins (south 560, north 113) are in the order of doc/interface.rst
 
 The project's ``make drc-windows`` was started on r13-4's GDS with 4 jobs
-beside the sign-off command. It had run the deck on 161 of the 345 windows
-when it was stopped for the landing, before its summary, so it judged
-nothing. The 276 windows that the command's draw leaves out have therefore
-been checked on release 1.1's layout only.
+beside the sign-off command, and stopped for the landing after 161 of the
+345 windows, before its summary, so it judged nothing. On r13-6's GDS it
+ran on all 345 windows with 4 jobs in 63 minutes, beside the sign-off
+command, and judged no marker::
+
+   the kit's deck on 345 of 345 windows (23 x 15, 9.720 x 9.936 um)
+   drc_unjudged_markers 600304
+   drc_judged_markers 0
+   drc_windows PASS
 
 Release 1.2 against release 1.3
 -------------------------------
 
 ============================================  ===============  ===============
-figure                                        r12-7 (1.2)      r13-4 (1.3)
+figure                                        r12-7 (1.2)      r13-6 (1.3)
 ============================================  ===============  ===============
-setup, SS (ps)                                +6.5             +7.6
-hold, FF (ps)                                 +1.8             +1.0
-port skew of ``clk``, SS (ps)                 40.5             37.5
+setup, SS (ps)                                +6.5             +6.3
+hold, FF (ps)                                 +1.8             +1.5
+port skew of ``clk``, SS (ps)                 40.5             37.1
 placed cells                                  71,832           71,572
 SLVT share of logic cells                     10.95%           12.23%
-routed signal wire (um)                       577,460          556,727
-scan stitching                                7.64%            7.80%
+routed signal wire (um)                       577,460          556,677
+scan stitching                                7.64%            7.79%
 IR drop, own check, VDD and VSS               2.86%, 2.93%     2.67%, 2.61%
-worst slew (ps)                               289.2            322.1 (FF)
-clock-pin slew at TT (ps)                     49.0             48.2
+worst slew (ps)                               289.2            294.8 (SS)
+clock-pin slew at TT (ps)                     49.0             48.6
 power on the workload at TT (mW)              106.0            105.9
 ============================================  ===============  ===============
 
-The picture shows the final database of r13-4 (``flow/picture.py``).
+The picture shows the final database of r13-6 (``flow/picture.py``).
 
 .. image:: release_1_3_floorplan.png
 
 What was not run
 ----------------
 
-No rebuild of release 1.3 from an empty build folder has run, and ``.ci/run``
-has not run on release 1.3's commits on this machine. The slew miss has no
-fix yet. The two BIST windows that the review found (T4, T5) stay open and
-untested. The stitching miss stands.
+No rebuild of release 1.3 from an empty build folder has run, so the
+release's database is shown to follow from its commits only stage by stage,
+in one clone. The ECO's database of r13-4 was kept across the change that
+blanks the SPEF's date line and was not rebuilt under it. ``.ci/run`` has not
+run on release 1.3's commits on this machine. The two BIST windows that the
+review found (T4, T5) stay open and untested. The stitching miss stands.
+
+The driver stage repeats the ECO's first ten commands, which load the routed
+database with its parasitics and constraints. Moving them into one file
+would change the ECO's inputs and run the ECO again, so they stay repeated
+until the ECO stage next changes.

@@ -14,14 +14,14 @@ dobby_txd,die_area_um2,33319.4
 dobby_txd,excepted_endpoints,25486
 dobby_txd,exceptions,43
 dobby_txd,fill_rate_margin,9
-dobby_txd,hold_slack_ns,0.001046
+dobby_txd,hold_slack_ns,0.001477
 dobby_txd,max_delays_ns,4.938
 dobby_txd,period_ns,0.938
-dobby_txd,power_mw,105.861
-dobby_txd,setup_slack_ns,0.007557
+dobby_txd,power_mw,105.862
+dobby_txd,setup_slack_ns,0.006288
 dobby_txd,synth_cells,61357
 dobby_txd,timed_endpoints,140232
-dobby_txd,wire_length_um,555858
+dobby_txd,wire_length_um,555807
 dobby_txd-1_1,bench_all_miss_blocks_per_kcycle,615
 dobby_txd-1_1,bench_bist_cycles,2671
 dobby_txd-1_1,bench_conflict_texels_per_kcycle,4000

@@ -9,7 +9,7 @@ to the filter unit. It is one flat block, `dobby_txd`, in ASAP7 at 1.066 GHz,
 with eight 256x64 data banks and four 32x46 tag arrays, full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of release 1.3, run r13-4: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_3_floorplan.png)
+![Floorplan of release 1.3, run r13-6: the eight banks and four tag arrays, standard cells coloured by unit, the four bank-pair channels, and the pin groups of the south and north edges](runs/release_1_3_floorplan.png)
 
 ## Release 1.3
 
@@ -24,35 +24,37 @@ release 1.3's (commit cf9e2f1), where every bench run passes, with 100% of
 lines, 99.1% of branches and 29 of 30 and 17 of 20 mutants caught (run
 function-1_3).
 
-Release 1.3 is laid out anew from `rtl/` by `make signoff`. Its database
-comes from one clone in which `make signoff RECORD=1` ran from an empty
-build folder at commit 17b34d9 (run r13-1) and again at commit 29bf90d (run
-r13-4), which kept every stage up to the detailed route and ran the ECO and
-everything after it. r13-1's ECO left two misses. Twelve port registers of
-the L1 request reached the sign-off command's port skew of 69.7 ps against
-46.9 ps, since the clock tree stage had put their leaf two buffers below its
-siblings, and the project's IR check read 3.69% on VSS, where repair buffers
-sat on a rail stub beside a tag array. The ECO now moves late port registers
-up the clock tree and heavy cells off hot rail ends, and after such a change
-routes every net again. In r13-4 the detailed route ended with no violation,
-and the sign-off command ended SIGNOFF FAIL, with 27 checks passed and only
-its electrical check failed. At FF, 8 pins reach 322.1 ps of slew against
-Liberty's 320 ps. The ECO checked slew after its swaps, at 266.1 ps on the
-worst of them with r13-1's routes, but the full reroute lengthened those nets
-and no slew check follows it. The miss stands in `signoff/pending`. Setup is
-+7.6 ps at SS and hold +1.0 ps at FF, and the port skew of `clk` is 37.5 ps
-against 46.9 ps. `scan_en` is timed in shift mode on the final database, with
-setup +1,813.1 ps and hold +93.6 ps at SS and +3,370.8 ps and +18.6 ps at FF
-(run scan-en-r13-4). The project's checks pass but stitching, which fails
-at 7.80% against 4% and stands in `signoff/pending`. With the slew miss and
-the stitching miss, the design is **not signed off**. The scan shift
+Release 1.3 is laid out anew from `rtl/` by `make signoff`, and `make
+signoff` at commit edd4236 runs its stages. Its database comes from one
+clone in which `make signoff RECORD=1` ran from an empty build folder at
+commit 17b34d9 (run r13-1), again at commit 29bf90d (run r13-4), which kept
+every stage up to the detailed route and ran the ECO and everything after
+it, and again at commit 189c48b (run r13-6), which kept the ECO's database
+and ran the driver stage and everything after it. r13-1's ECO left two
+misses. Twelve port registers of the L1 request reached the sign-off
+command's port skew of 69.7 ps against 46.9 ps, and the project's IR check
+read 3.69% on VSS, where repair buffers sat on a rail stub beside a tag
+array. The ECO now moves late port registers up the clock tree and heavy
+cells off hot rail ends, and after such a change routes every net again.
+That route left one buffer driving 90 loads from one end of their cluster,
+whose far loads reached 322.1 ps of slew at FF against Liberty's 320 ps
+(r13-4). The driver stage, which follows the ECO, moves the driver of each
+net that misses slew or capacitance to the median of its loads and routes
+every net again. In r13-6 the sign-off command, run again on the final
+database with `--record` after the cleared pending row was removed (commit
+edd4236), ended **SIGNOFF PASS**, with setup +6.3 ps at SS, hold +1.5 ps at
+FF and a worst slew of 294.8 ps. `scan_en` is timed in shift mode on the
+final database, with setup +1,813.8 ps and hold +95.6 ps at SS and
++3,372.5 ps and +18.4 ps at FF (run scan-en-r13-6). The project's checks
+pass but stitching, which fails at 7.79% against 4% and stands in
+`signoff/pending`, so the design is **not signed off**. The scan shift
 simulation, the quoted gate-level runs (`bist_tck_stop` among them), the
 BIST fault runs and the four-state reset check passed. `make views` wrote
-every hand-off view in 14 minutes, and the pin order matched the interface
-document. The flow's files have not changed since commit 29bf90d, so `make
-signoff` at that commit or a later one of this release runs the same stages.
-A rebuild of release 1.3 from an empty build folder has not been run. The
-record is `runs/release_1_3.rst`.
+every hand-off view in 13 minutes, and the pin order matched the interface
+document. `make drc-windows` ran the kit's deck on all 345 windows of the
+GDS and judged no marker (run drc-windows-r13-6). A rebuild of release 1.3
+from an empty build folder has not been run. The record is
+`runs/release_1_3.rst`.
 
 ## Release 1.2
 
@@ -95,41 +97,42 @@ passed in 17.3 minutes in a fresh clone of commit ca45a36 with an empty HOME
 
 ## Targets
 
-Figures are from the sign-off command's run on the release 1.3 final
-database of run r13-4 (RTL of commit cf9e2f1, flow of commit 29bf90d), timed
+Figures are from the sign-off command's run at commit edd4236 on the
+release 1.3 final database of run r13-6 (RTL of commit cf9e2f1, flow of
+commit 189c48b), timed
 in each mode at SS, TT and FF with extracted parasitics and 5% OCV, and from
 the project's own checks and gate-level simulations in the same `make
 signoff`. Bench figures are from the same run. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | no negative slack | +7.6 ps (func, capture, bist, tap), +41.1 ps (shift) | r13-4 |
-| hold slack | no negative slack at SS and FF | +1.0 ps (FF, shift), +6.8 ps (SS, shift) | r13-4 |
-| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | setup +1,813.1 ps and hold +93.6 ps at SS, setup +3,370.8 ps and hold +18.6 ps at FF | scan-en-r13-4 |
-| port skew of `clk` | 5% of the period, 46.9 ps | 37.5 ps at SS, 0 of 735 port registers over | r13-4 |
-| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | r13-4 |
-| utilization | 52%, within 2 points | 52.97% of a 219.240 x 144.720 um core | r13-4 |
-| placed cells | about 52,000 (bound 104,000) | 71,572 placed, 57,143 logic; 61,357 synthesized | r13-4 |
-| SLVT share of cells | at most 28% | 12.23% of logic cells | r13-4 |
-| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.67% VDD and 2.61% VSS; the sign-off command 1.72% VDD and 1.78% VSS against 2.4% at the workload's power | r13-4 |
-| power | (reported) | 105.9 mW on the workload at TT | r13-4 |
-| scan chain lengths | within 1% | 750 to 751 flops in 16 chains (0.13%), 101 lockup latches | r13-4 |
-| scan stitching wirelength | at most 4% of routed signal wiring | 7.80% (43,417 um in 556,727 um), **miss** | r13-4 |
+| setup slack, every mode, SS with 5% OCV | no negative slack | +6.3 ps (func, capture, bist, tap), +41.0 ps (shift) | r13-6 |
+| hold slack | no negative slack at SS and FF | +1.5 ps (FF, shift), +8.0 ps (SS, shift) | r13-6 |
+| `scan_en` in shift mode | 4.5 ns input budget, setup and hold at SS and FF | setup +1,813.8 ps and hold +95.6 ps at SS, setup +3,372.5 ps and hold +18.4 ps at FF | scan-en-r13-6 |
+| port skew of `clk` | 5% of the period, 46.9 ps | 37.1 ps at SS, 0 of 735 port registers over | r13-6 |
+| die outline | 223.560 x 149.040 um, 33,150 to 33,490 um2 | 223.560 x 149.040 um, 33,319 um2 | r13-6 |
+| utilization | 52%, within 2 points | 52.97% of a 219.240 x 144.720 um core | r13-6 |
+| placed cells | about 52,000 (bound 104,000) | 71,572 placed, 57,143 logic; 61,357 synthesized | r13-6 |
+| SLVT share of cells | at most 28% | 12.23% of logic cells | r13-6 |
+| static IR drop, each rail | 3% at 1.25 times the heaviest load | the project's check 2.67% VDD and 2.61% VSS; the sign-off command 1.72% VDD and 1.78% VSS against 2.4% at the workload's power | r13-6 |
+| power | (reported) | 105.9 mW on the workload at TT | r13-6 |
+| scan chain lengths | within 1% | 750 to 751 flops in 16 chains (0.13%), 101 lockup latches | r13-6 |
+| scan stitching wirelength | at most 4% of routed signal wiring | 7.79% (43,371 um in 556,677 um), **miss** | r13-6 |
 | global-route overflow | none | 0 | r13-1 |
-| detailed-route violations | none | 0 | r13-4 |
-| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 17 rules that stock blocks break, and lvs traces metal and vias to cell pins without extracting devices; the own `make drc-windows` was started on the release 1.3 GDS and stopped unfinished, so the other 276 windows have been checked on release 1.1's layout only | r13-4 |
-| slew, capacitance | Liberty's limits | **miss** at FF, 8 pins over, worst 322.1 ps against 320 ps; 0 over at SS and TT (worst 307.7 ps); capacitance at most 16.0 fF against 23.0 fF | r13-4 |
-| clock-pin slew | at most 60 ps at TT | 48.2 ps, 0 of 12,167 clock pins over | r13-4 |
-| hit throughput | 8,000 texels per kilocycle | 8,000 | r13-4 |
-| conflict throughput | 4,000 texels per kilocycle | 4,000 | r13-4 |
-| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | r13-4 |
-| hit latency | at most 7 cycles | 7 | r13-4 |
-| BIST time | at most 10,000 core clocks | 2,670 | r13-4 |
-| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value | r13-4 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r13-4 |
-| coverage | 90% of lines and branches | 100% of lines, 99.08% of branches | r13-4 |
-| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included, `bist_tck_stop` among them | r13-4 |
-| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 109 of 40,131 points on random cycles | r13-4 |
+| detailed-route violations | none | 0 | r13-6 |
+| DRC, LVS | SIGNOFF PASS | pass; drc runs the deck on 69 of 345 windows and does not judge the 19 rules with markers that stock blocks break too, and lvs traces metal and vias to cell pins without extracting devices; the own `make drc-windows` ran the deck on all 345 windows and judged no marker, judging as the sign-off command does with ACTIVE.LUP.1 and M4.W.3 over the macros also left out | r13-6, drc-windows-r13-6 |
+| slew, capacitance | Liberty's limits | 0 pins over at SS, TT and FF, worst 294.8 ps (SS) against 320 ps; capacitance at most 16.0 fF against 23.0 fF | r13-6 |
+| clock-pin slew | at most 60 ps at TT | 48.6 ps, 0 of 12,167 clock pins over | r13-6 |
+| hit throughput | 8,000 texels per kilocycle | 8,000 | r13-6 |
+| conflict throughput | 4,000 texels per kilocycle | 4,000 | r13-6 |
+| fill rate | `DECODERS` x 250 blocks per kilocycle | 759 (limit 750) | r13-6 |
+| hit latency | at most 7 cycles | 7 | r13-6 |
+| BIST time | at most 10,000 core clocks | 2,670 | r13-6 |
+| BIST on the final netlist | every macro's flag | passes with no fault; each of the 12 macros faulted alone sets exactly its own flag, at either stuck value | r13-6 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r13-6 |
+| coverage | 90% of lines and branches | 100% of lines, 99.08% of branches | r13-6 |
+| gate-level bench | passes on the synthesized and final netlists | passes on both, BIST and TAP runs included, `bist_tck_stop` among them | r13-6 |
+| logic checks | SIGNOFF PASS | equiv, size, structure, crossings, placement, grid and macros pass; rtl passes with 109 of 40,131 points on random cycles | r13-6 |
 
 ## RTL freeze
 
@@ -181,8 +184,9 @@ minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 (commit 76e692c, run ci-place), against 22.6 minutes with the release flow's
 placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
 through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route, and the
-CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4) and 9.4
-minutes for commit a334933 (ci-landing-5), within the aim of 20.
+CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4), 9.4
+minutes for commit a334933 (ci-landing-5) and 10.7 minutes for commit
+0190114 (ci-landing-6), within the aim of 20.
 
 | target | what it does |
 |---|---|
@@ -191,7 +195,7 @@ minutes for commit a334933 (ci-landing-5), within the aim of 20.
 | `make ir` | the grid-only IR drop run with the real bumps |
 | `make place` | global placement, scan stitching and detailed placement |
 | `make cts` | clock tree, its repair at SS and FF, and every mode's timing at SS and FF |
-| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps; port registers late on their clock moved up the tree and heavy cells moved off rail ends that the project's IR load finds hot; resizing and buffering for what the swaps leave; after any such change a detailed route of every net from the global route's guides; `ECO_REROUTE=0` stops after the swaps), the final database, GDS and layout pictures |
+| `make route` | global route and repair, detailed route and fill, extraction, the ECO stage (threshold voltage swaps; port registers late on their clock moved up the tree and heavy cells moved off rail ends that the project's IR load finds hot; resizing and buffering for what the swaps leave; after any such change a detailed route of every net from the global route's guides; `ECO_REROUTE=0` stops after the swaps), the driver stage (the driver of each net that still misses slew or capacitance on the ECO's extracted database moves to the median of its loads, and every net is routed again), the final database, GDS and layout pictures |
 | `make views` | the hand-off views: LEF, netlist, SPEF, GDS, each mode's SDC, timing models at SS, TT and FF, and the pin order file, which is checked against the interface document |
 | `make own-checks` | SLVT share, utilization, chain balance, scan stitching wirelength and IR drop of the final database |
 | `make drc-windows` | the kit's DRC deck on every window of the final GDS, or on those in `DRC_WINDOWS`, judged as the sign-off command judges, with ACTIVE.LUP.1 and M4.W.3 over the macros left out (`signoff/drc_window_rules.txt`) |
@@ -208,9 +212,10 @@ with 2.45 GHz cores, the stages from synthesis to the clock tree took about
 35 minutes, the global route stage 26, the detailed route 68, the ECO (swaps
 only), final database and GDS 3, the sign-off command 26 and the project's
 checks and gate-level runs 8.
-For release 1.3 (r13-1 and r13-4), on the same machine, the stages from
-synthesis to the clock tree took about 22 minutes, the global route stage
-12, the detailed route 48, the ECO with its route of every net 64 and the
-sign-off command 27, beside the views (14) and the DRC windows.
+For release 1.3 (r13-1, r13-4 and r13-6), on the same machine, the stages
+from synthesis to the clock tree took about 22 minutes, the global route
+stage 12, the detailed route 48, the ECO with its route of every net 64, the
+driver stage with its route of every net 57 and the sign-off command 26,
+beside the views (13) and the DRC windows.
 
 `build/` holds every result and is rebuilt from the committed files.
