@@ -840,6 +840,11 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - the CI service's run of the landing of release 1.3's first records
      - pass, 643 s, 10.7 minutes
      - ``ci_time.rst``
+   * - ci-1_3
+     - ``c79b572``
+     - ``.ci/run`` in a fresh clone with an empty HOME
+     - pass, 5 of 5, 541 s, 9.0 minutes
+     - ``ci_time.rst``
    * - r12-7
      - ``c9608ca``
      - ``make signoff RECORD=1``: every check of the sign-off command on the release 1.2 final database, 8 jobs

@@ -243,6 +243,8 @@ ci-landing-3   c91d06a    as ci-place, on the CI service      12.8 min
 ci-landing-4   5fd96e2    as ci-landing-3, main bench only    8.1 min
 ci-landing-5   a334933    as ci-landing-4                     9.4 min
 ci-landing-6   0190114    as ci-landing-4                     10.7 min
+ci-1_3         c79b572    as ci-landing-4, ``.ci/run`` in a   9.0 min
+                          fresh clone with an empty HOME
 =============  =========  ==================================  ==========
 
 The flow through global placement and the early check still end last, at
@@ -257,3 +259,5 @@ The landing of release 1.2's records, ``a334933``, passed in 566 s, 9.4
 minutes (ci-landing-5).
 The landing of release 1.3's first records, ``0190114``, passed in 643 s,
 10.7 minutes (ci-landing-6).
+``.ci/run`` passed in 541 s, 9.0 minutes, in a fresh clone of release 1.3's
+records, ``c79b572``, with an empty HOME, beside no other run (ci-1_3).

@@ -412,8 +412,9 @@ What was not run
 No rebuild of release 1.3 from an empty build folder has run, so the
 release's database is shown to follow from its commits only stage by stage,
 in one clone. The ECO's database of r13-4 was kept across the change that
-blanks the SPEF's date line and was not rebuilt under it. ``.ci/run`` has not
-run on release 1.3's commits on this machine. The two BIST windows that the
+blanks the SPEF's date line and was not rebuilt under it. ``.ci/run``
+passed on ``c79b572`` in a fresh clone with an empty HOME in 9.0 minutes
+(ci-1_3, ``ci_time.rst``). The two BIST windows that the
 review found (T4, T5) stay open and untested. The stitching miss stands.
 
 The driver stage repeats the ECO's first ten commands, which load the routed

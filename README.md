@@ -186,7 +186,8 @@ placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
 through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route, and the
 CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4), 9.4
 minutes for commit a334933 (ci-landing-5) and 10.7 minutes for commit
-0190114 (ci-landing-6), within the aim of 20.
+0190114 (ci-landing-6), within the aim of 20. `.ci/run` took 9.0 minutes
+in a fresh clone of commit c79b572 with an empty HOME (ci-1_3).
 
 | target | what it does |
 |---|---|
