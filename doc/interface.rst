@@ -322,7 +322,12 @@ Each reset acts on its own domain.
 
     The register side does not see ``rst_n``. An access that the core
     completes up to two ``reg_clk`` cycles before its reset takes effect can
-    therefore be acknowledged while the core is in reset.
+    therefore be acknowledged while the core is in reset. Done crosses to the
+    register side through two ``reg_clk`` flops, and ``reg_ack`` rises at the
+    edge after it. An acknowledge that rises less than two ``reg_clk``
+    periods after the core's reset ends therefore belongs to an access that
+    the core completed before the reset, and that access is not carried out
+    again.
 
 ``reg_rst_n``
     Clears the register side, so ``reg_ack`` is low. An access that the core

@@ -74,13 +74,15 @@ module dobby_txd_tb;
     /* verilator lint_on ZERODLY */
   end
 
+  real register_period_ns = 4.0;
+
   initial begin
     #1.777;
     forever begin
       reg_clk = 1'b1;
-      #2.0;
+      #(register_period_ns / 2.0);
       reg_clk = 1'b0;
-      #2.0;
+      #(register_period_ns / 2.0);
     end
   end
 

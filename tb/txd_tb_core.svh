@@ -5,6 +5,7 @@
   logic [257:0] beat_waiting_fields = '0;
   longint   reset_fall_cycle = 0;
   longint   reset_rise_cycle = 0;
+  real      reset_rise_ns = 0.0;
   bit       check_ready_after_reset = 1'b0;
 
   // The core reset takes effect at the third clk edge after the pin changes, or at the first in test mode, where

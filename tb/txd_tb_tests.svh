@@ -327,6 +327,7 @@
     #0.2;
     rst_n = 1'b1;
     reset_rise_cycle = cycle;
+    reset_rise_ns = $realtime;
   endtask
 
   // During a write in traffic the beats are held until the core has surely seen the write. The first request
@@ -1068,13 +1069,14 @@
       send(mixed_request(10));
     wait_idle("final traffic");
 
-    // rst_n pulsed at each offset after the acknowledge of a FORMAT write, then at each offset before it
+    // rst_n pulsed at each offset after the acknowledge of a FORMAT write, then at each offset before it back to
+    // the rise of reg_req, so that the reset meets the access waiting, in progress and completed
     epoch_write(FORMAT_ADDRESS, 32'd0, 1'b0, current_upload);
     format_write_latency(latency);
     $display("FORMAT write acknowledged %0d cycles after reg_req rose", latency);
     for (int offset = 0; offset < 16; offset++)
       format_write_with_reset(offset, 1'b1, latency);
-    for (int offset = 0; offset < 16; offset++)
+    for (int offset = 0; offset <= latency; offset++)
       format_write_with_reset(offset, 1'b0, latency);
   endtask
 
@@ -1102,11 +1104,19 @@
   // acknowledge that an undisturbed write would get. An access that the core completed before the reset is not
   // carried out again, so FORMAT reads RGB8 afterwards. A reset before the acknowledge leaves either format, and
   // the access is acknowledged exactly once in both cases.
+  //
+  // Done crosses to reg_clk through two flops, and the acknowledge rises one reg_clk edge after that. An
+  // acknowledge that rises less than two reg_clk periods after the core's reset ends therefore belongs to an
+  // access that the core completed before the reset. The reset ends on the third clk edge after the pin rises,
+  // which is more than two clk periods after it.
   task automatic format_write_with_reset(int offset, bit after_ack, int latency);
     logic [31:0] data;
     bit written = 1'b0;
     longint start;
     longint acknowledged;
+    real reset_end_ns;
+    real acknowledge_ns;
+    bit completed_before;
     string side;
     fork
       begin
@@ -1130,16 +1140,20 @@
       @(negedge clk);
     wait_cycles(60);
 
-    // An acknowledge seen before the reset ended belongs to a write that the core completed before the reset.
+    // the bench sees reg_ack half a reg_clk period after the edge that raised it
     acknowledged = last_ack_rise_cycle;
+    acknowledge_ns = last_ack_rise_ns - register_period_ns / 2.0;
+    reset_end_ns = reset_rise_ns + real'(reset_edges - 1) * clk_period_ns;
+    completed_before = after_ack || acknowledge_ns < reset_end_ns + 2.0 * register_period_ns;
     register_read(FORMAT_ADDRESS, data);
     side = after_ack ? "after" : "before";
-    if ((after_ack || acknowledged <= reset_rise_cycle + 2) && data[0] !== 1'b0)
+    if (completed_before && data[0] !== 1'b0)
       fail($sformatf("FORMAT reads RGBA8 after rst_n %0d cycles %s its acknowledge (pin low %0d to %0d, ack seen %0d)",
                      offset, side, reset_fall_cycle, reset_rise_cycle, acknowledged));
     if (debug)
-      note($sformatf("reset %0d cycles %s the acknowledge, pin low %0d to %0d, ack seen %0d, FORMAT %0d", offset, side,
-                     reset_fall_cycle, reset_rise_cycle, acknowledged, data[0]));
+      note($sformatf("reset %0d cycles %s the acknowledge, pin low %0d to %0d, ack seen %0d, %s, FORMAT %0d", offset,
+                     side, reset_fall_cycle, reset_rise_cycle, acknowledged,
+                     completed_before ? "completed before the reset" : "either", data[0]));
 
     // the format that FORMAT reads is the one in force
     next_format = data[0];
