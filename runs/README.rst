@@ -1060,3 +1060,28 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - every check of ``dobby_txd_1_1.toml``, with ``--record``
      - SIGNOFF PASS, 29 passed, 5 not applicable; the same 23 figures as signoff-eco-1
      - ``eco_1_1.rst``
+   * - mutant-core-done-before
+     - ``406579b`` with the done condition of ``txd_regs`` inverted
+     - lock, design, bench; ``reset_core`` at seeds 1 to 40 in the seed sweep
+     - bench check passes; 29 of 40 seeds pass, the other 11 end on the watchdog
+     - ``mutants.rst``
+   * - mutant-core-done
+     - ``9e2f5bd`` with the same mutant
+     - lock, design, bench; ``reset_core`` at seeds 1 to 40 in the seed sweep
+     - bench check fails, 16 of 17 items, on ``reset_core`` alone; 0 of 40 seeds pass
+     - ``mutants.rst``
+   * - reset-sweep
+     - ``406579b`` and ``9e2f5bd``
+     - seed sweep on the unchanged RTL, ``reset_core`` at seeds 1 to 40 and all twelve runs at seeds 1 to 3
+     - pass with both benches
+     - ``mutants.rst``
+   * - function-reset
+     - ``9e2f5bd``
+     - ``make function``: lock, design, bench, coverage and mutants, 8 jobs
+     - pass; 100% of lines, 99.1% of branches, 29 of 30 and 17 of 20 mutants caught, 6.1 minutes
+     - ``mutants.rst``
+   * - reset-netlist
+     - ``9e2f5bd``
+     - seed sweep on the netlist of ``make synth``, ``reset_core`` at seeds 1 to 10 from random starts
+     - pass, 10 of 10
+     - ``mutants.rst``

@@ -437,3 +437,67 @@ The four branches left uncovered are in the TAP's state decode, as before. The
 survivors are the four of release 1.1, slot 232 made valid when pending,
 ``assembling`` stuck at 0 (twice) and ``any_pending`` stuck at 0, with one
 control mutant set aside by the command.
+
+Core state through ``rst_n``
+----------------------------
+
+In ``txd_regs`` the core side keeps an access that it has completed in its
+done state while ``rst_n`` holds, and sends every other access back to idle.
+The mutant inverts that condition, so the reset sends a completed access to
+idle and keeps one in progress busy. At the pins a completed FORMAT write of
+RGBA8 whose request is still visible after a short reset is then carried out
+again, and FORMAT reads RGBA8 where it must read RGB8. An access in progress
+is never finished, because the control's own reset has dropped it, and the
+register port hangs.
+
+The bench of ``406579b`` passed with the mutant in the sign-off command's
+bench check, and at 29 of 40 seeds of ``reset_core`` in the project's seed
+sweep (run ``mutant-core-done-before``). The 11 seeds that failed ended on
+the watchdog only. The FORMAT write sweep of ``reset_core`` required RGB8 only
+when the acknowledge rose at most two ``clk`` cycles after the pin rose. Done
+crosses to ``reg_clk`` through two flops, so the acknowledge of an access
+completed just before the reset comes up to two ``reg_clk`` periods after the
+reset ends. With the mutant and seed 1, resets 6 to 12 cycles before the
+acknowledge gave acknowledges 3 to 9 cycles after the pin rose and FORMAT
+RGBA8, which the bench took as free. The
+sweep before the acknowledge also stopped at 15 cycles, which meets the
+access in progress at some phases of ``reg_clk`` only.
+
+The interface document now states the bound at the pins. An acknowledge that
+rises less than two ``reg_clk`` periods after the core's reset ends belongs
+to an access completed before the reset. The bench takes the reset's end as
+two ``clk`` periods after the pin rises, which is earlier than the third edge,
+and the acknowledge's edge as half a ``reg_clk`` period before its negative
+edge sample. The sweep before the acknowledge now runs back to the rise of
+``reg_req``, 0 to 32 cycles with the idle core's latency of 32 cycles. The
+mutant then fails at every seed and in the command's bench check, on
+``reset_core`` alone (run ``mutant-core-done``)::
+
+   BENCH FAIL at 11667.777 ns, cycle 12439: FORMAT reads RGBA8 after rst_n 6
+   cycles before its acknowledge (pin low 12317 to 12321, ack seen 12324)
+   BENCH FAIL watchdog: run reset_core still busy at 61000.0 ns, 2181
+   requests accepted, 2129 beats checked, 0 beats expected, 0 requests
+   queued, 0 fetches in flight
+
+With the unchanged RTL and seed 1, resets 0 to 13 cycles before the
+acknowledge count as completed before the reset and all read RGB8. Resets 14
+to 32 cycles before it give acknowledges 15 to 29 cycles after the pin rose,
+and those from 16 cycles on read RGBA8, as the access is carried out after
+the reset.
+
+==========================  =======  =================  =============
+RTL                         seeds    bench ``406579b``  new bench
+==========================  =======  =================  =============
+unchanged, ``reset_core``   1 to 40  40 of 40 pass      40 of 40 pass
+unchanged, all twelve runs  1 to 3   36 of 36 pass      36 of 36 pass
+mutant, ``reset_core``      1 to 40  29 of 40 pass      0 of 40 pass
+==========================  =======  =================  =============
+
+The table's runs were the project's seed sweep with Verilator on the RTL,
+outside the sign-off command. On the netlist of ``make synth`` the new bench
+passed ``reset_core`` at seeds 1 to 10 from random starts (run
+``reset-netlist``). The final netlist was not simulated with it. The
+``reset_core`` run grew from 14 us to 19 us of simulated time. With the new bench, ``make function`` passed (run
+``function-reset``) with 100% of lines (896 of 896), 99.1% of branches (433
+of 437), and 29 of 30 and 17 of 20 mutants caught. Its survivors are the four
+listed for release 1.1, and its bench check took 114 s on 8 jobs.
