@@ -845,6 +845,16 @@ release 1.1 (eco-2). The record check compares later runs against it.
      - ``.ci/run`` in a fresh clone with an empty HOME
      - pass, 5 of 5, 541 s, 9.0 minutes
      - ``ci_time.rst``
+   * - ci-landing-7
+     - ``406579b``
+     - the CI service's run of the landing of release 1.3's last records
+     - pass, 551 s, 9.2 minutes
+     - ``ci_time.rst``
+   * - ci-reset
+     - ``ae58dc9``
+     - ``.ci/run`` in a fresh clone with an empty HOME, outside the checkout's folder, so the lock was not applicable
+     - pass, 5 of 5, 580 s, 9.7 minutes
+     - ``ci_time.rst``
    * - r12-7
      - ``c9608ca``
      - ``make signoff RECORD=1``: every check of the sign-off command on the release 1.2 final database, 8 jobs

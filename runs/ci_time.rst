@@ -245,6 +245,8 @@ ci-landing-5   a334933    as ci-landing-4                     9.4 min
 ci-landing-6   0190114    as ci-landing-4                     10.7 min
 ci-1_3         c79b572    as ci-landing-4, ``.ci/run`` in a   9.0 min
                           fresh clone with an empty HOME
+ci-landing-7   406579b    as ci-landing-4                     9.2 min
+ci-reset       ae58dc9    as ci-1_3                           9.7 min
 =============  =========  ==================================  ==========
 
 The flow through global placement and the early check still end last, at
@@ -261,3 +263,8 @@ The landing of release 1.3's first records, ``0190114``, passed in 643 s,
 10.7 minutes (ci-landing-6).
 ``.ci/run`` passed in 541 s, 9.0 minutes, in a fresh clone of release 1.3's
 records, ``c79b572``, with an empty HOME, beside no other run (ci-1_3).
+The landing of release 1.3's last records, ``406579b``, passed on the CI
+service in 551 s, 9.2 minutes (ci-landing-7). With the longer ``reset_core``
+run, ``.ci/run`` passed in 580 s, 9.7 minutes, in a fresh clone of
+``ae58dc9`` with an empty HOME (ci-reset). The lock check was not applicable
+there, because that clone lay outside the checkout's own folder.

@@ -185,9 +185,11 @@ minutes in a fresh clone with an empty HOME on a machine with 2.0 GHz cores
 placement (run ci-compile). Without release 1.1's bench it took 10.5 minutes
 through `.ci/run` at commit 82ff864 (ci-1_2), beside a global route, and the
 CI service took 8.1 minutes for commit 5fd96e2 (ci-landing-4), 9.4
-minutes for commit a334933 (ci-landing-5) and 10.7 minutes for commit
-0190114 (ci-landing-6), within the aim of 20. `.ci/run` took 9.0 minutes
-in a fresh clone of commit c79b572 with an empty HOME (ci-1_3).
+minutes for commit a334933 (ci-landing-5), 10.7 minutes for commit
+0190114 (ci-landing-6) and 9.2 minutes for commit 406579b
+(ci-landing-7), within the aim of 20. `.ci/run` took 9.0 minutes in a
+fresh clone of commit c79b572 with an empty HOME (ci-1_3), and 9.7 minutes
+at commit ae58dc9 with the longer `reset_core` run (ci-reset).
 
 | target | what it does |
 |---|---|
